@@ -1,0 +1,413 @@
+Eelpout-IQC specification
+=========================
+
+Eelpout-IQC is the IQ-mismatch correction front end of a four-receiver
+zero-IF radio. Samples of four receive chains arrive time-interleaved on
+one valid/ready stream, lose their DC offset, pass a widely-linear
+corrector and leave on a second stream, one beat per cycle. Beside this
+real-time path a snapshot analyzer captures 256 samples of every chain,
+transforms them, accumulates mirror-bin statistics and runs a normalized
+LMS update of each chain's conjugate taps. The block is one flat level,
+``eelpout_iqc``, in IHP SG13G2, clocked at 120 MHz.
+
+This document fixes every number that verification needs. Ports and
+registers are in the interface description (Eelpout-IQC interface), and
+floorplan, clocking and power are in the implementation plan
+(Eelpout-IQC implementation plan).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - default
+     - range
+     - meaning
+   * - ``CONJ_TAPS``
+     - 4
+     - 3 to 5
+     - conjugate taps per chain (T below)
+
+The direct-path delay is D = floor((T - 1) / 2), which is 1 for T = 4.
+
+Number formats
+--------------
+
+All values are two's complement unless called unsigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - fraction bits
+     - notes
+   * - input and output sample, I and Q
+     - 12
+     - 11
+     - full scale is -2048 to 2047 counts
+   * - DC estimate, per chain and rail
+     - 24
+     - 12 (below the sample LSB)
+     - leaky integrator state
+   * - tap, I and Q (active and shadow banks)
+     - 16
+     - 15
+     - -1.0 to 1 - 2^-15
+   * - working tap, I and Q (update state)
+     - 24
+     - 23
+     - the tap with 8 more fraction bits
+   * - FFT word, real and imaginary
+     - 16
+     - 
+     - sample shifted left by 3 at the first stage
+   * - twiddle factor, real and imaginary
+     - 16
+     - 14
+     - 16384 stands for 1.0
+   * - accumulated pseudo-correlation
+     - 32
+     - 
+     - signed
+   * - accumulated bin power
+     - 32
+     - 
+     - unsigned
+
+Rounding means "add half an LSB of the result, then shift right
+arithmetically" (round half up). Saturation clamps to the result's range.
+
+Stream and chains
+-----------------
+
+A beat is accepted on a rising ``clk_core`` edge where ``in_valid`` and
+``in_ready`` are both high. ``in_data[23:12]`` holds I and
+``in_data[11:0]`` holds Q, and ``in_chain`` names the chain (0 to 3). Any
+order of tags is allowed, including the same tag on consecutive beats.
+Each chain is processed as its own sample sequence: sample n of chain c is
+the n-th beat accepted with tag c since the core reset.
+
+The output stream carries exactly the accepted beats, in acceptance order,
+with the same tag on ``out_chain`` and the corrected sample on
+``out_data`` (same packing). A beat leaves on an edge where ``out_valid``
+and ``out_ready`` are high.
+
+Latency
+~~~~~~~
+
+A beat accepted on edge k is presented on ``out_valid`` from edge k + 8
+when ``out_ready`` has been high since acceptance. This is the beat
+latency; the direct path adds a group delay of D samples of the chain on
+top of it.
+
+Flow control
+~~~~~~~~~~~~
+
+``in_ready`` is a register. The block counts the beats in flight (accepted
+and not yet delivered). After each edge, ``in_ready`` is high exactly when
+that count is 8 or less and the core is out of reset. At full rate the
+count stays at 8, so a stall of ``out_ready`` for m cycles refuses exactly
+m input beats, and the beats accepted after the stall again see a latency
+of 8. With ``out_ready`` high, ``in_ready`` never falls, including while
+the analyzer, the tap update or the memory BIST runs. At most 9 beats are
+in flight, and the output FIFO holds all of them.
+
+DC removal
+----------
+
+Each chain c and rail (I, Q) has a DC estimate a (24 bits, reset 0). For
+sample x (12 bits) of chain c, with K = ``DC_SHIFT``:
+
+.. code-block:: text
+
+   d     = sat12(x - (a >>> 12))
+   a_new = a + (((x << 12) - a) >>> K)
+
+The subtraction uses the estimate from before the update. The estimate
+changes only on beats of its own chain. With ``DC_BYPASS`` set, d = x and
+the estimates keep their values. K = 0 is treated as K = 1.
+
+Widely-linear corrector
+-----------------------
+
+For chain c, with d[n] the DC-removed samples of that chain (d[n] = 0 for
+n < 0, that is before the first beat of the chain after reset) and the
+active taps w(c, k) = wi + j wq, k = 0 to T - 1:
+
+.. code-block:: text
+
+   acc = (d[n-D] << 15) + sum over k of w(c,k) * conj(d[n-k])
+   y[n] = sat12((acc + 2^14) >>> 15)        for I and Q separately
+
+with w * conj(d) = (wi di + wq dq) + j (wq di - wi dq). The sum is exact
+(no intermediate rounding). The history of a chain advances only on its
+own beats.
+
+Each chain has an active tap bank, used by the corrector, and a shadow
+bank, written by the tap update or by software. A commit copies every
+chain's shadow bank into its active bank on one edge. After a core reset
+every tap is zero, so y[n] = d[n-D].
+
+Snapshot analyzer
+-----------------
+
+Snapshot sequence
+~~~~~~~~~~~~~~~~~
+
+The analyzer runs while ``CTRL.ENABLE`` is set. Time is divided into
+averaging periods of 2^L snapshots, L = ``AVG_LEN`` (0 to 8). At the start
+of a period the analyzer latches the participating chains P =
+``CHAIN_EN``. A snapshot is:
+
+1. Capture: each chain in P writes its next 256 corrected samples (as they
+   leave the corrector) into its capture buffer, addresses 0 to 255 in
+   order. The capture ends when every chain in P has 256 samples.
+2. For each chain in P, in order 0 to 3: the FFT of its capture buffer,
+   then the statistics pass of that chain.
+3. At the last snapshot of the period: the tap update of every chain in P
+   (unless ``CTRL.FREEZE`` is set), the image-rejection estimate of every
+   chain in P, and the commit (unless frozen). The next period then
+   starts.
+
+The end of capture to the end of the last statistics pass takes at most
+9,600 cycles; the plan's figure for four chains is 4,976.
+
+The first capture of a period, and every capture after a commit, takes
+only beats whose tap selection (corrector stage 3) happened after the
+commit, so every captured sample was corrected with one tap set.
+
+Chain mask. A chain that is switched on in ``CHAIN_EN`` during a period
+joins at the next period. A chain switched off leaves at once: a capture
+in progress stops waiting for it, and it is left out of the period's tap
+update and image-rejection estimate, whose values for it stay as they
+were.
+
+Clearing ``CTRL.ENABLE`` abandons the current period at once: no update
+and no commit. Setting it again starts a new period.
+
+FFT
+~~~
+
+The transform is a 256-point radix-2 decimation-in-time FFT with one
+butterfly per cycle. Stage 1 reads the capture buffer in bit-reversed
+order and converts each sample to FFT words: re = I << 3, im = Q << 3.
+The stages alternate between the two working banks, and stage 8 leaves
+X[0] to X[255] in natural order in ``fft_bank1``.
+
+In stage s (1 to 8), with h = 2^(s-1), every top index i with
+(i mod 2h) < h pairs with i + h, using twiddle W = W256^m, m = (i mod h) *
+(128 / h). With Wr = round(16384 cos(2 pi m / 256)) and Wi =
+round(-16384 sin(2 pi m / 256)) (nearest integer), and the product
+p = W * b computed exactly (32-bit real and imaginary parts):
+
+.. code-block:: text
+
+   a' = ((a << 14) + p + 2^14) >>> 15      real and imaginary alike
+   b' = ((a << 14) - p + 2^14) >>> 15
+
+So every stage halves, and X[k] = (8/256) sum x[n] W256^(nk) apart from
+rounding. The magnitude of every word stays below 23,200, so no word
+overflows 16 bits.
+
+Statistics
+~~~~~~~~~~
+
+For chain c and pair index b = 0 to 127, U = X[b] and L = X[(256 - b) mod
+256] (pair 0 pairs X[0] with itself; bin 128 is not used). With each
+product exact:
+
+.. code-block:: text
+
+   pc_re = Ur Lr - Ui Li          pseudo-correlation U * L
+   pc_im = Ur Li + Ui Lr
+   pw_up = Ur^2 + Ui^2            upper and lower bin power
+   pw_lo = Lr^2 + Li^2
+   v     = (value + 32) >>> 6     each of the four, rounded
+
+At address c * 128 + b the four accumulator banks ``acc_re``, ``acc_im``,
+``acc_up`` and ``acc_lo`` receive old + v, where old is the stored word,
+or 0 in the first snapshot of a period. The sums are 32 bits (signed for
+re and im, unsigned for up and lo), and do not wrap: a power per snapshot
+is below 2^23 and a period has at most 256 snapshots.
+
+Tap update
+~~~~~~~~~~
+
+At the end of a period, for each participating chain, over the pairs
+b = 1 to 127 (pair 0 is left out):
+
+.. code-block:: text
+
+   Ptot   = sum of (acc_up[b] + acc_lo[b])                     unsigned, 40 bits
+   N(k)   = sum of acc_pc[b] * C(b * |k - D| mod 256)           complex, exact
+   C(m)   = round(16384 cos(2 pi m / 256))                      the FFT's Wr
+
+If Ptot < 2^16 the chain's taps are left as they are. Otherwise, with e
+the index of the leading one of Ptot (16 to 39):
+
+.. code-block:: text
+
+   M      = Ptot >> (e - 15)                 16 bits, 2^15 <= M < 2^16
+   R      = floor(2^31 / M)                  17 bits
+   n(k)   = N(k) >>> (e - 2)                 real and imaginary
+   dw(k)  = -(((n(k) * R) + 2^(S+10)) >>> (S + 11))      S = STEP
+   w(k)   = sat24(w(k) + dw(k))              working tap
+   shadow = sat16((w(k) + 128) >>> 8)
+
+This is the normalized LMS step w <- w - mu * sum R(b) cos(2 pi b (k-D) /
+256) / Ptot, with mu = 2^-(S+2) in tap units. At S = 0 and T = 4 the gain
+on a single tone pair is at most 1, so the image falls monotonically at
+the largest step. The working taps are reset to zero, and a software tap
+write sets the working tap to the written value times 256.
+
+Image-rejection estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pairs 1 to 127 form four subbands: s = 0 holds b = 1 to 31, s = 1 to 3
+hold b = 32s to 32s + 31. For each participating chain and subband, at
+the end of every period (frozen or not):
+
+.. code-block:: text
+
+   A      = sum of (acc_up[b] + acc_lo[b])                     unsigned
+   B      = sum of (max(|re|, |im|) + (min(|re|, |im|) >> 1))   |pseudo-correlation|, approximated
+   lg(x)  = 8 e + f       e: index of the leading one of x, f: the three bits below it (0 if e < 3)
+   IRR    = 2 (lg(A) - lg(B))          saturated to 16 bits; 32767 if B = 0; 0 if A = 0
+
+An IRR step is 10 log10(2) / 8 = 0.376 dB of image-rejection ratio, with
+the ratio taken as (A / B)^2.
+
+Reference model result
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model's loop figures (image rejection reached and the number of
+averaging periods it takes) are given in the model section of the
+verification plan, from the model run named there.
+
+Memories
+--------
+
+All ten memories are two-port IHP macros. Their read data is registered
+next to the macro pins, so read data is valid two cycles after the
+request edge. ``A_DLY`` and ``B_DLY`` are tied to 1, and every functional
+memory enable is held low while ``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port A
+     - port B
+   * - ``cap_buf0`` to ``cap_buf3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - capture write, FFT read
+     - FFT read
+   * - ``fft_bank0``, ``fft_bank1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - butterfly read or write, statistics read (bank 1)
+     - butterfly read or write, statistics read (bank 1)
+   * - ``acc_re``, ``acc_im``, ``acc_up``, ``acc_lo``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - statistics and update read
+     - statistics write
+
+A capture buffer word is {sign-extended I, sign-extended Q}, 16 bits each.
+A working-bank word is {re, im}.
+
+Memory BIST
+-----------
+
+A rising edge of ``mbist_start`` (sampled on ``clk_core``) requests a BIST
+run. The analyzer hands over the memories when it is idle or at a
+snapshot boundary. A capture in progress is abandoned and its samples
+discarded, so BIST needs no input traffic. An FFT, statistics or update
+pass in progress finishes first. While BIST runs, ``mbist_done`` and
+``mbist_fail`` are low and the corrector keeps streaming with its taps.
+The run then:
+
+1. holds every functional and BIST memory enable low for one cycle, raises
+   ``BIST_EN`` on both ports of every macro, and waits one more cycle;
+2. runs March C- through port A of all ten memories in parallel: up(w0),
+   up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid
+   backgrounds (all zeros, all ones) and every mask bit set; the 256-word
+   memories skip addresses 256 to 511;
+3. runs the same March through port B;
+4. holds the enables low for one cycle, lowers ``BIST_EN``, waits one
+   more cycle, and raises ``mbist_done``, with ``mbist_fail`` high if any
+   read differed from its expected value.
+
+``mbist_done`` and ``mbist_fail`` stay until the next start or a core
+reset. The analyzer then starts a new averaging period, with the taps it
+had. ``MBIST_CTRL.INJECT`` inverts the expected value of every compare of
+``cap_buf0``, so that a run reports a failure of that memory; it tests
+the compare path.
+
+A start request during a run is ignored.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous active-low inputs. Each
+goes through a two-stage synchronizer on its own clock, which asserts and
+releases its domain's reset on that clock. In test modes
+(``test_mode`` = 1) the reset port drives the domain reset directly.
+
+Minimum length: each reset must be held low for at least 4 cycles of its
+own clock (4 core cycles, 33.3 ns; 4 cfg cycles, 66.7 ns). Two cycles pass
+through the synchronizer and the rest clear the pipelines and
+handshakes, which all clear at once on assertion.
+
+Core reset alone clears the DC estimates, histories, taps (active, shadow
+and working), the output FIFO (beats in flight are lost), the analyzer,
+the BIST state and results, the counters and the image-rejection
+estimates. ``in_ready`` is low from the first synchronized cycle until the
+first edge after release. The configuration registers keep their values,
+and AXI accesses to core-owned registers (see the interface description)
+complete with SLVERR and no effect while the core is in reset.
+
+Configuration reset alone returns every configuration register to its
+reset value and abandons any AXI transfer. The AXI ready signals are low
+during it. The core ignores commands from the configuration domain while
+it is in reset, and sees ``CTRL.ENABLE`` = 0, so the analyzer abandons its
+period. Streaming continues with the current taps.
+
+On release each domain realigns its command toggles to the other's state,
+so no command is lost or repeated across a reset.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_core``, ``clk_cfg``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``, rising at 0, 6.25, 12.5 and 18.75 ns
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``, all rising at 0
+
+There are eight chains in four groups. Chains 2g and 2g + 1 belong to
+group g and shift on ``scan_clkg``. Between the last shift edge of
+``scan_clk3`` and the capture pulse, and between the capture pulse and the
+next shift, the tester leaves at least one idle 25 ns period with
+``scan_en`` settled.
+
+The functional inputs of every memory (address, data, enables) are
+XOR-folded into observation flip-flops that are clocked only while
+``test_mode`` is high, so that scan observes the logic ahead of the macro
+pins.
