@@ -1,0 +1,581 @@
+set layout build/layout/6_placed.def
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set layout $::env(FLOORPLAN_DEF)
+}
+set settings flow/settings.tcl
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+  set settings $::env(FLOORPLAN_SETTINGS)
+}
+
+set failures 0
+proc result {name ok detail} {
+  if {$ok} {
+    puts [format "PASS %-16s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-16s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+proc stop {detail} {
+  result setup 0 $detail
+  puts "check_floorplan: cannot run"
+  exit 1
+}
+
+# TARGETS
+# The floorplan and scan figures of the implementation plan. The outline may
+# be recomputed at RTL freeze, so the die is held to its aspect ratio and
+# the settings rather than to the trial size.
+set target_aspect 1.5
+set target_utilization 0.53
+set target_inset {north 40.0 south 40.0 east 10.0 west 10.0}
+set target_halo 20.0
+set target_gap 10.0
+set target_top_layer Metal5
+set target_chains 8
+set target_balance 5.0
+set centre_share 0.1           ;# the south clock pins lie in the middle tenth of the edge
+
+set pin_sides {
+  {in_valid in_ready in_data* in_chain*} west
+  {out_valid out_ready out_data* out_chain*} east
+  {s_axi_* clk_cfg rst_cfg_n} north
+  {clk_core rst_core_n scan_clk* test_mode scan_en scan_in* scan_out* mbist_*} south
+}
+set centre_pins {clk_core rst_core_n scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# INPUTS
+if {![file exists $settings]} {
+  stop "no settings file $settings"
+}
+if {![file exists $layout]} {
+  stop "no layout $layout"
+}
+source $settings
+foreach name {die_width die_height core_inset_north core_inset_south core_inset_east core_inset_west
+              macro_halo back_to_back_gap macro_rows signal_layers tech_lef cell_lef macro_lefs} {
+  if {![info exists $name]} {
+    stop "the settings give no $name"
+  }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $layout
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  stop "no design in $layout"
+}
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# SETTINGS AGAINST TARGETS
+set faults {}
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - $target_aspect) > 0.01} {
+  lappend faults [format "aspect %.3f, not %.1f" $aspect $target_aspect]
+}
+foreach side {north south east west} {
+  set value [set core_inset_$side]
+  if {$value < [dict get $target_inset $side]} {
+    lappend faults "$side inset $value um, under [dict get $target_inset $side]"
+  }
+}
+if {$macro_halo < $target_halo} {
+  lappend faults "halo $macro_halo um, under $target_halo"
+}
+if {abs($back_to_back_gap - $target_gap) > 0.01} {
+  lappend faults "gap between rows M1 and M2 $back_to_back_gap um, not $target_gap"
+}
+result settings [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults "; "] : \
+  [format "aspect %.3f, insets %s/%s/%s/%s um, halo %s um" $aspect $core_inset_north $core_inset_south $core_inset_east $core_inset_west $macro_halo]}]
+
+# DIE AND CORE
+set die [$block getDieArea]
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+result die [expr {abs($die_w - $die_width) < 0.01 && abs($die_h - $die_height) < 0.01}] \
+  [format "%.2f x %.2f um, settings %.2f x %.2f" $die_w $die_h $die_width $die_height]
+
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  stop "no placement rows in $layout"
+}
+set site [[lindex $rows 0] getSite]
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set core [$block getCoreArea]
+set inset(north) [um [expr {[$die yMax] - [$core yMax]}]]
+set inset(south) [um [expr {[$core yMin] - [$die yMin]}]]
+set inset(east) [um [expr {[$die xMax] - [$core xMax]}]]
+set inset(west) [um [expr {[$core xMin] - [$die xMin]}]]
+set faults {}
+foreach side {north south east west} {
+  set wanted [set core_inset_$side]
+  set slack [expr {$side in {north south} ? $row_height : $site_width}]
+  if {$inset($side) < $wanted - 0.001 || $inset($side) > $wanted + $slack} {
+    lappend faults [format "%s %.2f um, wanted %.2f" $side $inset($side) $wanted]
+  }
+}
+result core_insets [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults "; "] : \
+  [format "north %.2f, south %.2f, east %.2f, west %.2f um" $inset(north) $inset(south) $inset(east) $inset(west)]}]
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+result utilization [expr {$utilization <= $target_utilization}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), limit %.0f%%" \
+     [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target_utilization}]]
+
+# HALOS
+# A halo is a keep-out, so no standard cell may reach into the ring around a
+# macro, however the flow drew it.
+set intruders {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      lappend intruders "[$inst getName] near [$macro getName]"
+    }
+  }
+}
+result halos [expr {[llength $intruders] == 0}] [expr {[llength $intruders] ? \
+  "[llength $intruders] cells inside a ${macro_halo} um halo, first [lindex $intruders 0]" : \
+  "no cell within $macro_halo um of [llength $macros] macros"}]
+
+# MACRO ROWS
+proc find_macro {name} {
+  foreach macro $::macros {
+    if {[regexp "^[string map {. \\.} $name]\[./\]" [$macro getName]]} {
+      return $macro
+    }
+  }
+  return NULL
+}
+
+set orient_faults {}
+set row_faults {}
+set row_box {}
+set placed_macros 0
+foreach {row names orient} $macro_rows {
+  set previous NULL
+  set row_y {}
+  foreach name $names {
+    set macro [find_macro $name]
+    if {$macro eq "NULL"} {
+      lappend row_faults "no macro $name"
+      continue
+    }
+    incr placed_macros
+    if {[$macro getOrient] ne $orient} {
+      lappend orient_faults "$name [$macro getOrient], not $orient"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend row_faults "$name is [$macro getPlacementStatus], not fixed"
+    }
+    set box [$macro getBBox]
+    lappend row_y [$box yMin]
+    if {$previous ne "NULL" && [$box xMin] < [[$previous getBBox] xMax]} {
+      lappend row_faults "$name is not east of [$previous getName]"
+    }
+    set previous $macro
+  }
+  if {[llength [lsort -unique $row_y]] > 1} {
+    lappend row_faults "row $row is not level"
+  }
+  if {[llength $row_y] == [llength $names]} {
+    set first [[find_macro [lindex $names 0]] getBBox]
+    set last [[find_macro [lindex $names end]] getBBox]
+    if {abs([$first xMin] - [$core xMin]) > $dbu || abs([$last xMax] - [$core xMax]) > $dbu} {
+      lappend row_faults "row $row is not flush with the core's east and west edges"
+    }
+    dict set row_box $row [list [$first yMin] [$first yMax]]
+  }
+}
+if {[llength $macros] != $placed_macros} {
+  lappend row_faults "[llength $macros] macros in the layout, $placed_macros in the rows"
+}
+if {[dict exists $row_box N] && [dict exists $row_box M1] && [dict exists $row_box M2] && [dict exists $row_box S]} {
+  lassign [dict get $row_box N] north_bottom north_top
+  lassign [dict get $row_box M1] upper_bottom upper_top
+  lassign [dict get $row_box M2] lower_bottom lower_top
+  lassign [dict get $row_box S] south_bottom south_top
+  if {abs($north_top - [$core yMax]) > $dbu} {
+    lappend row_faults "row N is not on the core's north edge"
+  }
+  if {abs($south_bottom - [$core yMin]) > $dbu} {
+    lappend row_faults "row S is not on the core's south edge"
+  }
+  set gap [um [expr {$upper_bottom - $lower_top}]]
+  if {abs($gap - $back_to_back_gap) > 0.5} {
+    lappend row_faults [format "rows M1 and M2 stand %.2f um apart, not %.1f" $gap $back_to_back_gap]
+  }
+  set band_1 [um [expr {$north_bottom - $upper_top}]]
+  set band_2 [um [expr {$lower_bottom - $south_top}]]
+  if {abs($band_1 - $band_2) > $row_height} {
+    lappend row_faults [format "bands of %.1f and %.1f um differ by more than a row" $band_1 $band_2]
+  }
+  set row_detail [format "4 rows, bands %.1f and %.1f um, M1 to M2 %.2f um" $band_1 $band_2 $gap]
+} else {
+  set row_detail "rows incomplete"
+  lappend row_faults "not all four rows are present"
+}
+result macro_orient [expr {[llength $orient_faults] == 0}] [expr {[llength $orient_faults] ? \
+  [join $orient_faults "; "] : "$placed_macros macros as the rows give them"}]
+result macro_rows [expr {[llength $row_faults] == 0}] [expr {[llength $row_faults] ? [join $row_faults "; "] : $row_detail}]
+
+# PIN SIDES
+set grid [$tech getManufacturingGrid]
+set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
+set side_faults {}
+set layer_faults {}
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wanted {}
+  foreach {patterns side} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && $wanted eq ""} {
+        set wanted $side
+      }
+    }
+  }
+  if {$wanted eq ""} {
+    lappend side_faults "$name is no port of the plan"
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend side_faults "$name has no pin"
+    continue
+  }
+  incr pins
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$level < 2 || $level > $top_level} {
+        lappend layer_faults "$name on [$layer getName]"
+      }
+      foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        if {$value % $grid != 0} {
+          lappend layer_faults "$name off the manufacturing grid"
+          break
+        }
+      }
+      set found {}
+      if {[$box yMax] >= [$die yMax]} { lappend found north }
+      if {[$box yMin] <= [$die yMin]} { lappend found south }
+      if {[$box xMax] >= [$die xMax]} { lappend found east }
+      if {[$box xMin] <= [$die xMin]} { lappend found west }
+      if {$found ne $wanted} {
+        lappend side_faults "$name on [expr {$found eq "" ? "no edge" : $found}], not $wanted"
+      }
+      if {$name in $centre_pins} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        if {abs($x - $centre_x) > $centre_share / 2.0 * [$die dx]} {
+          lappend side_faults [format "%s at x = %.1f um, outside the middle of the south edge" $name [um $x]]
+        }
+      }
+    }
+  }
+}
+result pin_sides [expr {[llength $side_faults] == 0}] [expr {[llength $side_faults] ? \
+  "[llength $side_faults] faults, first [lindex $side_faults 0]" : "$pins pins on their edges"}]
+result pin_layers [expr {[llength $layer_faults] == 0}] [expr {[llength $layer_faults] ? \
+  "[llength $layer_faults] faults, first [lindex $layer_faults 0]" : "$pins pins on Metal2 to $target_top_layer, on the grid"}]
+
+# ROUTING LAYERS
+set layer_faults {}
+foreach name {signal_layers clock_layers} {
+  if {[info exists $name]} {
+    set top [lindex [split [set $name] -] end]
+    set layer [$tech findLayer $top]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+      lappend layer_faults "$name reach $top"
+    }
+  }
+}
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      lappend layer_faults "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+result routing_layers [expr {[llength $layer_faults] == 0}] [expr {[llength $layer_faults] ? \
+  "[llength $layer_faults] faults, first [lindex $layer_faults 0]" : \
+  "settings $signal_layers; $wired routed signal nets, none above $target_top_layer"}]
+
+# SCAN TRACING
+proc driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {master} {
+  return [regexp {^sg13g2_(buf_|dlygate)} [$master getName]]
+}
+
+# Up a clock pin through tree buffers, inverters and clock gates to the
+# group mux, whose A1 input names the group.
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set source [driver $net]
+    if {$source eq "NULL" || [string match *dbBTerm $source]} {
+      return -1
+    }
+    set inst [$source getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq "sg13g2_mux2_2"} {
+      set scan [[$inst findITerm A1] getNet]
+      set select [[$inst findITerm S] getNet]
+      if {$scan eq "NULL" || $select eq "NULL"} {
+        return -1
+      }
+      set scan_port [driver $scan]
+      set select_port [driver $select]
+      if {[string match *dbBTerm $scan_port] && [regexp {^scan_clk(\d)$} [$scan_port getName]  -> g] &&
+          [string match *dbBTerm $select_port] && [$select_port getName] eq "test_mode"} {
+        return $g
+      }
+      return -1
+    }
+    if {[is_repeater $master] || [string match sg13g2_inv_* [$master getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return -1
+    }
+  }
+  return -1
+}
+
+# Down from a net through repeaters to the scan inputs and ports it feeds.
+proc scan_loads {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads $iterm
+      } elseif {[is_repeater [$inst getMaster]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set scan_flops {}
+set gates {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdfrbp* $master]} {
+    lappend scan_flops $inst
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+if {[llength $scan_flops] == 0} {
+  stop "no scan flops in $layout"
+}
+
+# SCAN CHAINS
+array set chain_of {}
+set lengths {}
+set chain_faults {}
+set group_faults {}
+set end_faults {}
+for {set n 0} {$n < $target_chains} {incr n} {
+  set port [$block findBTerm "scan_in\[$n\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$n\] is not connected"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last NULL
+  while 1 {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $n splits or stops after $length flops ([llength $loads] loads)"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match *dbBTerm $load]} {
+      if {[$load getName] ne "scan_out\[$n\]"} {
+        lappend chain_faults "chain $n ends on [$load getName]"
+      }
+      break
+    }
+    set flop [$load getInst]
+    if {[info exists chain_of([$flop getName])]} {
+      lappend chain_faults "chain $n meets [$flop getName] a second time"
+      break
+    }
+    set chain_of([$flop getName]) $n
+    incr length
+    set last $flop
+    if {[clock_group [$flop findITerm CLK]] != $n / 2} {
+      lappend group_faults "[$flop getName] on chain $n is not clocked by group [expr {$n / 2}]"
+    }
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $n stops at [$flop getName], whose Q is open"
+      break
+    }
+  }
+  if {$last ne "NULL" && [regexp {u_rst_(core|cfg)\.meta_n} [$last getName]]} {
+    lappend end_faults "chain $n ends on [$last getName]"
+  }
+  lappend lengths $length
+}
+set off_chain [expr {[llength $scan_flops] - [array size chain_of]}]
+if {$off_chain > 0} {
+  lappend chain_faults "$off_chain of [llength $scan_flops] scan flops on no chain"
+}
+result scan_chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? \
+  "[llength $chain_faults] faults, first [lindex $chain_faults 0]" : \
+  "$target_chains chains hold all [llength $scan_flops] scan flops, lengths [join $lengths {, }]"}]
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set balance [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+result chain_balance [expr {$shortest > 0 && $balance <= $target_balance}] \
+  [format "longest %d, shortest %d, %.2f%%, limit %.0f%%" $longest $shortest $balance $target_balance]
+result chain_groups [expr {[llength $group_faults] == 0}] [expr {[llength $group_faults] ? \
+  "[llength $group_faults] faults, first [lindex $group_faults 0]" : "every chain n is clocked by group n/2 alone"}]
+result chain_ends [expr {[llength $end_faults] == 0}] [expr {[llength $end_faults] ? \
+  [join $end_faults "; "] : "no chain ends on a synchronizer's first stage"}]
+
+# GROUP CLOCKS
+# Every clock sink must hang below a group mux, so that each mode clocks it.
+set clock_faults {}
+set sinks 0
+foreach inst [concat $scan_flops $gates] {
+  incr sinks
+  if {[clock_group [$inst findITerm CLK]] < 0} {
+    lappend clock_faults "[$inst getName]/CLK"
+  }
+}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[regexp {CLK$} [[$iterm getMTerm] getName]]} {
+      incr sinks
+      if {[clock_group $iterm] < 0} {
+        lappend clock_faults "[$macro getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+result group_clocks [expr {[llength $clock_faults] == 0}] [expr {[llength $clock_faults] ? \
+  "[llength $clock_faults] sinks below no group mux, first [lindex $clock_faults 0]" : "$sinks clock sinks below group muxes"}]
+
+# SCAN ENABLE
+set enable_faults {}
+foreach inst [concat $scan_flops $gates] {
+  set net [[$inst findITerm SCE] getNet]
+  set reached 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    if {[string match *dbBTerm $source]} {
+      set reached [expr {[$source getName] eq "scan_en"}]
+      break
+    }
+    if {![is_repeater [[$source getInst] getMaster]]} {
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  if {!$reached} {
+    lappend enable_faults "[$inst getName]/SCE"
+  }
+}
+result scan_enable [expr {[llength $enable_faults] == 0}] [expr {[llength $enable_faults] ? \
+  "[llength $enable_faults] test enables not on scan_en, first [lindex $enable_faults 0]" : \
+  "[llength $scan_flops] scan flops and [llength $gates] clock gates take scan_en"}]
+
+# VERDICT
+if {$failures > 0} {
+  puts "check_floorplan: failed $failures checks on $layout"
+  exit 1
+}
+puts "check_floorplan: every check passed on $layout"
+exit 0
