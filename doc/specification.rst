@@ -98,10 +98,12 @@ and ``out_ready`` are high.
 Latency
 ~~~~~~~
 
-A beat accepted on edge k is presented on ``out_valid`` from edge k + 8
-when ``out_ready`` has been high since acceptance. This is the beat
-latency; the direct path adds a group delay of D samples of the chain on
-top of it.
+The path holds eight registers, port to port. A beat accepted on edge k
+is loaded into the output register on edge k + 7, so with ``out_ready``
+high from acceptance a sink takes it on edge k + 8. This beat latency of
+8 cycles is measured only for beats with ``out_ready`` high from
+acceptance to exit. The direct path adds a group delay of D samples of
+the chain on top of it.
 
 Flow control
 ~~~~~~~~~~~~

@@ -1,0 +1,184 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work, and a second set
+of cases was raised against the plan and the requirements later. Each
+row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Bench runs are named
+by their ``+test`` plusarg (see the verification plan). A run marked
+"after the first full pass" exists only once the routed layout does.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Averaging length 1 at the largest step: the next capture started
+       while the update ran, taps went live a snapshot late and the image
+       oscillated with a period of six updates.
+     - serious
+     - The update runs and the taps are committed before the next
+       capture, which takes only beats whose tap selection came after the
+       commit (an epoch bit travels with each beat).
+     - bench ``stepmax`` (S = 0, L = 0: image does not fall back between
+       periods, taps within the model's bounds); model case ``stepmax``
+   * - R2
+     - A full-scale tone wrapped the 16-bit bin powers within 2 to 4
+       snapshots.
+     - serious
+     - Every FFT stage halves, samples enter as 16-bit words shifted left
+       by 3, products are rounded and shifted right by 6, at most 2^8
+       snapshots a period; 32-bit sums cannot wrap.
+     - bench ``fullscale`` (L = 8) against the model's bounds; model case
+       ``fullscale`` gives the accumulator peak
+   * - R3
+     - Three cycles of ``out_ready`` low kept three beats in the FIFO for
+       good, so every later beat took 11 cycles.
+     - serious
+     - ``in_ready`` is high only while 8 or fewer beats are in flight, so
+       each stalled cycle refuses one beat and later beats return to 8
+       cycles.
+     - bench ``stalls``
+   * - R4
+     - ``mbist_start`` during the statistics pass corrupted the
+       accumulators and the next update committed bad taps.
+     - serious
+     - BIST takes the memories only at a snapshot boundary (a capture is
+       abandoned), with every enable low one cycle around each
+       ``BIST_EN`` edge, keeps the taps and starts a new period after.
+     - bench ``bist_mid``
+   * - R5
+     - In shift mode, functional paths between groups had 6.25 ns less
+       0.75 ns and missed by 1.3 to 2.8 ns, because the scan flop's D
+       checks ignore the scan enable.
+     - serious
+     - The shift SDC removes setup, and only setup, between different
+       scan clocks, with its reason; hold stays timed.
+     - shift-mode timing in sign-off (after the first full pass); chain
+       flush simulation at 40 MHz with the stagger (after the first full
+       pass)
+   * - R6
+     - A reset of one domain alone made false events, changed registers
+       between the other domain's edges, or let AXI write core state in
+       reset.
+     - serious
+     - Each reset is asserted and released on its own clock, each domain
+       sees the other's reset state, ignores its commands during it and
+       realigns toggles on release; core-owned registers answer SLVERR
+       while the core is in reset.
+     - bench ``resets``
+   * - R7
+     - SRAM ``DIN`` and ``BM`` need about 1.0 ns of hold at the slow
+       corner; a branch 0.6 ns early left -0.2 ns on hundreds of pins.
+     - serious
+     - The SRAM clock branch is 0.9 to 1.0 ns early, with a slew limit at
+       the SRAM clock pins.
+     - hold report on SRAM pins after the tree and the hold-buffer area
+       script against 8% (after the first full pass)
+   * - R8
+     - ``rst_cfg_n`` was timed against ``clk_core``.
+     - minor
+     - Both reset ports are asynchronous, bounded by ``set_max_delay``.
+     - sign-off ``constrained`` and ``crossings``
+   * - R9
+     - Scan clocks at the south and the core clock at the north
+       unbalanced the shared trees in capture mode.
+     - minor
+     - ``clk_core`` enters beside the scan clocks at the south centre;
+       the group muxes sit at the regions' inner corners.
+     - floorplan check (pin sides); capture-mode hold in sign-off (after
+       the first full pass)
+   * - R10
+     - A capture waited for ever on a silent chain.
+     - minor
+     - ``CHAIN_EN`` masks chains.
+     - bench ``axi`` (masked chain)
+   * - R11
+     - 16-bit taps froze the update at small steps.
+     - minor
+     - The update keeps 24-bit working taps.
+     - bench ``workload`` and model case ``mismatch``
+   * - R12
+     - The direct-path delay D was outside the latency figure; pair 0
+       entered the update.
+     - minor
+     - Latency is the beat latency, with D stated beside it; pair 0 is
+       left out of the update.
+     - bench ``stalls`` and ``workload`` (latency), model
+   * - R13
+     - The die, inset and rows did not close.
+     - minor
+     - Trial die 2,450 by 1,633 um, insets 40 and 10 um, rows and
+       channels recomputed in the implementation plan.
+     - floorplan check in CI
+   * - R14
+     - The farthest sink is about 2.6 mm from its port, which leaves
+       little under the 3.0 ns insertion limit.
+     - minor
+     - A trial tree at the placed stage and a strong Metal5 trunk.
+     - trial tree run at the placed stage
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A wideband signal at -24 dBFS gives bin powers near 64; shifting
+       products right by 8 truncated them to 0 and biased the
+       correlations negative, so the update moved the wrong way.
+     - serious
+     - Samples enter the FFT shifted left by 3, each stage rounds, and
+       products are rounded and shifted right by 6.
+     - model case ``mismatch`` (wideband tones at moderate level) and
+       bench ``workload``
+   * - S2
+     - A chain enabled in mid-period accumulated onto stale sums.
+     - serious
+     - A chain switched on joins at the next period; one switched off
+       leaves at once and is left out of the update.
+     - bench ``axi`` (mask changes mid-period)
+   * - S3
+     - With no input traffic a capture never ended, so BIST never
+       started.
+     - serious
+     - ``mbist_start`` abandons a capture in progress.
+     - bench ``bist`` (``in_valid`` low from reset, stream stopped
+       mid-capture)
+   * - S4
+     - No gap was specified between the last staggered shift edge and
+       the capture pulse, so group-3 paths had 6.25 ns.
+     - serious
+     - The tester leaves one idle 25 ns period with ``scan_en`` settled
+       before and after the capture pulse.
+     - specification (Test modes); chain flush simulation uses the
+       sequence (after the first full pass)
+   * - S5
+     - Logic between the last flop and the SRAM inputs (the accumulator
+       adders) was seen by neither scan nor BIST.
+     - serious
+     - The SRAM wrappers fold every functional macro input into eight
+       observation flops per port, clocked only in test modes.
+     - scan shift and capture simulation (after the first full pass)
+   * - S6
+     - One stalled output cycle blocked the input for about eight
+       cycles, halving throughput at one stall in 16.
+     - serious
+     - ``in_ready`` counts beats in flight, so each stalled cycle refuses
+       exactly one beat.
+     - bench ``stalls`` (isolated one-cycle stalls)

@@ -1,0 +1,230 @@
+Eelpout-IQC implementation plan
+===============================
+
+The block is one flat level with ten two-port SRAMs that carry most of
+its area. The floorplan follows the data flow: samples cross the block
+from the west pins to the east pins in an upper logic band, the capture
+buffers and FFT banks face that band, and the accumulators face a lower
+band that holds the statistics, the tap update, the analyzer control and
+the BIST sequencer. Function, formats and modes are in the Eelpout-IQC
+specification; this note derives the sizes, the floorplan, the clocking
+and the power grid.
+
+Outline
+-------
+
+We size the core at 53% utilization, counted as standard cells (no fill)
+plus macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - 256x32 macro
+     - 702.83 x 136.97 um, 96,267 um2
+     - kit LEF
+   * - 512x32 macro
+     - 685.49 x 219.77 um, 150,650 um2
+     - kit LEF
+   * - macro area
+     - 1,180,200 um2
+     - 6 x 96,267 + 4 x 150,650
+   * - standard cells after the tree and repairs
+     - 0.82 mm2 expected
+     - about 32,000 logic cells, scan flops at 63.5 um2
+   * - core
+     - 2,430 x 1,553 um = 3.77 mm2
+     - (1,180,200 + 820,000) / 0.53, at 1.5 to 1
+   * - die
+     - 2,450 x 1,633 um
+     - core inset 40 um north and south, 10 um east and west
+
+The north and south insets carry the supply taps and the TopMetal1 edge
+bars. This outline is the trial one. At RTL freeze it is recomputed from
+the first routed cell area and then held.
+
+Macro rows
+----------
+
+Every macro has its pins on one long edge, on Metal2 (the bottom edge in
+R0). We place four rows so that each pin edge faces a logic band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - macros, west to east
+     - orientation
+     - pins face
+     - core y (um, from the core's bottom edge)
+   * - N
+     - ``cap_buf0``, ``cap_buf1``, ``cap_buf2``
+     - R0
+     - south, band 1
+     - 1,416.0 to 1,553.0
+   * - M1
+     - ``cap_buf3``, ``fft_bank0``, ``fft_bank1``
+     - MX
+     - north, band 1
+     - 864.2 to 1,001.2
+   * - M2
+     - ``acc_re``, ``acc_im``
+     - R0
+     - south, band 2
+     - 634.5 to 854.2
+   * - S
+     - ``acc_up``, ``acc_lo``
+     - MX
+     - north, band 2
+     - 0 to 219.8
+
+* Rows N and M1 hold three 256x32 macros (2,108.5 um). The outer two sit
+  flush with the core's east and west edges, which leaves two channels of
+  160.7 um for the AXI wires and the band-to-band crossing.
+* Rows M2 and S hold two 512x32 macros each, flush with the core's edges,
+  which leaves a centre gap of 1,059 um. The gap joins the two bands and
+  brings in the test ports and the clocks.
+* Rows M1 and M2 stand back to back, 10 um apart, because neither has
+  pins on that side.
+* Each band is then (1,553 - 2 x 136.97 - 2 x 219.77 - 10) / 2 = 414.7 um
+  tall.
+* Halos are 20 um to start.
+
+Placement regions
+-----------------
+
+Band 1 holds the real-time spine (input stage, corrector, output stage)
+from the west pins to the east pins, with the capture unit and the FFT.
+Band 2 and the centre gap hold the statistics, the tap update, the
+analyzer control and the BIST sequencer. The configuration domain sits in
+band 1 at the mouths of the north channels. The placer is left free
+inside these limits, since the pins and the macro pin edges already pull
+each unit into its band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - placement
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_data``, ``in_chain``
+     - along band 1
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_data``, ``out_chain``
+     - along band 1
+   * - north
+     - ``s_axi_*``, ``clk_cfg``, ``rst_cfg_n``
+     - in the two channel mouths, ``clk_cfg`` at the centre of its group
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``scan_clk0`` to ``scan_clk3``
+     - side by side at the centre
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - in the centre gap, beside the clocks
+
+Pins use Metal2 to Metal5, on the manufacturing grid.
+
+Clocking
+--------
+
+``clk_core`` and the four scan clocks enter side by side at the south
+centre. The scan stage splits the placed scan flops into four regions of
+equal count (first at the median x, then each half at its median y) and
+puts one clock mux per functional clock of a region at the region's
+corner nearest the die centre, selecting ``scan_clkg`` when ``test_mode``
+is high. Every clock sink, SRAM clock pins included, lies below such a
+mux, so the trees below the muxes serve all three modes with the same
+skew, and the functional and scan trunks run together from the south
+centre to each mux.
+
+``clk_cfg`` enters at the north centre beside the AXI pins. Its tree is
+padded to within 0.1 ns of the core tree, because paths between the two
+domains are timed as synchronous paths with one core period.
+
+Insertion delay is at most 3.0 ns at the slow corner on every clock. The
+farthest sink is about 2.6 mm of wire from its port (the north-west
+corner of band 1 from the south centre), so we build a trial tree at the
+placed stage and use a strong trunk on Metal5.
+
+The SRAM clock pins are taken from an earlier branch, 0.9 to 1.0 ns ahead
+of the register leaves, with a slew limit at those pins. The macros'
+hold requirement at the slow corner is about 1.0 ns on ``DIN`` and ``BM``
+and 0.9 ns on ``ADDR`` at ordinary slews, so the early branch covers
+about 3,000 input pins without hold buffers and also gives the read
+path its margin.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - register to register, core
+     - 8.333 ns
+     - less 0.25 ns uncertainty and 5% derate on each side
+   * - SRAM read to register (512x32)
+     - about 0.8 ns of wire, 1.7 ns with the early SRAM clock
+     - 8.333 - 6.56 x 1.05 - 0.25 - setup
+   * - SRAM read to register (256x32)
+     - about 2.1 ns, 3.0 ns with the early SRAM clock
+     - 8.333 - 5.26 x 1.05 - 0.25 - setup
+   * - SRAM input hold, slow corner
+     - about 1.0 ns required
+     - met by the 0.9 to 1.0 ns early branch
+   * - decimator inputs
+     - 8.333 - 3.3 = 5.0 ns inside the block
+     - input register at the west pins
+   * - channel filter outputs
+     - 8.333 - 3.75 = 4.6 ns inside the block
+     - output register at the east pins
+   * - AXI4-Lite
+     - 16.666 - 9.2 = 7.5 ns inside the block
+     - registered readies and responses
+   * - scan ports, shift and capture
+     - 25 - 10 = 15 ns inside the block
+     - 
+   * - shift, between groups
+     - setup removed, hold timed
+     - no chain crosses a group
+   * - insertion delay
+     - 3.0 ns, every clock
+     - cfg tree within 0.1 ns of the core tree
+   * - placed timing, slow corner
+     - worst slack within 5% of the period (-0.42 ns)
+     - before the flow goes on to the tree
+   * - hold buffers
+     - under 8% of cell area, over all modes
+     - 
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps. The Metal5 straps also cross the SRAMs' Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) through a macro grid. Signals
+stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+The block's supply pins are only the six taps per net that the chip
+feeds through TopMetal2: TopMetal1 squares of 30 um on the die edge, VDD
+centred at x = W/6 - 40, W/2 - 40 and 5W/6 - 40 um (368, 1,185 and
+2,002 um for W = 2,450) and VSS at the same sites plus 40 um, on the
+north and south edges. TopMetal1 bars along the north and south edges,
+inside the 40 um insets, spread each tap's current across its third of
+the width.
+
+We expect 60 to 90 mW at full load, that is 50 to 75 mA, or 4 to 6 mA a
+tap. The drop limit of 2% at 1.25 times full-load power is 1.6% of 1.2 V
+(19 mV) at the measured full-load power, which is what sign-off runs.
+The shift-mode drop, with every chain shifting random data at 40 MHz, is
+measured by our own script against 2%. The chip's own grid adds its drop
+to ours, so these figures are the block's share of the chip budget.
