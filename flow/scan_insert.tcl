@@ -343,6 +343,7 @@ foreach g {0 1 2 3} {
     lassign [clear_of_macros [expr {$corner_x + 6.0 * $step_x}] [expr {$corner_y + (2.0 + $offset) * $step_y}]] x y
     $mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $mux setPlacementStatus PLACED
+    $mux setDoNotTouch 1
     set offset [expr {$offset + 3.78}]
     set group_clock_net($port,$g) $net
     lappend mux_report [format "%-26s group %d  at (%.1f, %.1f) um, corner (%.1f, %.1f)" \

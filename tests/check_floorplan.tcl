@@ -373,32 +373,51 @@ proc is_repeater {master} {
   return [regexp {^sg13g2_(buf_|dlygate)} [$master getName]]
 }
 
-# Up a clock pin through tree buffers, inverters and clock gates to the
-# group mux, whose A1 input names the group.
+# Up from a net through repeaters to the port that drives it. Repair builds
+# buffer chains hundreds of cells long on scan_en, so no depth is assumed.
+proc source_port {net} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return ""
+    }
+    if {[string match *dbBTerm $source]} {
+      return [$source getName]
+    }
+    set inst [$source getInst]
+    if {![is_repeater [$inst getMaster]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Up a clock pin through tree buffers and clock gates to the group mux,
+# which must select scan_clkg with test_mode over a functional clock.
 proc clock_group {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
     set source [driver $net]
     if {$source eq "NULL" || [string match *dbBTerm $source]} {
       return -1
     }
     set inst [$source getInst]
     set master [$inst getMaster]
-    if {[$master getName] eq "sg13g2_mux2_2"} {
-      set scan [[$inst findITerm A1] getNet]
-      set select [[$inst findITerm S] getNet]
-      if {$scan eq "NULL" || $select eq "NULL"} {
-        return -1
-      }
-      set scan_port [driver $scan]
-      set select_port [driver $select]
-      if {[string match *dbBTerm $scan_port] && [regexp {^scan_clk(\d)$} [$scan_port getName]  -> g] &&
-          [string match *dbBTerm $select_port] && [$select_port getName] eq "test_mode"} {
+    if {[string match sg13g2_mux2_* [$master getName]]} {
+      set functional [source_port [[$inst findITerm A0] getNet]]
+      set scan [source_port [[$inst findITerm A1] getNet]]
+      set select [source_port [[$inst findITerm S] getNet]]
+      if {$functional in {clk_core clk_cfg} && [regexp {^scan_clk(\d)$} $scan -> g] && $select eq "test_mode"} {
         return $g
       }
       return -1
     }
-    if {[is_repeater $master] || [string match sg13g2_inv_* [$master getName]]} {
+    if {[is_repeater $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
       set net [[$inst findITerm CLK] getNet]
@@ -548,22 +567,7 @@ result group_clocks [expr {[llength $clock_faults] == 0}] [expr {[llength $clock
 # SCAN ENABLE
 set enable_faults {}
 foreach inst [concat $scan_flops $gates] {
-  set net [[$inst findITerm SCE] getNet]
-  set reached 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set source [driver $net]
-    if {$source eq "NULL"} {
-      break
-    }
-    if {[string match *dbBTerm $source]} {
-      set reached [expr {[$source getName] eq "scan_en"}]
-      break
-    }
-    if {![is_repeater [[$source getInst] getMaster]]} {
-      break
-    }
-    set net [[[$source getInst] findITerm A] getNet]
-  }
+  set reached [expr {[source_port [[$inst findITerm SCE] getNet]] eq "scan_en"}]
   if {!$reached} {
     lappend enable_faults "[$inst getName]/SCE"
   }
