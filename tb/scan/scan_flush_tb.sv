@@ -118,13 +118,14 @@ module scan_flush_tb;
 
         longest = 0;
         for (int n = 0; n < CHAINS; n++) begin
-            expected[n] = -1;
-            void'($value$plusargs($sformatf("length%0d=%%d", n), expected[n]));
+            if (!$value$plusargs($sformatf("length%0d=%%d", n), expected[n])) begin
+                $fatal(1, "no +length%0d: the bench needs the chain lengths that the scan stage wrote", n);
+            end
             if (expected[n] > longest) begin
                 longest = expected[n];
             end
         end
-        cycles = longest > 0 ? 2 * longest + 64 : MAX_CYCLES;
+        cycles = 2 * longest + 64;
         if (cycles > MAX_CYCLES) begin
             $fatal(1, "a chain of %0d flops is longer than the bench can hold", longest);
         end
@@ -144,7 +145,7 @@ module scan_flush_tb;
             if (length < 0) begin
                 $error("chain %0d: scan_out[%0d] never repeats scan_in[%0d]", n, n, n);
                 failures++;
-            end else if (expected[n] >= 0 && length != expected[n]) begin
+            end else if (length != expected[n]) begin
                 $error("chain %0d: %0d flops shifted, the scan stage reports %0d", n, length, expected[n]);
                 failures++;
             end
