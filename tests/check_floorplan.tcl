@@ -24,9 +24,8 @@ proc stop {detail} {
 }
 
 # TARGETS
-# The floorplan and scan figures of the implementation plan. The outline may
-# be recomputed at RTL freeze, so the die is held to its aspect ratio and
-# the settings rather than to the trial size.
+# The outline may be recomputed at RTL freeze, so the die is held to its
+# aspect ratio and to the settings rather than to the trial size.
 set target_aspect 1.5
 set target_utilization 0.53
 set target_inset {north 40.0 south 40.0 east 10.0 west 10.0}

@@ -3,8 +3,6 @@ set case_dir $::env(FLOORPLAN_CASE_DIR)
 file mkdir $case_dir
 
 # SETTINGS
-# Each case reads the flow's own settings, and a few cases override one
-# value in a settings file of their own.
 set settings $case_dir/$case.settings.tcl
 set out [open $settings w]
 puts $out "source [file normalize flow/settings.tcl]"
@@ -166,8 +164,6 @@ proc place {name x y orient status} {
 }
 
 # MACROS
-# Rows as the settings give them: the outer macros flush with the core's
-# edges, the middle one centred, rows M1 and M2 back to back.
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -203,8 +199,6 @@ foreach {row names orient} $macro_rows {
 }
 
 # CELLS
-# Groups sit in the two logic bands, west and east, and the muxes at the
-# die centre between rows M2 and S.
 set centre_x [expr {$die_width / 2.0}]
 set band_2 [expr {$core_y0 + 219.77 + $band / 2.0}]
 set band_1 [expr {$row_y(N) - $band / 2.0}]
