@@ -95,6 +95,7 @@ for {set i 0} {$i < [llength $enable_nets]} {incr i} {
 }
 
 set gates 0
+set enabled 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -105,11 +106,13 @@ foreach inst [$block getInsts] {
     set found [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
     puts "ERROR: clock gate [$inst getName] takes $found on SCE, not scan_en"
     incr failures
+  } else {
+    incr enabled
   }
 }
 
 # REPORT
-puts "scan_replace: $swapped flops swapped, $scan_flops scan flops, $gates clock gates on scan_en"
+puts "scan_replace: $swapped flops swapped, $scan_flops scan flops, $enabled of $gates clock gates on scan_en"
 if {$failures > 0} {
   puts "ERROR: scan_replace found $failures faults"
   exit 1
