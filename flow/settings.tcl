@@ -1,0 +1,95 @@
+# KIT AND PLATFORM
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_names {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_lefs [lmap name $macro_names { string cat $kit_dir/sg13g2_sram/lef/$name.lef }]
+
+set slow_cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slow_macro_libs [lmap name $macro_names { string cat $kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }]
+set rc_script $platform_dir/setRC.tcl
+
+# CELL CHOICE
+# Flops are mapped to one plain cell so that the scan swap after the
+# floorplan has exactly one twin to put in. Latches, three-state drivers,
+# delay cells and the physical-only cells stay out of synthesis and repair.
+set flop_cell sg13g2_dfrbpq_1
+set scan_flop_cell sg13g2_sdfrbpq_1
+set dont_use_cells {
+    sg13g2_sdf*
+    sg13g2_dfrbp_*
+    sg13g2_dfrbpq_2
+    sg13g2_dlh*
+    sg13g2_dll*
+    sg13g2_lgcp_1
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+    sg13g2_dlygate*
+    sg13g2_sighold
+    sg13g2_antennanp
+    sg13g2_fill_*
+    sg13g2_decap_*
+}
+
+# FLOORPLAN
+set die_width 2450.0
+set die_height 1633.0
+set core_inset_north 40.0      ;# room for the supply taps and edge bars
+set core_inset_south 40.0
+set core_inset_east 10.0
+set core_inset_west 10.0
+set site_name CoreSite
+set track_pitch_x 0.48         ;# the cells' pin grid, not the platform's tracks
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set macro_halo 20.0
+set back_to_back_gap 10.0      ;# rows M1 and M2 have no pins on the facing edges
+
+# Rows from north to south: name, instances west to east, orientation.
+# The macros' signal pins lie on their bottom edge, so R0 faces them south
+# and MX north, each into its logic band.
+set macro_rows {
+    N  {cap_buf0 cap_buf1 cap_buf2} R0
+    M1 {cap_buf3 fft_bank0 fft_bank1} MX
+    M2 {acc_re acc_im} R0
+    S  {acc_up acc_lo} MX
+}
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set clock_pin_layer Metal4
+set clock_pin_pitch 10.0       ;# between the side-by-side clock and reset pins
+set clock_pin_size {0.8 2.0}
+
+# POWER GRID
+set rail_width 0.44
+set metal5_strap_width 2.2
+set metal5_strap_pitch 75.6    ;# twenty rows
+set metal5_strap_offset 20.79
+set macro_strap_width 2.2
+set macro_strap_pitch 25.2
+set macro_strap_offset 6.3
+set top_strap_width 6.0
+set top_strap_pitch 75.6
+set top_strap_offset 18.9
+set rail_via_columns 4
+set tap_size 30.0
+set tap_pitch 40.0             ;# VSS tap centre east of its VDD tap
+set edge_bar_width 20.0
+set edge_bar_gap 4.0           ;# core edge to bar, and between neighbouring bars
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8       ;# the kit's fanout limit binds the tree too
+set clock_cluster_diameter 60
+set insertion_limit 3.0

@@ -1,0 +1,158 @@
+DESIGN_TOP ?= eelpout_iqc
+CONJ_TAPS ?= 4
+SYNTH_DIR ?= build/synth
+LAYOUT_DIR ?= build/layout
+IMAGE_FILE ?= runs/eelpout_iqc_placed.png
+
+# RTL
+# design.json lists the sources; modules it leaves out are found by name in
+# the RTL folders. EXTRA_RTL_DIRS takes trial stubs, which never land.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_DIRS ?= $(sort $(patsubst %/,%,$(dir $(wildcard rtl/*/*.v))))
+EXTRA_RTL_DIRS ?=
+RTL_SOURCES = $(RTL_FILES) $(wildcard $(addsuffix /*.v,$(RTL_DIRS) $(EXTRA_RTL_DIRS)))
+
+include tools/tools.mk
+
+export DESIGN_TOP CONJ_TAPS SYNTH_DIR LAYOUT_DIR IMAGE_FILE
+export RTL_FILES
+export RTL_LIBRARY_DIRS = $(RTL_DIRS) $(EXTRA_RTL_DIRS)
+
+FLOW_SETTINGS = flow/settings.tcl flow/checks.tcl
+FLOW_SDC = constraints/func.sdc constraints/environment.sdc
+SCAN_REPLACE_SCRIPT := $(wildcard flow/scan_replace.tcl)
+SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
+SCAN_HELPERS := $(filter-out flow/scan_replace.tcl flow/scan_insert.tcl,$(wildcard flow/scan_*.tcl))
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn place placed trial_cts image FORCE
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/3_pdn.odb
+place: $(LAYOUT_DIR)/4_gpl.odb
+placed: $(LAYOUT_DIR)/reports/6_placed_summary.rpt
+trial_cts: $(LAYOUT_DIR)/trial_cts/trial_cts.odb
+image: $(IMAGE_FILE)
+
+# CONTENT STAMPS
+# build/ outlives a checkout, whose files are all new by date, so a stage
+# is redone when the content of its inputs changes: each stamp is rewritten
+# only when the hashes of its files or its settings differ.
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(stamp_words)'; sha256sum $(stamp_files); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run_stage,SCRIPT,STAGE)
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@echo "layout stage $(2): $(1)"
+	@start=$$(date +%s); \
+	if $(call layout_cmd,$(1),$(2)) > $(LAYOUT_DIR)/logs/$(2).log 2>&1; then \
+		echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/logs/run_times.txt; \
+	else \
+		status=$$?; tail -n 25 $(LAYOUT_DIR)/logs/$(2).log; \
+		echo "layout stage $(2) failed with $$status, log in $(LAYOUT_DIR)/logs/$(2).log"; \
+		exit $$status; \
+	fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.inputs: stamp_files = $(SYNTH_SCRIPT) $(FLOW_SETTINGS) $(FLOW_SDC) design.json $(sort $(RTL_SOURCES))
+$(SYNTH_DIR)/synth.inputs: stamp_words = $(SYNTH_VERSION) $(DESIGN_TOP) CONJ_TAPS=$(CONJ_TAPS) $(RTL_LIBRARY_DIRS)
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.inputs
+	@echo "synthesis: $(DESIGN_TOP), CONJ_TAPS=$(CONJ_TAPS)"
+	@start=$$(date +%s); \
+	if $(synth_cmd) > $(SYNTH_DIR)/synth.log 2>&1; then \
+		echo "synth $$(( $$(date +%s) - start )) s"; cat $(SYNTH_DIR)/cell_count.rpt; \
+	else \
+		status=$$?; tail -n 25 $(SYNTH_DIR)/synth.log; exit $$status; \
+	fi
+
+# FLOORPLAN
+$(LAYOUT_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v
+$(LAYOUT_DIR)/1_floorplan.inputs: stamp_files = flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(SYNTH_DIR)/$(DESIGN_TOP).v
+$(LAYOUT_DIR)/1_floorplan.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+# SCAN REPLACEMENT
+$(LAYOUT_DIR)/2_scan_replace.inputs: $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_scan_replace.inputs: stamp_files = $(SCAN_REPLACE_SCRIPT) $(SCAN_HELPERS) $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_scan_replace.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/2_scan_replace.odb: $(LAYOUT_DIR)/2_scan_replace.inputs
+ifneq ($(SCAN_REPLACE_SCRIPT),)
+	$(call run_stage,$(SCAN_REPLACE_SCRIPT),2_scan_replace)
+else
+	@echo "scan replacement skipped: flow/scan_replace.tcl is not in the tree"
+	cp $(LAYOUT_DIR)/1_floorplan.odb $@
+endif
+
+# POWER GRID
+$(LAYOUT_DIR)/3_pdn.inputs: $(LAYOUT_DIR)/2_scan_replace.odb
+$(LAYOUT_DIR)/3_pdn.inputs: stamp_files = flow/pdn.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/2_scan_replace.odb
+$(LAYOUT_DIR)/3_pdn.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/3_pdn.inputs
+	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+# GLOBAL PLACEMENT
+# The CI run stops here. The stage fails on an unconstrained endpoint, a
+# constraint that names nothing, a misplaced macro or an open supply.
+$(LAYOUT_DIR)/4_gpl.inputs: $(LAYOUT_DIR)/3_pdn.odb
+$(LAYOUT_DIR)/4_gpl.inputs: stamp_files = flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/3_pdn.odb
+$(LAYOUT_DIR)/4_gpl.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/4_gpl.inputs
+	$(call run_stage,flow/place.tcl,4_gpl)
+
+# SCAN INSERTION
+$(LAYOUT_DIR)/5_scan.inputs: $(LAYOUT_DIR)/4_gpl.odb
+$(LAYOUT_DIR)/5_scan.inputs: stamp_files = $(SCAN_INSERT_SCRIPT) $(SCAN_HELPERS) $(LAYOUT_DIR)/4_gpl.odb
+$(LAYOUT_DIR)/5_scan.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/5_scan.odb: $(LAYOUT_DIR)/5_scan.inputs
+ifneq ($(SCAN_INSERT_SCRIPT),)
+	$(call run_stage,$(SCAN_INSERT_SCRIPT),5_scan)
+else
+	@echo "scan insertion skipped: flow/scan_insert.tcl is not in the tree"
+	cp $(LAYOUT_DIR)/4_gpl.odb $@
+endif
+
+# DETAILED PLACEMENT
+$(LAYOUT_DIR)/6_placed.inputs: $(LAYOUT_DIR)/5_scan.odb
+$(LAYOUT_DIR)/6_placed.inputs: stamp_files = flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/5_scan.odb
+$(LAYOUT_DIR)/6_placed.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/6_placed.def &: $(LAYOUT_DIR)/6_placed.inputs
+	$(call run_stage,flow/detail_place.tcl,6_placed)
+
+$(LAYOUT_DIR)/6_report.inputs: $(LAYOUT_DIR)/6_placed.odb
+$(LAYOUT_DIR)/6_report.inputs: stamp_files = flow/report_placed.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/6_placed.odb
+$(LAYOUT_DIR)/6_report.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/reports/6_placed_summary.rpt: $(LAYOUT_DIR)/6_report.inputs
+	$(call run_stage,flow/report_placed.tcl,6_report)
+	@cat $@
+
+# TRIAL CLOCK TREE
+$(LAYOUT_DIR)/trial_cts.inputs: $(LAYOUT_DIR)/6_placed.odb
+$(LAYOUT_DIR)/trial_cts.inputs: stamp_files = flow/trial_cts.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/6_placed.odb
+$(LAYOUT_DIR)/trial_cts.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/trial_cts/trial_cts.odb: $(LAYOUT_DIR)/trial_cts.inputs
+	$(call run_stage,flow/trial_cts.tcl,trial_cts)
+	@cat $(LAYOUT_DIR)/trial_cts/insertion_delay.rpt
+
+# PICTURE
+$(LAYOUT_DIR)/image.inputs: $(LAYOUT_DIR)/6_placed.def
+$(LAYOUT_DIR)/image.inputs: stamp_files = flow/image.tcl flow/settings.tcl $(LAYOUT_DIR)/6_placed.def
+$(LAYOUT_DIR)/image.inputs: stamp_words = $(IMAGE_VERSION) $(IMAGE_FILE)
+
+$(IMAGE_FILE): $(LAYOUT_DIR)/image.inputs
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	$(image_cmd) flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -n 25 $(LAYOUT_DIR)/logs/image.log; exit 1; }
