@@ -25,15 +25,17 @@ source constraints/environment.sdc
 source constraints/test_ports.sdc
 
 # BETWEEN GROUPS
-# Setup only is removed between different scan clocks. No chain crosses a
-# group, so every shift path between groups is a functional path, and in
-# shift it carries nothing that is captured: scan_en selects the scan
-# input of every flop and opens every clock gate, and the memory enables
-# are held low. Hold stays timed between the groups.
+# The stagger is not timed for setup between different scan clocks. No
+# chain crosses a group, so every shift path between groups is a
+# functional path, and in shift it carries nothing that is captured:
+# scan_en selects the scan input of every flop and opens every clock gate,
+# and the memory enables are held low. A false path would leave these paths
+# with no bound at all, so each is held to one scan period from its launch
+# instead. Hold stays timed between the groups, stagger included.
 foreach launch {0 1 2 3} {
     foreach capture {0 1 2 3} {
         if {$launch != $capture} {
-            set_false_path -setup -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+            set_max_delay -ignore_clock_latency 25.0 -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
         }
     }
 }
