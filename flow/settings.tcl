@@ -1,13 +1,16 @@
 # KIT AND PLATFORM
+# The standard cells' views are the flow platform's, which sign-off reads
+# too: its technology LEF names the TopMetal1 via rules differently from
+# the kit's own, so a DEF made with the other would not read back.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_names {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 set macro_lefs [lmap name $macro_names { string cat $kit_dir/sg13g2_sram/lef/$name.lef }]
 
-set slow_cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set slow_macro_libs [lmap name $macro_names { string cat $kit_dir/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }]
 set rc_script $platform_dir/setRC.tcl
 
