@@ -13,17 +13,20 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# PORT BUFFERS AND DESIGN RULES
-# Every switching port gets its own buffer. test_mode and scan_en are
-# constant under functional case analysis, so their nets are repaired
-# explicitly, which gives scan_en the buffer tree that shift needs.
-buffer_ports -inputs -outputs
-estimate_parasitics -placement
-repair_design -case_ports
-
 # LEGALISATION
 detailed_placement
 improve_placement
+
+# PORT BUFFERS AND DESIGN RULES
+# Repair comes after the placement improvement, which would otherwise move
+# cells away from the buffers chosen for them. Every switching port gets
+# its own buffer. test_mode and scan_en are constant under functional case
+# analysis, so their nets are repaired explicitly, which gives scan_en the
+# buffer tree that shift needs.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
 check_placement -verbose -report_file_name $layout_dir/reports/6_check_placement.rpt
 
 # CHECKS

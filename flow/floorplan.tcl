@@ -116,6 +116,81 @@ foreach {row names orient} $macro_rows {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# SRAM READ REGISTERS
+# Each macro drives its read-data registers with no buffer, and its output
+# pins take at most 64 fF, so every read register is fixed in front of its
+# own output pin, just outside the halo: port A in the row nearest the
+# macro, port B in the next one. The spacing allows for the wider scan
+# flop that replaces each register after the floorplan.
+set flop_width [expr {[[[ord::get_db] findMaster $scan_flop_cell] getWidth] / double($dbu)}]
+
+proc row_segment {block x y} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+            return $row
+        }
+    }
+    error "no row at ($x $y)"
+}
+
+foreach {row names orient} $macro_rows {
+    foreach name $names {
+        set macro [find_macro $block $name]
+        lassign $macro_box($name) x1 y1 x2 y2
+        foreach port {A B} step {0 1} {
+            if {$orient eq "R0"} {
+                set index [expr {floor(($y1 - $macro_halo - $core_lly) / $row_height + 1e-6) - 1 - $step}]
+            } else {
+                set index [expr {ceil(($y2 + $macro_halo - $core_lly) / $row_height - 1e-6) + $step}]
+            }
+            set row_y [expr {$core_lly + ($index + 0.5) * $row_height}]
+
+            set targets {}
+            foreach iterm [$macro getITerms] {
+                if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                set register ""
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] eq $flop_cell} {
+                        set register [$load getInst]
+                    }
+                }
+                if {$register eq ""} {
+                    error "[$macro getName]/[[$iterm getMTerm] getName] drives no read register"
+                }
+                set pin_box [$iterm getBBox]
+                lappend targets [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $register]
+            }
+
+            # Each register goes in front of its pin, pushed east of its
+            # neighbour where they would touch and west of the row's end.
+            set placed {}
+            set next_free $x1
+            foreach target [lsort -real -index 0 $targets] {
+                lassign $target pin_x register
+                set x [snap [expr {max($pin_x - $flop_width / 2.0, $next_free)}] $core_llx $site_width]
+                if {$x < $next_free - 1e-6} {
+                    set x [expr {$x + $site_width}]
+                }
+                lappend placed [list $x $register]
+                set next_free [expr {$x + $flop_width}]
+            }
+            set segment [row_segment $block [expr {round(($x1 + $x2) / 2.0 * $dbu)}] [expr {round($row_y * $dbu)}]]
+            set limit [expr {[[$segment getBBox] xMax] / double($dbu)}]
+            foreach item [lreverse $placed] {
+                lassign $item x register
+                set x [expr {min($x, [snap [expr {$limit - $flop_width}] $core_llx $site_width])}]
+                $register setOrient [$segment getOrient]
+                $register setLocation [expr {round($x * $dbu)}] [[$segment getBBox] yMin]
+                $register setPlacementStatus FIRM
+                set limit $x
+            }
+        }
+    }
+}
+
 # The gap between rows M1 and M2 holds no rows after the cut, and the
 # blockage keeps the placer from spreading into it during global placement.
 lassign $macro_box(acc_re) m2_llx m2_lly m2_urx m2_ury

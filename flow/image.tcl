@@ -10,7 +10,7 @@ read_def $layout_dir/6_placed.def
 
 # PLACED LAYOUT
 # The supply grid is left out, because its straps would hide the cells.
-save_image -width 1200 \
+save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)

@@ -15,9 +15,9 @@ estimate_parasitics -placement
 # TIMING
 # Slow corner, functional mode, ideal clocks: the 5% derates and the clock
 # uncertainties come from the constraints.
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
     -digits 3 > $reports/6_placed_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_placed_hold.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/6_placed_hold.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $reports/6_placed_endpoints.rpt
 
 set setup_wns [worst_slack -max]
