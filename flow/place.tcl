@@ -24,6 +24,7 @@ set_dont_touch $scan_nets
 global_placement -density $place_density -timing_driven
 unset_dont_touch $scan_nets
 write_db $layout_dir/4_gpl.odb
+write_def $layout_dir/4_gpl.def
 
 # CONSTRAINT CHECK
 set faults [check_constraints $layout_dir/reports/4_check_setup.rpt]

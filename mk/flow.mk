@@ -107,7 +107,7 @@ $(LAYOUT_DIR)/4_gpl.inputs: $(LAYOUT_DIR)/3_pdn.odb
 $(LAYOUT_DIR)/4_gpl.inputs: stamp_files = flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/3_pdn.odb
 $(LAYOUT_DIR)/4_gpl.inputs: stamp_words = $(LAYOUT_VERSION)
 
-$(LAYOUT_DIR)/4_gpl.odb: $(LAYOUT_DIR)/4_gpl.inputs
+$(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_DIR)/4_gpl.def &: $(LAYOUT_DIR)/4_gpl.inputs
 	$(call run_stage,flow/place.tcl,4_gpl)
 
 # SCAN INSERTION
