@@ -1,3 +1,16 @@
+# MACRO LOOKUP
+# A macro is found under its wrapper's name, as the hierarchy or the
+# flattened netlist spells it.
+proc find_macro {block name} {
+    foreach candidate [list $name/u_macro $name.u_macro $name] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
 # MACRO PLACEMENT
 # check_placement judges every cell, so before detailed placement the
 # macros are held to the floorplan here: fixed, inside the core, on the
@@ -11,15 +24,8 @@ proc check_macros {macro_rows} {
 
     foreach {row names orient} $macro_rows {
         foreach name $names {
-            set found 0
-            foreach candidate [list $name/u_macro $name.u_macro $name] {
-                set inst [$block findInst $candidate]
-                if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-                    set found 1
-                    break
-                }
-            }
-            if {!$found} {
+            set inst [find_macro $block $name]
+            if {$inst eq ""} {
                 puts "ERROR: macro $name is missing"
                 incr faults
                 continue

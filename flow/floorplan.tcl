@@ -55,14 +55,12 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # MACROS
-proc find_macro {block name} {
-    foreach candidate [list $name/u_macro $name.u_macro $name] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-            return $inst
+foreach {row names orient} $macro_rows {
+    foreach name $names {
+        if {[find_macro $block $name] eq ""} {
+            error "no macro instance for $name"
         }
     }
-    error "no macro instance for $name"
 }
 
 proc snap {value origin step} {
