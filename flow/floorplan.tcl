@@ -52,7 +52,6 @@ foreach layer $track_layers {
         -x_offset $offset_x -y_offset $offset_y
 }
 make_tracks TopMetal1
-make_tracks TopMetal2
 
 # MACROS
 foreach {row names orient} $macro_rows {

@@ -58,6 +58,7 @@ set core_lly [expr {[$core yMin] / double($dbu)}]
 set core_urx [expr {[$core xMax] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
 
+set core_height [expr {$core_ury - $core_lly}]
 set half_tap [expr {$tap_size / 2.0}]
 set third [expr {$die_width / 3.0}]
 foreach net [list $vdd $vss] {
@@ -103,7 +104,6 @@ foreach {net centre tap_y1 tap_y2 bar_y1 bar_y2 bar_x1 bar_x2} $taps {
 
     # Straps of the bar's own net are extended from their trimmed ends
     # across the gap to the bar. The other net's straps stop short of it.
-    set core_height [expr {$core_ury - $core_lly}]
     foreach wire [$net getSWires] {
         foreach sbox [$wire getWires] {
             if {[$sbox isVia] || [$sbox getTechLayer] ne $top_layer} {
@@ -129,7 +129,7 @@ foreach {net centre tap_y1 tap_y2 bar_y1 bar_y2 bar_x1 bar_x2} $taps {
 file mkdir $layout_dir/reports
 set faults 0
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $layout_dir/reports/power_grid_$net.rpt} message]} {
+    if {[catch {check_power_grid -net $net -error_file $layout_dir/reports/3_power_grid_$net.rpt} message]} {
         puts "ERROR: check_power_grid $net: $message"
         incr faults
     }

@@ -54,12 +54,16 @@ foreach clock {clk_core clk_cfg} {
         continue
     }
     set mean [expr {$total / $count}]
+    set mean_of($clock) $mean
     set verdict [expr {$latest <= $insertion_limit ? "met" : "missed"}]
     puts $summary [format "%-9s sinks %6d  stopped %4d  mean %.3f ns  latest %.3f ns  limit %.3f ns  %s" \
         $clock $count $stopped $mean $latest $insertion_limit $verdict]
     if {$verdict eq "missed"} {
         incr faults
     }
+}
+if {[info exists mean_of(clk_core)] && [info exists mean_of(clk_cfg)]} {
+    puts $summary [format "clk_cfg mean minus clk_core mean %.3f ns" [expr {$mean_of(clk_cfg) - $mean_of(clk_core)}]]
 }
 close $summary
 
