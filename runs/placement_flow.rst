@@ -39,6 +39,9 @@ about 35 s.
    * - trial tree, ``clk_cfg`` insertion delay, mean and latest
      - 1.101 ns, 1.112 ns
 
+A synthesis at ``CONJ_TAPS`` = 3 (run *synth-taps3*, synthesis only)
+gave 42,121 logic cells, 5,709 flops and 104 clock gates.
+
 The worst setup path runs from ``acc_im.u_port_a.rdata_q[1]`` to
 ``u_tap_update.sum_im[37]``. The worst hold paths end at the data pins of
 ``cap_buf2`` and ``fft_bank1``, as the plan expects before the early SRAM
