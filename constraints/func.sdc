@@ -4,7 +4,8 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_cfg is clk_core divided by two outside the block, with its rising
-# edges on every second core edge, so the two are timed as one family.
+# edges on every second core edge, so paths between the two are timed as
+# ordinary synchronous paths and no clock groups are set.
 create_clock -name clk_cfg -period 16.666 -waveform {0.0 8.333} [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
