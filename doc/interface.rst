@@ -249,7 +249,7 @@ core reset (core).
      - RW
      - cfg
      - 0x0000_0004
-     - [3:0] S, step 2^-(S+2)
+     - [3:0] S, step 2^-S
    * - 0x00C
      - ``AVG_LEN``
      - RW

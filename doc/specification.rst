@@ -232,38 +232,62 @@ product exact:
 At address c * 128 + b the four accumulator banks ``acc_re``, ``acc_im``,
 ``acc_up`` and ``acc_lo`` receive old + v, where old is the stored word,
 or 0 in the first snapshot of a period. The sums are 32 bits (signed for
-re and im, unsigned for up and lo), and do not wrap: a power per snapshot
-is below 2^23 and a period has at most 256 snapshots.
+re and im, unsigned for up and lo). A power per snapshot is at most 2^23
+and a period has at most 256 snapshots, so the power sums cannot wrap,
+and neither can the correlation sums of pairs 1 to 127. Only pair 0's
+correlation can reach 2^31 (a constant full-scale input with
+``DC_BYPASS`` at L = 8), and pair 0 is not used.
 
 Tap update
 ~~~~~~~~~~
 
+The update is a normalized LMS step down the gradient of the summed
+squared pseudo-correlation with respect to the conjugate taps. With
+R(b), Pu(b) and Pl(b) the accumulated pseudo-correlation and upper and
+lower powers of pair b, and phi = 2 pi b (k - D) / 256:
+
+.. code-block:: text
+
+   g(k) = sum over b of R(b) ((Pl + Pu) cos phi + j (Pl - Pu) sin phi)
+   w(k) <- w(k) - 2^-S g(k) / (4 sum over b of (Pu^2 + Pl^2))
+
+A pair's correction lands on the side whose mirror carries the power,
+so taps k and 2D - k move independently. For one tone pair at T = 4 and
+S = 0 this is a full Newton step, and for any signal the step on every
+mode of the taps is at most 2^-S times T / 4, so at S = 0 the image falls
+monotonically.
+
 At the end of a period, for each participating chain, over the pairs
-b = 1 to 127 (pair 0 is left out):
+b = 1 to 127 (pair 0 is left out), the arithmetic is exactly:
 
 .. code-block:: text
 
-   Ptot   = sum of (acc_up[b] + acc_lo[b])                     unsigned, 40 bits
-   N(k)   = sum of acc_pc[b] * C(b * |k - D| mod 256)           complex, exact
-   C(m)   = round(16384 cos(2 pi m / 256))                      the FFT's Wr
-
-If Ptot < 2^16 the chain's taps are left as they are. Otherwise, with e
-the index of the leading one of Ptot (16 to 39):
-
-.. code-block:: text
-
-   M      = Ptot >> (e - 15)                 16 bits, 2^15 <= M < 2^16
-   R      = floor(2^31 / M)                  17 bits
-   n(k)   = N(k) >>> (e - 2)                 real and imaginary
-   dw(k)  = -(((n(k) * R) + 2^(S+10)) >>> (S + 11))      S = STEP
-   w(k)   = sat24(w(k) + dw(k))              working tap
+   Ptot  = sum of (acc_up[b] + acc_lo[b])                   unsigned, 40 bits
+   h     = e - 15                  e: index of the leading one of Ptot
+   pu    = acc_up[b] >> h          pl = acc_lo[b] >> h      unsigned, 16 bits
+   rr    = acc_re[b] >>> h         ri = acc_im[b] >>> h     signed, 17 bits
+   a     = pl + pu                 d  = pl - pu
+   m     = (b (k - D)) mod 256                              0 to 255
+   vc    = (a C(m) + 2^13) >>> 14                           signed, 18 bits
+   vs    = (d Sn(m) + 2^13) >>> 14
+   G(k)  = sum of (rr vc - ri vs) + j (rr vs + ri vc)        exact, 43 bits
+   Q     = sum of (pu^2 + pl^2)                              unsigned, 41 bits
+   M     = Q >> (q - 15)           q: index of the leading one of Q
+   R     = floor(2^31 / M)                                  17 bits
+   n(k)  = G(k) >>> (q - 15)                                signed, 18 bits
+   dw(k) = -(((n(k) R) + 2^(S+9)) >>> (S + 10))             real and imaginary
+   w(k)  = sat24(w(k) + dw(k))                              working tap
    shadow = sat16((w(k) + 128) >>> 8)
 
-This is the normalized LMS step w <- w - mu * sum R(b) cos(2 pi b (k-D) /
-256) / Ptot, with mu = 2^-(S+2) in tap units. At S = 0 and T = 4 the gain
-on a single tone pair is at most 1, so the image falls monotonically at
-the largest step. The working taps are reset to zero, and a software tap
-write sets the working tap to the written value times 256.
+C(m) = round(16384 cos(2 pi m / 256)) and Sn(m) = round(16384 sin(2 pi m
+/ 256)) come from the FFT's twiddle table: for m below 128, C(m) = Wr(m)
+and Sn(m) = -Wi(m), and C(m + 128) = -C(m), Sn(m + 128) = -Sn(m).
+
+A chain whose Ptot is below 2^16 or whose Q is below 2^15 keeps its taps.
+A signal of about -18 dBFS reaches Ptot = 2^16 in one snapshot, and each
+doubling of the averaging length lowers that level by 3 dB. The working
+taps are reset to zero, and a software tap write sets the working tap to
+the written value times 256.
 
 Image-rejection estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +301,9 @@ the end of every period (frozen or not):
    A      = sum of (acc_up[b] + acc_lo[b])                     unsigned
    B      = sum of (max(|re|, |im|) + (min(|re|, |im|) >> 1))   |pseudo-correlation|, approximated
    lg(x)  = 8 e + f       e: index of the leading one of x, f: the three bits below it (0 if e < 3)
-   IRR    = 2 (lg(A) - lg(B))          saturated to 16 bits; 32767 if B = 0; 0 if A = 0
+   IRR    = 2 (lg(A) - lg(B))          saturated to 16 bits
+
+IRR is 0 when A = 0, and otherwise 32767 when B = 0.
 
 An IRR step is 10 log10(2) / 8 = 0.376 dB of image-rejection ratio, with
 the ratio taken as (A / B)^2.
