@@ -168,6 +168,24 @@ def tone_image_db(case, acc):
     return result
 
 
+def corrected_image_db(case, taps):
+    """Image rejection of the case's tones with the given active taps, in floating point
+    on one period without its mean, (..., CHAINS). Free of capture and rounding noise."""
+    result = np.full(taps.shape[:-2] + (iqc.CHAINS,), np.nan)
+    period_i, period_q = stimulus.case_period(case)
+    delay = iqc.direct_delay(taps.shape[-1])
+    for chain in case.chains:
+        d = period_i[chain] - period_i[chain].mean() + 1j * (period_q[chain] - period_q[chain].mean())
+        tones = [b % iqc.POINTS for b, _ in case.signals[chain].tones]
+        mirrors = [(iqc.POINTS - b) % iqc.POINTS for b in tones]
+        direct = np.fft.fft(np.roll(d, delay))
+        basis = np.stack([np.fft.fft(np.roll(np.conj(d), k)) for k in range(taps.shape[-1])], axis=-1)
+        spectrum = direct + (taps[..., chain, None, :] / 32768.0 * basis).sum(axis=-1)
+        power = np.abs(spectrum) ** 2
+        result[..., chain] = 10 * np.log10(power[..., tones].sum(axis=-1) / power[..., mirrors].sum(axis=-1))
+    return result
+
+
 def report_case(case, record, held_out):
     cycles = bench_cycles(case)
     irr_low = irr_bound(record, case, 0)

@@ -176,47 +176,102 @@ def accumulate(acc, increment, first):
 
 
 # TAP UPDATE
-def update_weights(taps=CONJ_TAPS):
+# C(m) and Sn(m) are the FFT's table entries 0 to 127, negated for m + 128.
+TAP_COSINE = np.concatenate([TWIDDLE_RE[:PAIRS], -TWIDDLE_RE[:PAIRS]])
+TAP_SINE = np.concatenate([-TWIDDLE_IM[:PAIRS], TWIDDLE_IM[:PAIRS]])
+
+
+def tap_phase(taps=CONJ_TAPS):
+    """m = (b (k - D)) mod 256 for k = 0 to T - 1 and b = 1 to 127, (T, 127)."""
     delay = direct_delay(taps)
     pairs = np.arange(1, PAIRS)
-    m = (pairs[None, :] * np.abs(np.arange(taps)[:, None] - delay)) % POINTS
-    return TWIDDLE_RE[m]
+    return (pairs[None, :] * (np.arange(taps)[:, None] - delay)) % POINTS
+
+
+def update_weights(taps=CONJ_TAPS):
+    m = tap_phase(taps)
+    return TAP_COSINE[m], TAP_SINE[m]
+
+
+def check_width(name, value, bits, signed):
+    low, high = (-(1 << (bits - 1)), (1 << (bits - 1)) - 1) if signed else (0, (1 << bits) - 1)
+    value = np.asarray(value)
+    assert np.all((value >= low) & (value <= high)), \
+        f"{name} outside {bits} bits {'signed' if signed else 'unsigned'}: {value.min()} to {value.max()}"
 
 
 def tap_update(acc, working_re, working_im, shadow_re, shadow_im, step):
     """acc is (..., 4, 128), taps are (..., T). Returns every intermediate of the update."""
     taps = working_re.shape[-1]
-    weights = update_weights(taps)
+    cosine, sine = update_weights(taps)
     pairs = slice(1, PAIRS)
+
+    # Power scale
     ptot = (acc[..., ACC_UP, pairs] + acc[..., ACC_LO, pairs]).sum(axis=-1)
-    assert np.all(ptot < 1 << 40)
-    applied = ptot >= 1 << 16
+    check_width("Ptot", ptot, 40, signed=False)
+    powered = ptot >= 1 << 16
+    exponent = np.where(powered, leading_one(np.maximum(ptot, 1)), 16)
+    h = (exponent - 15)[..., None]
+    pu = acc[..., ACC_UP, pairs] >> h
+    pl = acc[..., ACC_LO, pairs] >> h
+    rr = acc[..., ACC_RE, pairs] >> h
+    ri = acc[..., ACC_IM, pairs] >> h
 
-    n_sum_re = (acc[..., ACC_RE, None, pairs] * weights).sum(axis=-1)
-    n_sum_im = (acc[..., ACC_IM, None, pairs] * weights).sum(axis=-1)
+    # Gradient
+    a = (pl + pu)[..., None, :]
+    d = (pl - pu)[..., None, :]
+    vc = round_shift(a * cosine, 14)
+    vs = round_shift(d * sine, 14)
+    rr = rr[..., None, :]
+    ri = ri[..., None, :]
+    g_re = (rr * vc - ri * vs).sum(axis=-1)
+    g_im = (rr * vs + ri * vc).sum(axis=-1)
 
-    exponent = np.where(applied, leading_one(ptot), 16)
-    mantissa = ptot >> (exponent - 15)
+    # Normalization
+    q_sum = (pu * pu + pl * pl).sum(axis=-1)
+    applied = powered & (q_sum >= 1 << 15)
+    q_exponent = np.where(applied, leading_one(np.maximum(q_sum, 1)), 15)
+    mantissa = q_sum >> (q_exponent - 15)
     reciprocal = np.where(applied, (1 << 31) // np.maximum(mantissa, 1), 0)
-    scale = (exponent - 2)[..., None]
-    n_re = n_sum_re >> scale
-    n_im = n_sum_im >> scale
+    scale = (q_exponent - 15)[..., None]
+    n_re = g_re >> scale
+    n_im = g_im >> scale
 
-    half = 1 << (step + 10)
-    dw_re = -((n_re * reciprocal[..., None] + half) >> (step + 11))
-    dw_im = -((n_im * reciprocal[..., None] + half) >> (step + 11))
+    # Stated widths
+    scaled = powered[..., None]
+    used = applied[..., None]
+    check_width("pu, pl", np.where(scaled, np.concatenate([pu, pl], axis=-1), 0), 16, signed=False)
+    check_width("rr, ri", np.where(scaled, np.concatenate([rr[..., 0, :], ri[..., 0, :]], axis=-1), 0), 17, signed=True)
+    check_width("vc, vs", np.where(scaled[..., None], np.concatenate([vc, vs], axis=-1), 0), 18, signed=True)
+    check_width("G(k)", np.where(scaled, np.concatenate([g_re, g_im], axis=-1), 0), 43, signed=True)
+    check_width("Q", np.where(powered, q_sum, 0), 41, signed=False)
+    check_width("R", reciprocal, 17, signed=False)
+    check_width("n(k)", np.where(used, np.concatenate([n_re, n_im], axis=-1), 0), 18, signed=True)
+
+    # Step
+    half = 1 << (step + 9)
+    dw_re = -((n_re * reciprocal[..., None] + half) >> (step + 10))
+    dw_im = -((n_im * reciprocal[..., None] + half) >> (step + 10))
 
     new_re = saturate(working_re + dw_re, 24)
     new_im = saturate(working_im + dw_im, 24)
-    keep = ~applied[..., None]
+    keep = ~used
     result = {
         "ptot": ptot,
         "applied": applied,
         "exponent": exponent,
+        "pu": pu,
+        "pl": pl,
+        "rr": rr[..., 0, :],
+        "ri": ri[..., 0, :],
+        "vc": vc,
+        "vs": vs,
+        "g_re": g_re,
+        "g_im": g_im,
+        "q": q_sum,
+        "q_exponent": q_exponent,
         "mantissa": mantissa,
         "reciprocal": reciprocal,
-        "n_sum_re": n_sum_re,
-        "n_sum_im": n_sum_im,
         "n_re": n_re,
         "n_im": n_im,
         "dw_re": dw_re,
@@ -277,8 +332,8 @@ def gather_windows(d, starts, taps):
     return np.where(index >= 0, values, 0)
 
 
-LOOP_RECORDS = ("irr", "taps_re", "taps_im", "working_re", "working_im", "acc",
-                "ptot", "applied", "n_re", "n_im", "dw_re", "dw_im")
+UPDATE_RECORDS = ("ptot", "q", "applied", "g_re", "g_im", "n_re", "n_im", "dw_re", "dw_im")
+LOOP_RECORDS = ("irr", "taps_re", "taps_im", "working_re", "working_im", "acc") + UPDATE_RECORDS
 
 
 def run_loop(d_re, d_im, starts, periods, avg_len, step, chains=range(CHAINS),
@@ -336,7 +391,7 @@ def run_loop(d_re, d_im, starts, periods, avg_len, step, chains=range(CHAINS),
 
         values = {"irr": irr, "taps_re": active_re, "taps_im": active_im,
                   "working_re": working_re, "working_im": working_im, "acc": acc}
-        values.update({key: update[key] for key in ("ptot", "applied", "n_re", "n_im", "dw_re", "dw_im")})
+        values.update({key: update[key] for key in UPDATE_RECORDS})
         for key, value in values.items():
             full = np.zeros((runs, CHAINS) + value.shape[2:], value.dtype)
             full[:, members] = value

@@ -10,10 +10,11 @@ from model import generate_vectors, iqc, stimulus  # noqa: E402
 
 LONG_PERIODS = 400
 LONG_RUNS = np.array([0, 37, 150, 300, 611, 1000, 2000, 4200])
+MARKS = (0, 8, 32, 128)
 
 
 def floor_periods(image, tolerance=1.0, tail=40):
-    """Settled level (mean of the last periods) and the first period within tolerance of it."""
+    """Settled level (mean of the last periods) and the first period from which every later one is within tolerance."""
     settled = image[-tail:].mean()
     inside = np.abs(image - settled) <= tolerance
     first = len(image) - np.argmin(inside[::-1]) if not inside.all() else 0
@@ -29,27 +30,48 @@ def long_run(case, step, periods=LONG_PERIODS):
     return record, generate_vectors.tone_image_db(long_case, record["acc"])
 
 
-def report_long_runs():
-    case = stimulus.CASES["mismatch"]
-    print(f"mismatch stimulus, L = {case.avg_len}, {LONG_PERIODS} periods, {len(LONG_RUNS)} alignments")
-    print("  S | chain | after 8 | after 32 | after 128 | settled, dB | periods to within 1 dB | settled IRR codes")
-    for step in (0, 2, 4):
+def report_long_runs(name, steps):
+    case = stimulus.CASES[name]
+    settled_levels = {}
+    print(f"{name} stimulus, L = {case.avg_len}, {LONG_PERIODS} periods, {len(LONG_RUNS)} alignments, "
+          f"tone image rejection in dB, median over alignments, period p captured with the taps of p updates")
+    print("  S | chain | start | after 8 | after 32 | after 128 | settled | periods to within 1 dB | "
+          "settled from the taps | settled IRR codes")
+    for step in steps:
         record, image = long_run(case, step)
         median = np.median(image, axis=0)
+        taps = record["taps_re"][:, -1] + 1j * record["taps_im"][:, -1]
+        from_taps = np.median(generate_vectors.corrected_image_db(case, taps), axis=0)
         for chain in case.chains:
             settled, first = floor_periods(median[:, chain])
+            settled_levels[(step, chain)] = settled
             codes = record["irr"][:, -1, chain]
-            print(f"  {step} | {chain} | {median[7, chain]:5.1f} | {median[31, chain]:5.1f} | "
-                  f"{median[127, chain]:5.1f} | {settled:5.1f} | {first:4d} | "
+            print(f"  {step} | {chain} | " + " | ".join(f"{median[p, chain]:5.1f}" for p in MARKS)
+                  + f" | {settled:5.1f} | {first:4d} | {from_taps[chain]:5.1f} | "
                   f"{codes.min(axis=0).tolist()} to {codes.max(axis=0).tolist()}")
-        equal = np.array_equal(record["working_re"][..., 0], record["working_re"][..., 2]) and \
-            np.array_equal(record["working_im"][..., 0], record["working_im"][..., 2])
-        print(f"  S = {step}: working taps k = 0 and k = 2 equal in every period and run: {equal}")
+
+        members = list(case.chains)
+        apart = np.abs(record["working_re"][:, -1, members, 0] - record["working_re"][:, -1, members, 2]) + \
+            np.abs(record["working_im"][:, -1, members, 0] - record["working_im"][:, -1, members, 2])
+        print(f"  S = {step}: settled |w(0) - w(2)| from {apart.min() / 256:.0f} to {apart.max() / 256:.0f} tap LSB")
+
+        # Taps of period p are used in period p + 1, so the start is the image with no taps.
+        taps = record["taps_re"] + 1j * record["taps_im"]
+        from_taps = generate_vectors.corrected_image_db(case, taps)[:, :, members]
+        start = generate_vectors.corrected_image_db(case, np.zeros((iqc.CHAINS, iqc.CONJ_TAPS)))[members]
+        series = np.concatenate([np.broadcast_to(start, (len(LONG_RUNS), 1, len(members))), from_taps], axis=1)
+        change = np.diff(series, axis=1)
+        for label, region in (("below 60 dB", series[:, :-1] < 60), ("from 60 dB", series[:, :-1] >= 60)):
+            falls = change[region] < 0
+            largest = max(0.0, -float(change[region].min(initial=0.0)))
+            print(f"  S = {step}: image from the taps, {label}: falls in {np.count_nonzero(falls)} of "
+                  f"{np.count_nonzero(region)} period steps, by at most {largest:.3f} dB")
+    return settled_levels
 
 
 # FLOAT REFERENCE
-def float_optimum(case, chain):
-    """Tone image rejection in floating point: no taps, best free taps, best with w(0) = w(2), loop fixed point."""
+def float_optimum(case, chain, iterations=2000):
+    """Tone image rejection in floating point: no taps, best four free taps, fixed point of the update at S = 0."""
     period_i, period_q = stimulus.case_period(case)
     d = period_i[chain] - period_i[chain].mean() + 1j * (period_q[chain] - period_q[chain].mean())
     tones = [b % iqc.POINTS for b, _ in case.signals[chain].tones]
@@ -63,31 +85,27 @@ def float_optimum(case, chain):
         return 10 * np.log10(np.sum(np.abs(spectrum[tones]) ** 2) / np.sum(np.abs(spectrum[mirrors]) ** 2))
 
     free = np.linalg.lstsq(basis[mirrors], -direct[mirrors], rcond=None)[0]
-    paired = np.stack([basis[:, 0] + basis[:, 2], basis[:, 1], basis[:, 3]], axis=1)
-    v = np.linalg.lstsq(paired[mirrors], -direct[mirrors], rcond=None)[0]
-    symmetric = np.array([v[0], v[1], v[0], v[2]])
 
     w = np.zeros(iqc.CONJ_TAPS, complex)
     pairs = np.arange(1, iqc.PAIRS)
-    angle = 2 * np.pi * pairs / iqc.POINTS
-    for _ in range(4000):
+    phi = 2 * np.pi * pairs[:, None] * (np.arange(iqc.CONJ_TAPS)[None, :] - delay) / iqc.POINTS
+    for _ in range(iterations):
         spectrum = direct + basis @ w
-        upper = spectrum[pairs]
-        lower = spectrum[iqc.POINTS - pairs]
-        correlation = upper * lower
-        total = np.sum(np.abs(upper) ** 2 + np.abs(lower) ** 2)
-        for k in range(iqc.CONJ_TAPS):
-            w[k] -= 0.25 * np.sum(correlation * np.cos(angle * abs(k - delay))) / total
-    return rejection(np.zeros(iqc.CONJ_TAPS)), rejection(free), rejection(symmetric), rejection(w)
+        upper = np.abs(spectrum[pairs]) ** 2
+        lower = np.abs(spectrum[iqc.POINTS - pairs]) ** 2
+        correlation = spectrum[pairs] * spectrum[iqc.POINTS - pairs]
+        weight = (lower + upper)[:, None] * np.cos(phi) + 1j * (lower - upper)[:, None] * np.sin(phi)
+        w = w - (correlation[:, None] * weight).sum(axis=0) / (4 * np.sum(upper ** 2 + lower ** 2))
+    return rejection(np.zeros(iqc.CONJ_TAPS)), rejection(free), rejection(w)
 
 
-def report_float_optimum():
+def report_float_optimum(settled_levels):
     case = stimulus.CASES["mismatch"]
     print("mismatch stimulus in floating point, tone image rejection in dB")
-    print("  chain | no correction | best 4 free taps | best with w(0) = w(2) | loop fixed point")
+    print("  chain | no correction | best 4 free taps | update fixed point | model settled at S = 0")
     for chain in case.chains:
         values = float_optimum(case, chain)
-        print(f"  {chain} | " + " | ".join(f"{v:6.1f}" for v in values))
+        print(f"  {chain} | " + " | ".join(f"{v:6.1f}" for v in values) + f" | {settled_levels[(0, chain)]:6.1f}")
 
 
 # STEP STABILITY
@@ -95,30 +113,36 @@ def report_stepmax_monotonic():
     case = stimulus.CASES["stepmax"]
     rng = np.random.default_rng(case.seed)
     record = generate_vectors.run_case(case, generate_vectors.FIRST_STARTS, rng)
-    image = generate_vectors.tone_image_db(case, record["acc"])
-    rise = np.diff(image, axis=1)
-    irr_drop = -np.diff(record["irr"], axis=1)
-    ratio = iqc.image_ratio(record["acc"])
-    ratio_rise = np.diff(20 * np.log10(ratio), axis=1)
+    members = list(case.chains)
     print(f"stepmax, {len(generate_vectors.FIRST_STARTS)} alignments, {case.periods} periods")
-    print(f"  tone image rejection falls between periods in {np.count_nonzero(rise < 0)} of {rise.size} steps, "
-          f"smallest change {rise.min():+.2f} dB")
-    print(f"  sum |pseudo-correlation| / Ptot rises in {np.count_nonzero(ratio_rise > 0)} of {ratio_rise.size} steps, "
-          f"by at most {ratio_rise.max():.2f} dB")
+
+    taps = record["taps_re"] + 1j * record["taps_im"]
+    from_taps = generate_vectors.corrected_image_db(case, taps)[:, :, members]
+    start = generate_vectors.corrected_image_db(case, np.zeros((iqc.CHAINS, iqc.CONJ_TAPS)))[members]
+    series = np.concatenate([np.broadcast_to(start, (from_taps.shape[0], 1, len(members))), from_taps], axis=1)
+    rise = np.diff(series, axis=1)
+    print(f"  image from the taps: falls in {np.count_nonzero(rise < 0)} of {rise.size} steps, "
+          f"first step {rise[:, 0].min():.1f} to {rise[:, 0].max():.1f} dB, later steps {rise[:, 1:].min():+.3f} "
+          f"to {rise[:, 1:].max():+.3f} dB")
+
+    image = generate_vectors.tone_image_db(case, record["acc"])
+    change = np.diff(image, axis=1)
+    print(f"  image from the accumulators: falls in {np.count_nonzero(change < 0)} of {change.size} steps, "
+          f"by at most {-change.min():.2f} dB")
+    acc = record["acc"][:, :, members].astype(float)
+    objective = (acc[..., iqc.ACC_RE, 1:] ** 2 + acc[..., iqc.ACC_IM, 1:] ** 2).sum(axis=-1) / \
+        (acc[..., iqc.ACC_UP, 1:] ** 2 + acc[..., iqc.ACC_LO, 1:] ** 2).sum(axis=-1)
+    objective_rise = np.diff(10 * np.log10(objective), axis=1)
+    print(f"  sum R^2 / sum (Pu^2 + Pl^2) from the accumulators: rises in {np.count_nonzero(objective_rise > 0)} "
+          f"of {objective_rise.size} steps, by at most {objective_rise.max():.2f} dB")
+    irr_drop = -np.diff(record["irr"][:, :, members], axis=1)
     print(f"  a subband IRR code falls in {np.count_nonzero(irr_drop > 0)} of {irr_drop.size} steps, "
           f"by at most {irr_drop.max()} codes ({0.376 * irr_drop.max():.1f} dB)")
-    below = record["irr"][:, :-1] < 120
-    print(f"  from codes below 120 (45 dB): falls in {np.count_nonzero(irr_drop[below] > 0)} of "
-          f"{np.count_nonzero(below)} steps, by at most {irr_drop[below].max()} codes")
-    worst = np.unravel_index(np.argmax(irr_drop), irr_drop.shape)
-    print(f"  largest IRR fall: run {worst[0]}, period {worst[1]} to {worst[1] + 1}, chain {worst[2]}, "
-          f"subband {worst[3]}: {record['irr'][worst[0], worst[1], worst[2], worst[3]]} to "
-          f"{record['irr'][worst[0], worst[1] + 1, worst[2], worst[3]]}")
 
 
 def report_single_tone_gain():
     print("single tone, frequency-flat mismatch (5% gain, 4 degrees), S = 0, L = 0")
-    print("  bin | image rejection after periods 0, 1, 2, 3 (dB)")
+    print("  bin | image rejection in periods 0, 1, 2, 3 (dB)")
     for bin_index in (1, 8, 32, 64, 100, -3, -50):
         signal = stimulus.ChainSignal(tones=[(bin_index, 1.0)], gain=1.05, phase_deg=4.0)
         case = stimulus.Case("tone", (0,), 0, 0, 4, [signal, None, None, None], streamed=(0,), seed=3)
@@ -128,20 +152,64 @@ def report_single_tone_gain():
         print(f"  {bin_index:4d} | " + " ".join(f"{v:6.1f}" for v in image))
 
 
+def report_mode_gain():
+    print("expected statistics (independent content on the two sides), flat mismatch 5% and 4 degrees, S = 0")
+    print("  T | signal | mode gain of the first step | sum |R| / Ptot before updates 0 to 5, dB")
+    band = {pair: (2e6, 2e6) for pair in range(1, 17)}
+    for taps in (3, 4, 5):
+        for label, powers in (("pair 1, upper side", {1: (4e6, 0)}), ("pair 1, both sides", {1: (2e6, 2e6)}),
+                              ("pair 64, both sides", {64: (2e6, 2e6)}), ("pairs 1 to 16, both sides", band)):
+            ratio, correlation = stimulus.expected_loop(taps, 0, 1.05, 4.0, powers, 6)
+            gain = 1 - (correlation[1] / correlation[0]).real if len(powers) == 1 else np.nan
+            print(f"  {taps} | {label} | {gain:6.3f} | " + " ".join(f"{20 * np.log10(r):6.1f}" for r in ratio))
+
+
 # WIDTHS
+def update_widths(acc):
+    zero = np.zeros(acc.shape[:-2] + (iqc.CONJ_TAPS,), np.int64)
+    update = iqc.tap_update(acc, zero, zero, zero, zero, 0)
+    used = update["applied"]
+    peak = {
+        "pu, pl": max(update["pu"][used].max(initial=0), update["pl"][used].max(initial=0)),
+        "rr, ri": max(np.abs(update["rr"][used]).max(initial=0), np.abs(update["ri"][used]).max(initial=0)),
+        "vc, vs": max(np.abs(update["vc"][used]).max(initial=0), np.abs(update["vs"][used]).max(initial=0)),
+        "G": max(np.abs(update["g_re"][used]).max(initial=0), np.abs(update["g_im"][used]).max(initial=0)),
+        "Q": update["q"][used].max(initial=0),
+        "n": max(np.abs(update["n_re"][used]).max(initial=0), np.abs(update["n_im"][used]).max(initial=0)),
+        "dw at S = 0": max(np.abs(update["dw_re"][used]).max(initial=0), np.abs(update["dw_im"][used]).max(initial=0)),
+    }
+    return peak, update["q"][used].min(initial=1 << 41)
+
+
+def raw_step_deviation(acc):
+    """Largest |dw - float step on the raw accumulators| over the largest |float step|, at S = 0."""
+    zero = np.zeros(acc.shape[:-2] + (iqc.CONJ_TAPS,), np.int64)
+    update = iqc.tap_update(acc, zero, zero, zero, zero, 0)
+    used = update["applied"]
+    acc = acc[used]
+    correlation = acc[:, iqc.ACC_RE, 1:] + 1j * acc[:, iqc.ACC_IM, 1:]
+    upper = acc[:, iqc.ACC_UP, 1:].astype(float)
+    lower = acc[:, iqc.ACC_LO, 1:].astype(float)
+    delay = iqc.direct_delay(iqc.CONJ_TAPS)
+    pairs = np.arange(1, iqc.PAIRS)
+    phi = 2 * np.pi * pairs[:, None] * (np.arange(iqc.CONJ_TAPS)[None, :] - delay) / iqc.POINTS
+    weight = (lower + upper)[..., None] * np.cos(phi) + 1j * (lower - upper)[..., None] * np.sin(phi)
+    gradient = (correlation[..., None] * weight).sum(axis=-2)
+    expect = -gradient / (4 * (upper ** 2 + lower ** 2).sum(axis=-1))[:, None] * 2 ** 23
+    dw = update["dw_re"][used] + 1j * update["dw_im"][used]
+    return float(np.abs(dw - expect).max() / np.abs(expect).max())
+
+
 def report_widths():
-    print("widths")
-    for name in ("mismatch", "stepmax"):
+    print("widths of the update (stated: pu 16 unsigned, rr 17, vc 18, G 43, Q 41 unsigned, n 18 signed)")
+    sources = []
+    for name in ("mismatch", "stepmax", "fullscale"):
         case = stimulus.CASES[name]
         rng = np.random.default_rng(case.seed)
         record = generate_vectors.run_case(case, generate_vectors.FIRST_STARTS[::16], rng)
-        n_peak = max(np.abs(record["n_re"]).max(), np.abs(record["n_im"]).max())
-        print(f"  {name}: largest |n(k)| {n_peak}, largest |dw(k)| "
-              f"{max(np.abs(record['dw_re']).max(), np.abs(record['dw_im']).max())}, "
-              f"Ptot / 2^16 per chain from {np.round(record['ptot'].min(axis=(0, 1)) / 65536, 2).tolist()} "
-              f"to {np.round(record['ptot'].max(axis=(0, 1)) / 65536, 2).tolist()}")
+        sources.append((name, record["acc"][:, :, list(case.chains)]))
 
-    # A real input (Q rail at zero) is all image, which is the largest n(D) that statistics can give.
+    # A real input (Q rail at zero) is all image.
     signal = stimulus.ChainSignal(tones=[(5, 1.0), (-40, 0.8), (77, 0.7), (-110, 0.9)], peak=1500.0)
     case = stimulus.Case("real", (0,), 0, 0, 1, [signal, None, None, None], streamed=(0,), seed=4)
     period_i, _ = stimulus.case_period(case)
@@ -149,20 +217,25 @@ def report_widths():
     samples[0, 0] = period_i[0][np.arange(4096) % iqc.POINTS]
     removed, _, _ = iqc.dc_remove(samples)
     record = iqc.run_loop(removed[0], removed[1], np.full((1, 1, iqc.CHAINS), 3000), 1, 0, 0, chains=(0,))
-    print(f"  I-only input: Ptot {record['ptot'][0, 0, 0]}, n(D) = {record['n_re'][0, 0, 0, 1]} "
-          f"{record['n_im'][0, 0, 0, 1]:+d}j, dw(D) = {record['dw_re'][0, 0, 0, 1]} {record['dw_im'][0, 0, 0, 1]:+d}j")
+    sources.append(("I-only input", record["acc"][:, :, :1]))
 
-    # Constant corner input with the DC estimator bypassed, 256 snapshots.
-    y = np.full((1, 1, iqc.POINTS), -2048, np.int64)
-    x_re, x_im = iqc.fft256(y, y)
-    increment = iqc.pair_products(x_re, x_im)
-    acc = np.zeros_like(increment)
-    wrapped = np.zeros(increment.shape, bool)
-    for snapshot in range(256):
-        acc, flag = iqc.accumulate(acc, increment, first=snapshot == 0)
-        wrapped |= flag
-    print(f"  I = Q = -2048 for 256 snapshots: X[0] = {x_re[0, 0, 0]} {x_im[0, 0, 0]:+d}j, pair 0 increments "
-          f"{increment[0, 0, :, 0].tolist()}, acc_im[0] = {acc[0, 0, iqc.ACC_IM, 0]}, wrapped: {bool(wrapped.any())}")
+    # Pairs at the Cauchy-Schwarz limit |R| = sqrt(Pu Pl), all of the same sign.
+    acc = np.zeros((1, 4, iqc.PAIRS), np.int64)
+    acc[0, iqc.ACC_UP, 1:] = 1 << 24
+    acc[0, iqc.ACC_LO, 1:] = 1 << 24
+    acc[0, iqc.ACC_RE, 1:] = -(1 << 24)
+    sources.append(("every pair at |R| = Pu = Pl", acc))
+
+    for name, acc in sources:
+        peak, smallest_q = update_widths(acc)
+        print(f"  {name}: " + ", ".join(f"{key} {int(value)}" for key, value in peak.items())
+              + f", smallest Q {int(smallest_q)}, dw against the float step on the raw words "
+              f"{100 * raw_step_deviation(acc):.2f}% of the largest")
+
+    case = stimulus.CASES["mismatch"]
+    record = generate_vectors.run_case(case, generate_vectors.FIRST_STARTS[::16], np.random.default_rng(case.seed))
+    print(f"  mismatch Ptot / 2^16 per chain: from {np.round(record['ptot'].min(axis=(0, 1)) / 65536, 2).tolist()} "
+          f"to {np.round(record['ptot'].max(axis=(0, 1)) / 65536, 2).tolist()}")
 
     # Ptot against level: Ptot is about 2^L times the mean power of the captured samples.
     level = []
@@ -170,13 +243,22 @@ def report_widths():
         signal = stimulus.ChainSignal(tones=[(20, 1.0)], peak=float(amplitude))
         case = stimulus.Case("level", (0,), 0, 0, 1, [signal, None, None, None], streamed=(0,), seed=5)
         period_i, period_q = stimulus.case_period(case)
-        y_re = period_i[:, None, :]
-        y_im = period_q[:, None, :]
-        x_re, x_im = iqc.fft256(y_re[0:1], y_im[0:1])
+        x_re, x_im = iqc.fft256(period_i[0:1], period_q[0:1])
         increment = iqc.pair_products(x_re, x_im)
         ptot = int((increment[..., iqc.ACC_UP, 1:] + increment[..., iqc.ACC_LO, 1:]).sum())
         level.append(f"{amplitude} counts: {ptot}")
     print("  Ptot of one snapshot of a tone, L = 0: " + ", ".join(level))
+
+    # Constant corner input with the DC estimator bypassed, 256 snapshots.
+    y = np.full((1, iqc.POINTS), -2048, np.int64)
+    increment = iqc.pair_products(*iqc.fft256(y, y))
+    acc = np.zeros_like(increment)
+    wrapped = np.zeros(increment.shape, bool)
+    for snapshot in range(256):
+        acc, flag = iqc.accumulate(acc, increment, first=snapshot == 0)
+        wrapped |= flag
+    print(f"  I = Q = -2048 for 256 snapshots: pair 0 increments {increment[0, :, 0].tolist()}, "
+          f"acc_im[0] = {acc[0, iqc.ACC_IM, 0]}, wrapped only in pair 0: {not wrapped[..., 1:].any()}")
 
     n = np.arange(iqc.POINTS)
     tone_re = np.round(2047 * np.cos(2 * np.pi * 96 * n / iqc.POINTS)).astype(np.int64)
@@ -195,10 +277,12 @@ def report_bounds():
 
 
 def main():
-    report_long_runs()
-    report_float_optimum()
+    settled_levels = report_long_runs("mismatch", (0, 1, 2))
+    report_long_runs("stepmax", (0,))
+    report_float_optimum(settled_levels)
     report_stepmax_monotonic()
     report_single_tone_gain()
+    report_mode_gain()
     report_widths()
     report_bounds()
     return 0

@@ -157,7 +157,79 @@ def consistent_statistics(rng, snapshots=2):
     return acc
 
 
+def test_tap_tables_come_from_the_twiddle_table():
+    m = np.arange(iqc.POINTS)
+    angle = 2 * np.pi * m / iqc.POINTS
+    assert np.array_equal(iqc.TAP_COSINE, np.round(16384 * np.cos(angle)).astype(np.int64))
+    assert np.array_equal(iqc.TAP_SINE, np.round(16384 * np.sin(angle)).astype(np.int64))
+    low = m[:iqc.PAIRS]
+    assert np.array_equal(iqc.TAP_COSINE[low], iqc.TWIDDLE_RE[low])
+    assert np.array_equal(iqc.TAP_SINE[low], -iqc.TWIDDLE_IM[low])
+    assert np.array_equal(iqc.TAP_COSINE[low + 128], -iqc.TAP_COSINE[low])
+    assert np.array_equal(iqc.TAP_SINE[low + 128], -iqc.TAP_SINE[low])
+
+    # Signed k - D: tap 0 at T = 4 sits at m = -b mod 256.
+    phase = iqc.tap_phase(4)
+    assert phase[0, 0] == 255 and phase[1, 5] == 0 and phase[3, 126] == 254
+
+
+def scalar_update(acc, working_re, working_im, step, taps):
+    """The Tap update section line by line, on Python integers."""
+    ptot = sum(int(acc[iqc.ACC_UP, b]) + int(acc[iqc.ACC_LO, b]) for b in range(1, iqc.PAIRS))
+    if ptot < 1 << 16:
+        return None
+    h = ptot.bit_length() - 1 - 15
+    delay = (taps - 1) // 2
+    q = 0
+    g = [[0, 0] for _ in range(taps)]
+    for b in range(1, iqc.PAIRS):
+        pu = int(acc[iqc.ACC_UP, b]) >> h
+        pl = int(acc[iqc.ACC_LO, b]) >> h
+        rr = int(acc[iqc.ACC_RE, b]) >> h
+        ri = int(acc[iqc.ACC_IM, b]) >> h
+        q += pu * pu + pl * pl
+        for k in range(taps):
+            m = (b * (k - delay)) % 256
+            cosine = round(16384 * np.cos(2 * np.pi * m / 256))
+            sine = round(16384 * np.sin(2 * np.pi * m / 256))
+            vc = ((pl + pu) * cosine + (1 << 13)) >> 14
+            vs = ((pl - pu) * sine + (1 << 13)) >> 14
+            g[k][0] += rr * vc - ri * vs
+            g[k][1] += rr * vs + ri * vc
+    if q < 1 << 15:
+        return None
+    shift = q.bit_length() - 1 - 15
+    reciprocal = (1 << 31) // (q >> shift)
+    taps_out = []
+    for k in range(taps):
+        pair = []
+        for part, working in ((0, working_re[k]), (1, working_im[k])):
+            n = g[k][part] >> shift
+            dw = -((n * reciprocal + (1 << (step + 9))) >> (step + 10))
+            pair.append(max(-(1 << 23), min((1 << 23) - 1, int(working) + dw)))
+        taps_out.append(pair)
+    return taps_out, q, g
+
+
+def test_tap_update_matches_scalar_formula():
+    rng = np.random.default_rng(11)
+    acc = consistent_statistics(rng, snapshots=3)
+    for taps in (3, 4, 5):
+        working_re = rng.integers(-(1 << 22), 1 << 22, (3, taps))
+        working_im = rng.integers(-(1 << 22), 1 << 22, (3, taps))
+        for step in (0, 1, 7):
+            update = iqc.tap_update(acc, working_re, working_im, working_re >> 8, working_im >> 8, step)
+            for chain in range(3):
+                taps_out, q, g = scalar_update(acc[chain], working_re[chain], working_im[chain], step, taps)
+                assert update["q"][chain] == q
+                assert update["g_re"][chain].tolist() == [value[0] for value in g]
+                assert update["g_im"][chain].tolist() == [value[1] for value in g]
+                assert update["working_re"][chain].tolist() == [value[0] for value in taps_out]
+                assert update["working_im"][chain].tolist() == [value[1] for value in taps_out]
+
+
 def test_tap_update_is_the_normalized_lms_step():
+    # The float step w - 2^-S g / (4 sum (Pu^2 + Pl^2)) on the scaled words pu, pl, rr and ri, in working-tap LSBs.
     rng = np.random.default_rng(6)
     acc = consistent_statistics(rng)
     zero = np.zeros((3, iqc.CONJ_TAPS), np.int64)
@@ -166,34 +238,76 @@ def test_tap_update_is_the_normalized_lms_step():
     for step in (0, 2, 4, 15):
         update = iqc.tap_update(acc, zero, zero, zero, zero, step)
         assert update["applied"].all()
-        ptot = update["ptot"].astype(float)
+        upper = update["pu"].astype(float)
+        lower = update["pl"].astype(float)
+        correlation = update["rr"] + 1j * update["ri"]
+        normal = (upper ** 2 + lower ** 2).sum(axis=-1)
+
+        # Error budget: the rounding of vc and vs with the table's own, one LSB of n(k), the floors of M and R.
+        vc_error = 0.5 + (lower + upper) / 32768
+        rounding = np.sqrt(2) * ((np.abs(update["rr"]) + np.abs(update["ri"])) * vc_error).sum(axis=-1)
         for k in range(iqc.CONJ_TAPS):
-            weight = np.cos(2 * np.pi * pairs * abs(k - delay) / iqc.POINTS)
-            expect = -2.0 ** -(step + 2) * (acc[:, iqc.ACC_RE, 1:] * weight).sum(axis=-1) / ptot * 2 ** 23
-            slack = 2.0 + 2.0 ** -(step + 2) * 2 ** 23 * 2.0 ** -14
-            assert np.all(np.abs(update["dw_re"][:, k] - expect) <= slack + 1e-3 * np.abs(expect))
+            phi = 2 * np.pi * pairs * (k - delay) / iqc.POINTS
+            gradient = (correlation * ((lower + upper) * np.cos(phi) + 1j * (lower - upper) * np.sin(phi))).sum(axis=-1)
+            expect = -2.0 ** -step * gradient / (4 * normal) * 2 ** 23
+            dw = update["dw_re"][:, k] + 1j * update["dw_im"][:, k]
+            slack = (2.0 ** (21 - step) * rounding / normal + np.sqrt(2) * (2.0 ** (6 - step) + 1)
+                     + 2.0 ** -13 * np.abs(expect))
+            assert np.all(np.abs(dw - expect) <= slack), (step, k, np.abs(dw - expect), slack)
 
 
 def test_tap_update_threshold_and_saturation():
     acc = np.zeros((2, 4, iqc.PAIRS), np.int64)
-    acc[0, iqc.ACC_UP, 5] = (1 << 16) - 1
-    acc[1, iqc.ACC_UP, 5] = 1 << 16
-    acc[:, iqc.ACC_RE, 5] = 1 << 15
+    acc[0, iqc.ACC_UP, 5] = (1 << 15) - 1
+    acc[0, iqc.ACC_LO, 5] = 1 << 15
+    acc[1, iqc.ACC_UP, 5] = 1 << 15
+    acc[1, iqc.ACC_LO, 5] = 1 << 15
+    acc[:, iqc.ACC_RE, 5] = 1 << 12
     working = np.full((2, iqc.CONJ_TAPS), 1000, np.int64)
     shadow = np.full((2, iqc.CONJ_TAPS), 7, np.int64)
     update = iqc.tap_update(acc, working, working, shadow, shadow, 0)
     assert update["applied"].tolist() == [False, True]
     assert np.all(update["working_re"][0] == 1000) and np.all(update["shadow_re"][0] == 7)
-    assert update["exponent"][1] == 16 and update["mantissa"][1] == 1 << 15 and update["reciprocal"][1] == 1 << 16
+    assert update["exponent"][1] == 16 and update["q"][1] == 2 * (1 << 28)
+    assert update["mantissa"][1] == 1 << 15 and update["reciprocal"][1] == 1 << 16
 
-    top = np.full((1, iqc.CONJ_TAPS), (1 << 23) - 1, np.int64)
-    bottom = np.full((1, iqc.CONJ_TAPS), -(1 << 23), np.int64)
+    # Pair 9 at |R| = Pu = Pl moves tap D by exactly 2^21 against the sign of R, which holds a tap at its limit.
+    zero = np.zeros((1, iqc.CONJ_TAPS), np.int64)
+    for sign, limit, shadow_limit in ((-1, (1 << 23) - 1, 32767), (1, -(1 << 23), -32768)):
+        acc = np.zeros((1, 4, iqc.PAIRS), np.int64)
+        acc[0, iqc.ACC_UP, 9] = 1 << 20
+        acc[0, iqc.ACC_LO, 9] = 1 << 20
+        acc[0, iqc.ACC_RE, 9] = sign * (1 << 20)
+        edge = np.full((1, iqc.CONJ_TAPS), limit, np.int64)
+        update = iqc.tap_update(acc, edge, zero, edge >> 8, zero, 0)
+        assert update["dw_re"][0, 1] == -sign * (1 << 21)
+        assert update["working_re"][0, 1] == limit and update["shadow_re"][0, 1] == shadow_limit
+
+
+def test_q_rule_cannot_act():
+    # The smallest Q for Ptot = 2^16: every word odd, so the shift by h = 1 drops the most.
     acc = np.zeros((1, 4, iqc.PAIRS), np.int64)
-    acc[0, iqc.ACC_UP, 9] = 1 << 20
-    acc[0, iqc.ACC_RE, 9] = -(1 << 19)
-    update = iqc.tap_update(acc, top, bottom, top, bottom, 0)
-    assert np.all(update["working_re"] == (1 << 23) - 1) and np.all(update["shadow_re"] == 32767)
-    assert np.all(update["shadow_im"] == -32768)
+    acc[0, iqc.ACC_UP, 1:] = 259
+    acc[0, iqc.ACC_LO, 1:] = 259
+    acc[0, iqc.ACC_UP, 1] += (1 << 16) - 254 * 259
+    zero = np.zeros((1, iqc.CONJ_TAPS), np.int64)
+    update = iqc.tap_update(acc, zero, zero, zero, zero, 0)
+    assert update["ptot"][0] == 1 << 16
+    assert update["q"][0] > 1 << 21 and update["applied"][0]
+
+
+def test_widths_are_checked():
+    # Accumulators that no statistics pass can write: |acc_re| far above the pair's power.
+    acc = np.zeros((1, 4, iqc.PAIRS), np.int64)
+    acc[0, iqc.ACC_UP, 3] = 1 << 16
+    acc[0, iqc.ACC_RE, 3] = (1 << 31) - 1
+    zero = np.zeros((1, iqc.CONJ_TAPS), np.int64)
+    try:
+        iqc.tap_update(acc, zero, zero, zero, zero, 0)
+    except AssertionError as error:
+        assert "rr, ri" in str(error)
+    else:
+        raise AssertionError("a 30-bit rr passed the width check")
 
 
 def test_software_tap_write():
@@ -220,11 +334,21 @@ def run_case(name, starts=UNSEEN_STARTS, seed=7):
     return generate_vectors.run_case(stimulus.CASES[name], starts, np.random.default_rng(seed))
 
 
-def test_update_keeps_outer_taps_equal():
-    # C(b |k - D|) is even in k - D, so taps D - 1 and D + 1 move together.
+def test_outer_taps_move_independently():
     record = run_case("mismatch")
-    assert np.array_equal(record["working_re"][..., 0], record["working_re"][..., 2])
-    assert np.array_equal(record["working_im"][..., 0], record["working_im"][..., 2])
+    members = list(stimulus.CASES["mismatch"].chains)
+    difference = (record["working_re"][..., 0] - record["working_re"][..., 2])[:, -1, members]
+    assert np.all(np.abs(difference) > 1 << 8)
+
+
+def test_one_tone_pair_is_a_newton_step():
+    # A frequency-flat mismatch of 5% and 4 degrees leaves 27 dB, and one period at S = 0 removes it.
+    for bin_index in (1, 50, -100):
+        signal = stimulus.ChainSignal(tones=[(bin_index, 1.0)], gain=1.05, phase_deg=4.0)
+        case = stimulus.Case("tone", (0,), 0, 0, 2, [signal, None, None, None], streamed=(0,), seed=3)
+        record = generate_vectors.run_case(case, np.array([2000]), np.random.default_rng(3))
+        image = generate_vectors.tone_image_db(case, record["acc"])[0, :, 0]
+        assert image[0] < 30 and image[1] > 55, (bin_index, image)
 
 
 def test_freeze_and_chain_mask():
@@ -241,10 +365,31 @@ def test_freeze_and_chain_mask():
 
 
 def test_stepmax_image_falls_every_period():
+    # The image is taken from the active taps, because the accumulators of one
+    # capture carry rounding noise of about 0.15 dB from period to period.
     case = stimulus.CASES["stepmax"]
     record = run_case("stepmax")
-    image = generate_vectors.tone_image_db(case, record["acc"])
+    taps = record["taps_re"] + 1j * record["taps_im"]
+    image = generate_vectors.corrected_image_db(case, taps)
+    start = generate_vectors.corrected_image_db(case, np.zeros((iqc.CHAINS, iqc.CONJ_TAPS)))
+    image = np.concatenate([np.broadcast_to(start, (image.shape[0], 1, iqc.CHAINS)), image], axis=1)
     assert np.all(np.diff(image, axis=1) > 0)
+    assert np.all(image[:, 1] - image[:, 0] > 4)
+
+
+def test_largest_step_keeps_every_mode_within_t_over_4():
+    # One pair near DC with independent content on its two sides, from expected statistics.
+    violations = []
+    for taps in (3, 4, 5):
+        for label, powers in (("upper side only", {1: (4e6, 0)}), ("both sides", {1: (2e6, 2e6)})):
+            ratio, correlation = stimulus.expected_loop(taps, 0, 1.05, 4.0, powers, 4)
+            gain = 1 - (correlation[1] / correlation[0]).real
+            if gain > taps / 4 + 0.01:
+                violations.append(f"T = {taps}, {label}: mode gain {gain:.3f} above T / 4")
+            if np.any(np.diff(ratio) >= 0):
+                violations.append(f"T = {taps}, {label}: image " + " ".join(f"{20 * np.log10(r):.1f}" for r in ratio)
+                                  + " dB does not fall")
+    assert not violations, "; ".join(violations)
 
 
 # COMMITTED VECTORS
@@ -328,13 +473,18 @@ def mutant_patches(name):
         "accumulator_29_bits": lambda: {"accumulate": narrow_accumulate},
         "statistics_of_the_next_chain": lambda: {"accumulate": lambda acc, inc, first: original_accumulate(
             acc, np.roll(inc, 1, axis=1) if inc.shape[1] > 1 else inc, first)},
+        "update_sine_negated": lambda: {"TAP_SINE": -iqc.TAP_SINE},
+        "update_without_sine": lambda: {"TAP_SINE": np.zeros_like(iqc.TAP_SINE)},
+        "update_phase_of_magnitude": lambda: {"tap_phase": lambda taps=iqc.CONJ_TAPS: (
+            np.arange(1, iqc.PAIRS)[None, :] * np.abs(np.arange(taps)[:, None] - iqc.direct_delay(taps))) % iqc.POINTS},
     }
     return patches[name]
 
 
 MUTANTS = ("step_plus_one", "no_first_snapshot_clear", "tap_q_negated", "taps_i_q_swapped",
            "direct_delay_zero", "butterfly_truncates", "commit_one_period_late", "accumulator_29_bits",
-           "statistics_of_the_next_chain", "statistics_shift_7")
+           "statistics_of_the_next_chain", "statistics_shift_7", "update_sine_negated",
+           "update_without_sine", "update_phase_of_magnitude")
 
 
 def mutant_violations(name):
