@@ -98,6 +98,7 @@ module mbist (
 
     // SEQUENCE
     reg req_q;
+    reg running_q;                  // memories handed over
     reg en_q;
     reg clear_q;
     reg valid_q;
@@ -108,19 +109,20 @@ module mbist (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state   <= ST_IDLE;
-            element <= 3'd0;
-            second  <= 1'b0;
-            address <= 9'd0;
-            port    <= 1'b0;
-            req_q   <= 1'b0;
-            en_q    <= 1'b0;
-            clear_q <= 1'b0;
-            valid_q <= 1'b0;
-            write_q <= 1'b0;
-            data_q  <= 1'b0;
-            done_q  <= 1'b0;
-            fail_q  <= 1'b0;
+            state     <= ST_IDLE;
+            element   <= 3'd0;
+            second    <= 1'b0;
+            address   <= 9'd0;
+            port      <= 1'b0;
+            req_q     <= 1'b0;
+            running_q <= 1'b0;
+            en_q      <= 1'b0;
+            clear_q   <= 1'b0;
+            valid_q   <= 1'b0;
+            write_q   <= 1'b0;
+            data_q    <= 1'b0;
+            done_q    <= 1'b0;
+            fail_q    <= 1'b0;
         end else begin
             clear_q <= 1'b0;
             case (state)
@@ -136,7 +138,8 @@ module mbist (
 
                 ST_REQUEST: begin
                     if (bist_grant) begin
-                        state <= ST_ENTER;
+                        state     <= ST_ENTER;
+                        running_q <= 1'b1;
                     end
                 end
 
@@ -182,10 +185,11 @@ module mbist (
                 end
 
                 ST_FINISH: begin
-                    state  <= ST_IDLE;
-                    req_q  <= 1'b0;
-                    done_q <= 1'b1;
-                    fail_q <= |collar_fail;
+                    state     <= ST_IDLE;
+                    req_q     <= 1'b0;
+                    running_q <= 1'b0;
+                    done_q    <= 1'b1;
+                    fail_q    <= |collar_fail;
                 end
             endcase
         end
@@ -199,7 +203,7 @@ module mbist (
     assign op_write = write_q;
     assign op_addr  = address;
     assign op_data  = data_q;
-    assign busy     = req_q;
+    assign busy     = running_q;
     assign done     = done_q;
     assign fail     = fail_q;
 

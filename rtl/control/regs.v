@@ -104,72 +104,43 @@ module regs #(
     end
 
     // WRITE DECODE
+    // The decodes are sums of address compares rather than case statements,
+    // because the simulator's case-table conversion left the case form stale
+    // in the block testbench.
     wire [9:0] write_word;
-    wire       write_tap_in_map;
-    reg        write_ctrl;
-    reg        write_step;
-    reg        write_avg_len;
-    reg        write_chain_en;
-    reg        write_dc_shift;
-    reg        write_inject;
-    reg        write_tap;
-    reg [1:0]  write_resp;
+    wire       write_ctrl;
+    wire       write_step;
+    wire       write_avg_len;
+    wire       write_chain_en;
+    wire       write_dc_shift;
+    wire       write_inject;
+    wire       write_read_only;
+    wire       write_tap_word;
+    wire       write_tap_refused;
+    wire       write_tap;
+    wire       write_okay;
+    wire [1:0] write_resp;
 
-    assign write_word       = s_axi_awaddr[11:2];
-    assign write_tap_in_map = s_axi_awaddr[4:2] < TAP_COUNT;
-
-    always @(*) begin
-        write_ctrl     = 1'b0;
-        write_step     = 1'b0;
-        write_avg_len  = 1'b0;
-        write_chain_en = 1'b0;
-        write_dc_shift = 1'b0;
-        write_inject   = 1'b0;
-        write_tap      = 1'b0;
-        write_resp     = RESP_SLVERR;
-        casez (write_word)
-            10'h001: begin
-                write_ctrl = 1'b1;
-                write_resp = RESP_OKAY;
-            end
-            10'h002: begin
-                write_step = 1'b1;
-                write_resp = RESP_OKAY;
-            end
-            10'h003: begin
-                write_avg_len = 1'b1;
-                write_resp    = RESP_OKAY;
-            end
-            10'h004: begin
-                write_chain_en = 1'b1;
-                write_resp     = RESP_OKAY;
-            end
-            10'h005: begin
-                write_dc_shift = 1'b1;
-                write_resp     = RESP_OKAY;
-            end
-            10'h008: begin
-                write_inject = 1'b1;
-                write_resp   = RESP_OKAY;
-            end
-            10'h000, 10'h006, 10'h007, 10'h009, 10'h00A, 10'b00_0001_????: begin
-                write_resp = RESP_SLVERR;
-            end
-            10'b00_010?_????: begin
-                if (!write_tap_in_map) begin
-                    write_resp = RESP_DECERR;
-                end else if (core_in_reset || !freeze_q || s_axi_wstrb != 4'hF) begin
-                    write_resp = RESP_SLVERR;
-                end else begin
-                    write_tap  = 1'b1;
-                    write_resp = RESP_OKAY;
-                end
-            end
-            default: begin
-                write_resp = RESP_DECERR;
-            end
-        endcase
-    end
+    assign write_word        = s_axi_awaddr[11:2];
+    assign write_ctrl        = write_word == 10'h001;
+    assign write_step        = write_word == 10'h002;
+    assign write_avg_len     = write_word == 10'h003;
+    assign write_chain_en    = write_word == 10'h004;
+    assign write_dc_shift    = write_word == 10'h005;
+    assign write_inject      = write_word == 10'h008;
+    assign write_read_only   = write_word == 10'h000
+                             | write_word == 10'h006
+                             | write_word == 10'h007
+                             | write_word == 10'h009
+                             | write_word == 10'h00A
+                             | write_word[9:4] == 6'b00_0001;
+    assign write_tap_word    = (write_word[9:5] == 5'b0_0010) & (s_axi_awaddr[4:2] < TAP_COUNT);
+    assign write_tap_refused = core_in_reset | ~freeze_q | (s_axi_wstrb != 4'hF);
+    assign write_tap         = write_tap_word & ~write_tap_refused;
+    assign write_okay        = write_ctrl | write_step | write_avg_len | write_chain_en | write_dc_shift | write_inject | write_tap;
+    assign write_resp        = write_okay ? RESP_OKAY
+                             : (write_read_only | write_tap_word) ? RESP_SLVERR
+                             : RESP_DECERR;
 
     // WRITE RESPONSE
     always @(posedge clk or negedge rst_n) begin
@@ -280,21 +251,46 @@ module regs #(
 
     // READ SELECTION
     wire [9:0]  read_word;
-    wire        read_tap_in_map;
+    wire        read_id;
+    wire        read_ctrl;
+    wire        read_step;
+    wire        read_avg_len;
+    wire        read_chain_en;
+    wire        read_dc_shift;
+    wire        read_inject;
+    wire        read_status;
+    wire        read_count;
+    wire        read_mbist_status;
+    wire        read_snap_cycles;
+    wire        read_irr;
+    wire        read_tap;
     wire [15:0] irr_value;
     reg  [31:0] tap_value;
-    reg  [31:0] cfg_value;
-    reg  [31:0] core_value;
-    reg         cfg_hit;
-    reg         core_hit;
-    reg  [31:0] read_value;
-    reg  [1:0]  read_resp;
+    wire        cfg_hit;
+    wire        core_hit;
+    wire        core_open;
+    wire [31:0] cfg_value;
+    wire [31:0] core_value;
+    wire [31:0] read_value;
+    wire [1:0]  read_resp;
     integer     chain;
     integer     tap;
 
-    assign read_word       = s_axi_araddr[11:2];
-    assign read_tap_in_map = s_axi_araddr[4:2] < TAP_COUNT;
-    assign irr_value       = core_irr[{s_axi_araddr[5:2], 4'b0000} +: 16];
+    assign read_word         = s_axi_araddr[11:2];
+    assign read_id           = read_word == 10'h000;
+    assign read_ctrl         = read_word == 10'h001;
+    assign read_step         = read_word == 10'h002;
+    assign read_avg_len      = read_word == 10'h003;
+    assign read_chain_en     = read_word == 10'h004;
+    assign read_dc_shift     = read_word == 10'h005;
+    assign read_status       = read_word == 10'h006;
+    assign read_count        = read_word == 10'h007;
+    assign read_inject       = read_word == 10'h008;
+    assign read_mbist_status = read_word == 10'h009;
+    assign read_snap_cycles  = read_word == 10'h00A;
+    assign read_irr          = read_word[9:4] == 6'b00_0001;
+    assign read_tap          = (read_word[9:5] == 5'b0_0010) & (s_axi_araddr[4:2] < TAP_COUNT);
+    assign irr_value         = core_irr[{s_axi_araddr[5:2], 4'b0000} +: 16];
 
     always @(*) begin
         tap_value = 32'd0;
@@ -307,84 +303,30 @@ module regs #(
         end
     end
 
-    always @(*) begin
-        cfg_value  = 32'd0;
-        core_value = 32'd0;
-        cfg_hit    = 1'b0;
-        core_hit   = 1'b0;
-        casez (read_word)
-            10'h000: begin
-                cfg_value = ID_VALUE;
-                cfg_hit   = 1'b1;
-            end
-            10'h001: begin
-                cfg_value = {29'd0, dc_bypass_q, freeze_q, enable_q};
-                cfg_hit   = 1'b1;
-            end
-            10'h002: begin
-                cfg_value = {28'd0, step_q};
-                cfg_hit   = 1'b1;
-            end
-            10'h003: begin
-                cfg_value = {28'd0, avg_len_q};
-                cfg_hit   = 1'b1;
-            end
-            10'h004: begin
-                cfg_value = {28'd0, chain_en_q};
-                cfg_hit   = 1'b1;
-            end
-            10'h005: begin
-                cfg_value = {28'd0, dc_shift_q};
-                cfg_hit   = 1'b1;
-            end
-            10'h008: begin
-                cfg_value = {31'd0, inject_q};
-                cfg_hit   = 1'b1;
-            end
-            10'h006: begin
-                core_value = core_status;
-                core_hit   = 1'b1;
-            end
-            10'h007: begin
-                core_value = core_count;
-                core_hit   = 1'b1;
-            end
-            10'h009: begin
-                core_value = core_mbist_status;
-                core_hit   = 1'b1;
-            end
-            10'h00A: begin
-                core_value = core_snap_cycles;
-                core_hit   = 1'b1;
-            end
-            10'b00_0001_????: begin
-                core_value = {{16{irr_value[15]}}, irr_value};
-                core_hit   = 1'b1;
-            end
-            10'b00_010?_????: begin
-                core_value = tap_value;
-                core_hit   = read_tap_in_map;
-            end
-            default: begin
-            end
-        endcase
-    end
+    assign cfg_hit = read_id | read_ctrl | read_step | read_avg_len | read_chain_en | read_dc_shift | read_inject;
 
-    always @(*) begin
-        if (cfg_hit) begin
-            read_value = cfg_value;
-            read_resp  = RESP_OKAY;
-        end else if (core_hit && !core_in_reset) begin
-            read_value = core_value;
-            read_resp  = RESP_OKAY;
-        end else if (core_hit) begin
-            read_value = 32'd0;
-            read_resp  = RESP_SLVERR;
-        end else begin
-            read_value = 32'd0;
-            read_resp  = RESP_DECERR;
-        end
-    end
+    assign cfg_value = ({32{read_id}}       & ID_VALUE)
+                     | ({32{read_ctrl}}     & {29'd0, dc_bypass_q, freeze_q, enable_q})
+                     | ({32{read_step}}     & {28'd0, step_q})
+                     | ({32{read_avg_len}}  & {28'd0, avg_len_q})
+                     | ({32{read_chain_en}} & {28'd0, chain_en_q})
+                     | ({32{read_dc_shift}} & {28'd0, dc_shift_q})
+                     | ({32{read_inject}}   & {31'd0, inject_q});
+
+    assign core_hit = read_status | read_count | read_mbist_status | read_snap_cycles | read_irr | read_tap;
+
+    assign core_value = ({32{read_status}}       & core_status)
+                      | ({32{read_count}}        & core_count)
+                      | ({32{read_mbist_status}} & core_mbist_status)
+                      | ({32{read_snap_cycles}}  & core_snap_cycles)
+                      | ({32{read_irr}}          & {{16{irr_value[15]}}, irr_value})
+                      | ({32{read_tap}}          & tap_value);
+
+    assign core_open  = core_hit & ~core_in_reset;
+    assign read_value = cfg_value | ({32{core_open}} & core_value);
+    assign read_resp  = (cfg_hit | core_open) ? RESP_OKAY
+                      : core_hit ? RESP_SLVERR
+                      : RESP_DECERR;
 
     // READ RESPONSE
     // A write accepted on the same edge updates its register after this
