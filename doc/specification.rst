@@ -249,13 +249,14 @@ lower powers of pair b, and phi = 2 pi b (k - D) / 256:
 .. code-block:: text
 
    g(k) = sum over b of R(b) ((Pl + Pu) cos phi + j (Pl - Pu) sin phi)
-   w(k) <- w(k) - 2^-S g(k) / (4 sum over b of (Pu^2 + Pl^2))
+   w(k) <- w(k) - 2^-S g(k) / (4 sum over b of (Pu + Pl)^2)
 
 A pair's correction lands on the side whose mirror carries the power,
 so taps k and 2D - k move independently. For one tone pair at T = 4 and
-S = 0 this is a full Newton step, and for any signal the step on every
-mode of the taps is at most 2^-S times T / 4, so at S = 0 the image falls
-monotonically.
+S = 0 this is a full Newton step. For any signal the step on every mode
+of the taps is at most 2^-S times T / 4, because a pair's share of the
+gradient's curvature is at most T (Pu + Pl)^2. So at T = 4 and S = 0 the
+image falls monotonically, and at T = 5 the loop still converges.
 
 At the end of a period, for each participating chain, over the pairs
 b = 1 to 127 (pair 0 is left out), the arithmetic is exactly:
@@ -270,8 +271,8 @@ b = 1 to 127 (pair 0 is left out), the arithmetic is exactly:
    m     = (b (k - D)) mod 256                              0 to 255
    vc    = (a C(m) + 2^13) >>> 14                           signed, 18 bits
    vs    = (d Sn(m) + 2^13) >>> 14
-   G(k)  = sum of (rr vc - ri vs) + j (rr vs + ri vc)        exact, 43 bits
-   Q     = sum of (pu^2 + pl^2)                              unsigned, 41 bits
+   G(k)  = sum of (rr vc - ri vs) + j (rr vs + ri vc)        exact, 41 bits
+   Q     = sum of a^2                                        unsigned, 40 bits
    M     = Q >> (q - 15)           q: index of the leading one of Q
    R     = floor(2^31 / M)                                  17 bits
    n(k)  = G(k) >>> (q - 15)                                signed, 18 bits
@@ -283,7 +284,8 @@ C(m) = round(16384 cos(2 pi m / 256)) and Sn(m) = round(16384 sin(2 pi m
 / 256)) come from the FFT's twiddle table: for m below 128, C(m) = Wr(m)
 and Sn(m) = -Wi(m), and C(m + 128) = -C(m), Sn(m + 128) = -Sn(m).
 
-A chain whose Ptot is below 2^16 or whose Q is below 2^15 keeps its taps.
+A chain whose Ptot is below 2^16 keeps its taps. Otherwise Q is at least
+2^16, so the shift q - 15 is never negative, and |G(k)| is at most Q.
 A signal of about -18 dBFS reaches Ptot = 2^16 in one snapshot, and each
 doubling of the averaging length lowers that level by 3 dB. The working
 taps are reset to zero, and a software tap write sets the working tap to
@@ -311,9 +313,13 @@ the ratio taken as (A / B)^2.
 Reference model result
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The model's loop figures (image rejection reached and the number of
-averaging periods it takes) are given in the model section of the
-verification plan, from the model run named there.
+On the ``mismatch`` test signal (four chains with frequency-dependent
+gain and phase mismatch, L = 0) the loop starts at 27.0 to 27.4 dB of
+image rejection and settles at 52.7 to 61.4 dB, measured from the
+accumulators. It comes within 1 dB of that after 14 to 28 averaging
+periods at S = 0 and after 29 to 58 at S = 1 (``python3
+model/loop_report.py``). The signal, the method and the full results are
+in the Eelpout-IQC reference model note, section Loop results.
 
 Memories
 --------

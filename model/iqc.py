@@ -228,8 +228,8 @@ def tap_update(acc, working_re, working_im, shadow_re, shadow_im, step):
     g_im = (rr * vs + ri * vc).sum(axis=-1)
 
     # Normalization
-    q_sum = (pu * pu + pl * pl).sum(axis=-1)
-    applied = powered & (q_sum >= 1 << 15)
+    q_sum = ((pl + pu) * (pl + pu)).sum(axis=-1)
+    applied = powered
     q_exponent = np.where(applied, leading_one(np.maximum(q_sum, 1)), 15)
     mantissa = q_sum >> (q_exponent - 15)
     reciprocal = np.where(applied, (1 << 31) // np.maximum(mantissa, 1), 0)
@@ -243,8 +243,9 @@ def tap_update(acc, working_re, working_im, shadow_re, shadow_im, step):
     check_width("pu, pl", np.where(scaled, np.concatenate([pu, pl], axis=-1), 0), 16, signed=False)
     check_width("rr, ri", np.where(scaled, np.concatenate([rr[..., 0, :], ri[..., 0, :]], axis=-1), 0), 17, signed=True)
     check_width("vc, vs", np.where(scaled[..., None], np.concatenate([vc, vs], axis=-1), 0), 18, signed=True)
-    check_width("G(k)", np.where(scaled, np.concatenate([g_re, g_im], axis=-1), 0), 43, signed=True)
-    check_width("Q", np.where(powered, q_sum, 0), 41, signed=False)
+    check_width("G(k)", np.where(scaled, np.concatenate([g_re, g_im], axis=-1), 0), 41, signed=True)
+    check_width("Q", np.where(powered, q_sum, 0), 40, signed=False)
+    assert np.all(np.where(powered, q_sum, 1 << 16) >= 1 << 16), "Q below 2^16 with Ptot at 2^16 or more"
     check_width("R", reciprocal, 17, signed=False)
     check_width("n(k)", np.where(used, np.concatenate([n_re, n_im], axis=-1), 0), 18, signed=True)
 

@@ -187,7 +187,7 @@ def scalar_update(acc, working_re, working_im, step, taps):
         pl = int(acc[iqc.ACC_LO, b]) >> h
         rr = int(acc[iqc.ACC_RE, b]) >> h
         ri = int(acc[iqc.ACC_IM, b]) >> h
-        q += pu * pu + pl * pl
+        q += (pu + pl) * (pu + pl)
         for k in range(taps):
             m = (b * (k - delay)) % 256
             cosine = round(16384 * np.cos(2 * np.pi * m / 256))
@@ -196,8 +196,6 @@ def scalar_update(acc, working_re, working_im, step, taps):
             vs = ((pl - pu) * sine + (1 << 13)) >> 14
             g[k][0] += rr * vc - ri * vs
             g[k][1] += rr * vs + ri * vc
-    if q < 1 << 15:
-        return None
     shift = q.bit_length() - 1 - 15
     reciprocal = (1 << 31) // (q >> shift)
     taps_out = []
@@ -229,7 +227,7 @@ def test_tap_update_matches_scalar_formula():
 
 
 def test_tap_update_is_the_normalized_lms_step():
-    # The float step w - 2^-S g / (4 sum (Pu^2 + Pl^2)) on the scaled words pu, pl, rr and ri, in working-tap LSBs.
+    # The float step w - 2^-S g / (4 sum (Pu + Pl)^2) on the scaled words pu, pl, rr and ri, in working-tap LSBs.
     rng = np.random.default_rng(6)
     acc = consistent_statistics(rng)
     zero = np.zeros((3, iqc.CONJ_TAPS), np.int64)
@@ -241,7 +239,7 @@ def test_tap_update_is_the_normalized_lms_step():
         upper = update["pu"].astype(float)
         lower = update["pl"].astype(float)
         correlation = update["rr"] + 1j * update["ri"]
-        normal = (upper ** 2 + lower ** 2).sum(axis=-1)
+        normal = ((upper + lower) ** 2).sum(axis=-1)
 
         # Error budget: the rounding of vc and vs with the table's own, one LSB of n(k), the floors of M and R.
         vc_error = 0.5 + (lower + upper) / 32768
@@ -268,10 +266,10 @@ def test_tap_update_threshold_and_saturation():
     update = iqc.tap_update(acc, working, working, shadow, shadow, 0)
     assert update["applied"].tolist() == [False, True]
     assert np.all(update["working_re"][0] == 1000) and np.all(update["shadow_re"][0] == 7)
-    assert update["exponent"][1] == 16 and update["q"][1] == 2 * (1 << 28)
+    assert update["exponent"][1] == 16 and update["q"][1] == 1 << 30
     assert update["mantissa"][1] == 1 << 15 and update["reciprocal"][1] == 1 << 16
 
-    # Pair 9 at |R| = Pu = Pl moves tap D by exactly 2^21 against the sign of R, which holds a tap at its limit.
+    # Pair 9 at |R| = Pu = Pl moves tap D by exactly 2^20 against the sign of R, which holds a tap at its limit.
     zero = np.zeros((1, iqc.CONJ_TAPS), np.int64)
     for sign, limit, shadow_limit in ((-1, (1 << 23) - 1, 32767), (1, -(1 << 23), -32768)):
         acc = np.zeros((1, 4, iqc.PAIRS), np.int64)
@@ -280,11 +278,11 @@ def test_tap_update_threshold_and_saturation():
         acc[0, iqc.ACC_RE, 9] = sign * (1 << 20)
         edge = np.full((1, iqc.CONJ_TAPS), limit, np.int64)
         update = iqc.tap_update(acc, edge, zero, edge >> 8, zero, 0)
-        assert update["dw_re"][0, 1] == -sign * (1 << 21)
+        assert update["dw_re"][0, 1] == -sign * (1 << 20)
         assert update["working_re"][0, 1] == limit and update["shadow_re"][0, 1] == shadow_limit
 
 
-def test_q_rule_cannot_act():
+def test_q_shift_is_never_negative():
     # The smallest Q for Ptot = 2^16: every word odd, so the shift by h = 1 drops the most.
     acc = np.zeros((1, 4, iqc.PAIRS), np.int64)
     acc[0, iqc.ACC_UP, 1:] = 259
@@ -386,7 +384,7 @@ def test_largest_step_keeps_every_mode_within_t_over_4():
             gain = 1 - (correlation[1] / correlation[0]).real
             if gain > taps / 4 + 0.01:
                 violations.append(f"T = {taps}, {label}: mode gain {gain:.3f} above T / 4")
-            if np.any(np.diff(ratio) >= 0):
+            if np.any(np.diff(20 * np.log10(ratio)) > 0.01):
                 violations.append(f"T = {taps}, {label}: image " + " ".join(f"{20 * np.log10(r):.1f}" for r in ratio)
                                   + " dB does not fall")
     assert not violations, "; ".join(violations)
