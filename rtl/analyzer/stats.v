@@ -137,10 +137,14 @@ module stats (
     reg  signed [31:0] prod_ii;
     reg  signed [31:0] prod_ri;
     reg  signed [31:0] prod_ir;
-    reg         [30:0] square_upper_re;
-    reg         [30:0] square_upper_im;
-    reg         [30:0] square_lower_re;
-    reg         [30:0] square_lower_im;
+    wire        [30:0] square_upper_re_full;
+    wire        [30:0] square_upper_im_full;
+    wire        [30:0] square_lower_re_full;
+    wire        [30:0] square_lower_im_full;
+    reg         [29:0] square_upper_re;    // bit 1 left out
+    reg         [29:0] square_upper_im;
+    reg         [29:0] square_lower_re;
+    reg         [29:0] square_lower_im;
 
     assign upper_re = bank_rdata_a[31:16];
     assign upper_im = bank_rdata_a[15:0];
@@ -148,15 +152,22 @@ module stats (
     assign lower_im = bank_rdata_b[15:0];
 
     // A square of a 16-bit word is at most 2^30, which fits 31 bits unsigned.
+    // Its bit 1 is always zero, so that bit is not stored: a register with a
+    // constant input would be an untimed endpoint.
+    assign square_upper_re_full = upper_re * upper_re;
+    assign square_upper_im_full = upper_im * upper_im;
+    assign square_lower_re_full = lower_re * lower_re;
+    assign square_lower_im_full = lower_im * lower_im;
+
     always @(posedge clk) begin
         prod_rr         <= upper_re * lower_re;
         prod_ii         <= upper_im * lower_im;
         prod_ri         <= upper_re * lower_im;
         prod_ir         <= upper_im * lower_re;
-        square_upper_re <= upper_re * upper_re;
-        square_upper_im <= upper_im * upper_im;
-        square_lower_re <= lower_re * lower_re;
-        square_lower_im <= lower_im * lower_im;
+        square_upper_re <= {square_upper_re_full[30:2], square_upper_re_full[0]};
+        square_upper_im <= {square_upper_im_full[30:2], square_upper_im_full[0]};
+        square_lower_re <= {square_lower_re_full[30:2], square_lower_re_full[0]};
+        square_lower_im <= {square_lower_im_full[30:2], square_lower_im_full[0]};
     end
 
     // ROUNDED VALUES
@@ -183,8 +194,8 @@ module stats (
 
     assign corr_re     = prod_rr - prod_ii;
     assign corr_im     = prod_ri + prod_ir;
-    assign power_upper = square_upper_re + square_upper_im;
-    assign power_lower = square_lower_re + square_lower_im;
+    assign power_upper = {square_upper_re[29:1], 1'b0, square_upper_re[0]} + {square_upper_im[29:1], 1'b0, square_upper_im[0]};
+    assign power_lower = {square_lower_re[29:1], 1'b0, square_lower_re[0]} + {square_lower_im[29:1], 1'b0, square_lower_im[0]};
 
     assign corr_re_rounded     = corr_re + 33'sd32;
     assign corr_im_rounded     = corr_im + 33'sd32;
