@@ -692,10 +692,12 @@ module eelpout_iqc_tb;
         endfunction
 
         // Picks the next beat. Returns 0 for an idle cycle.
-        static function bit make_beat();
+        static function bit make_beat(output logic [23:0] data, output logic [1:0] chain);
             int value_i;
             int value_q;
             int c;
+            data  = '0;
+            chain = '0;
             case (source_mode)
                 SOURCE_RANDOM: begin
                     if (gap_left > 0) begin
@@ -714,20 +716,20 @@ module eelpout_iqc_tb;
                     c = int'(run_chain);
                     value_i = clamp12(source_offset_i[c] + random_range(-source_amplitude, source_amplitude));
                     value_q = clamp12(source_offset_q[c] + random_range(-source_amplitude, source_amplitude));
-                    next_chain = run_chain;
-                    next_data  = {value_i[11:0], value_q[11:0]};
+                    chain = run_chain;
+                    data  = {value_i[11:0], value_q[11:0]};
                     return 1'b1;
                 end
                 SOURCE_CASE: begin
-                    next_chain = next_enabled_chain(case_turn);
-                    c = int'(next_chain);
-                    next_data = case_samples[256 * c + case_index[c]];
+                    chain = next_enabled_chain(case_turn);
+                    c     = int'(chain);
+                    data  = case_samples[256 * c + case_index[c]];
                     return 1'b1;
                 end
                 SOURCE_SCRIPT: begin
                     if (script_beats.size() == 0)
                         return 1'b0;
-                    {next_chain, next_data} = script_beats.pop_front();
+                    {chain, data} = script_beats.pop_front();
                     return 1'b1;
                 end
                 default:
@@ -735,10 +737,10 @@ module eelpout_iqc_tb;
             endcase
         endfunction
 
-        static function void beat_done();
+        static function void beat_done(logic [1:0] chain);
             int c;
             if (source_mode == SOURCE_CASE) begin
-                c = int'(next_chain);
+                c = int'(chain);
                 case_index[c] = (case_index[c] + 1) % 256;
                 case_turn     = (c + 1) % 4;
             end
@@ -2171,12 +2173,12 @@ module eelpout_iqc_tb;
 
     always @(negedge clk_core) begin
         if (beat_taken && presented) begin
-            bench::beat_done();
+            bench::beat_done(next_chain);
             presented = 1'b0;
         end
         beat_taken = 1'b0;
         if (!presented && !source_paused)
-            presented = bench::make_beat();
+            presented = bench::make_beat(next_data, next_chain);
         in_valid = presented && !source_paused;
         in_data  = next_data;
         in_chain = next_chain;
