@@ -1,0 +1,57 @@
+# LAYOUT SCRIPTS
+# Check scripts and fault cases run under the same no-guess rule as the
+# stages, each with its own run record.
+# $(call layout_script_cmd,SCRIPT,RECORD)
+layout_script_cmd = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit \
+	--no-guess --run-record $(2) $(1)
+
+# The netlist is only written out, so its run ends on no check.
+layout_checks.6_netlist :=
+
+# A stage run on a fault case's folder, with the stage's own end checks.
+# $(call layout_case_cmd,SCRIPT,STAGE,FOLDER)
+layout_case_cmd = LAYOUT_DIR=$(3) STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks.$(2))' \
+	laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit \
+	--no-guess --allow $(LAYOUT_ALLOW) \
+	--run-record $(3)/logs/$(2).run.json $(LAYOUT_HOOK)
+
+# The message by which a stage is seen to stop on each fault.
+place_fault_sign.unclocked_register = ERROR: unconstrained endpoints:
+place_fault_sign.missing_port = STA-0366\] port .out_ready. not found
+place_fault_sign.loose_macro = acc_im\.u_macro is PLACED, not fixed|DPL-0404\] Macro acc_im\.u_macro
+place_fault_sign.open_supply = ERROR: check_power_grid VDD: PSM-0069
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder of EQUIV_DIR, with the reference,
+# the netlist and the synthesis stages one folder below. The placed netlist
+# was proved in 12 s (run ci-final of the CI checks record), but a netlist
+# with one gate changed ended undecided (exit 2) only after 466 s (run
+# ci-equiv-bad), so the budget bounds the CI run. Only exit 0 passes.
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 600
+equiv_job_cmd = EQUIV_DIR=$(EQUIV_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	gatesyn --run-record $(EQUIV_DIR)/job.run.json tools/equiv.tcl
+
+# $(call equiv_run,NETLIST)
+define equiv_run
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/inputs
+	@cp $(1) $(EQUIV_DIR)/inputs/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	@$(equiv_job_cmd) > $(EQUIV_DIR)/job.log 2>&1 || { tail -n 25 $(EQUIV_DIR)/job.log; exit 1; }
+	@grep '^equiv:' $(EQUIV_DIR)/job.log || true
+	@start=$$(date +%s); \
+	cd "$$(realpath $(EQUIV_DIR))" || exit 1; \
+	eqcheck --config job.yaml > check.log 2>&1; status=$$?; \
+	grep -h 'Verdict:' check.log | tail -n 1; \
+	echo "equiv $$(( $$(date +%s) - start )) s, exit $$status, log in $(EQUIV_DIR)/check.log"; \
+	exit $$status
+endef
+
+# SIMULATION
+# Netlists run from X with the kit's cell models and no specify blocks.
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+# $(call netlist_sim_cmd,ARGUMENTS,TOP)
+netlist_sim_cmd = poppy sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) $(1) --top $(2)
