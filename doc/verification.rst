@@ -1,0 +1,566 @@
+Eelpout-IQC verification plan
+=============================
+
+The top-level testbench, ``eelpout_iqc_tb``, drives the block through its
+ports alone, with the block standing once as ``dut`` at its default
+parameters. It was written from the Eelpout-IQC specification and the
+Eelpout-IQC interface, without reference to the units' RTL. It holds a
+bit-exact reference of DC removal and the widely-linear corrector, checks
+every output beat and every handshake, and judges the adaptive loop
+against the bounds of the reference model (Eelpout-IQC reference model,
+Vector files). One source file holds the bench and one package holds the
+register map, the reference arithmetic and the reader of the vector
+files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/eelpout_iqc_tb.sv``
+     - top module: clocks, resets, stream source and sink, AXI4-Lite
+       master, edge monitors, reference, analyzer polling and the runs
+   * - ``tb/eelpout_iqc_tb_pkg.sv``
+     - register addresses, DC removal and corrector arithmetic, hex reader
+   * - ``tb/eelpout_iqc_tb.f``
+     - file list: kit cell and SRAM models (``FUNCTIONAL``), RTL, bench
+
+Testbench
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` has the period given by ``+period_ns`` (8.333 ns unless set),
+split into whole picoseconds. ``clk_cfg`` is made in the same statement
+that raises ``clk_core``. It toggles on every ``clk_core`` rise, so its
+rising edges fall on every second core edge and both domains sample the
+same values on a common edge. The ``test`` run also drives ``scan_clk0``
+to ``scan_clk3`` at 25 ns, rising at 0, 6.25, 12.5 and 18.75 ns.
+
+Every bench input changes at a falling ``clk_core`` edge. Reset ports are
+held low for a whole number of their own clock's cycles, the minimum being
+4. The bench keeps a model of each domain's two-stage synchronizer
+(Eelpout-IQC specification, Resets), so it knows on which edge each domain
+enters and leaves reset. Outputs are judged only after the first
+synchronized reset, so a random start state is allowed.
+
+Stream source and sink
+~~~~~~~~~~~~~~~~~~~~~~
+
+The source presents a beat and holds it until it is accepted. It can send
+random samples with runs of one tag, idle gaps and per-chain offsets, the
+1,024 samples of a model case round-robin over the enabled chains (sample
+index advancing once per chain turn and wrapping at 256), or a scripted
+list of beats. The sink holds ``out_ready`` high, drops it at random, or
+drops it for a requested number of cycles.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The AXI4-Lite master has one transfer open at a time. It raises the
+request in mid-cycle, with random ``prot`` values, and expects the
+handshake on the second ``clk_cfg`` edge, as the interface gives it
+(Eelpout-IQC interface, AXI4-Lite port). Responses may be held back by a
+late ``bready`` or ``rready``. A transfer that a configuration reset cuts
+off is abandoned.
+
+Reference and tap commits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every accepted beat the reference applies DC removal with the
+``DC_SHIFT`` and ``DC_BYPASS`` values that the bench last wrote, and
+stores the chain's history of DC-removed samples. The output is computed
+when the beat leaves, from the active taps. The bench learns the active
+taps only by reading ``TAP(c, k)``, after each ``CTRL.COMMIT`` it writes
+and after each averaging period. Each readback that differs from the last
+becomes the next commit.
+
+A beat must match the current commit's taps or the next one's. The first
+beat that matches only the next set moves every chain to it, because a
+commit changes all chains on one edge, and from then on an old-only match
+is an error. A beat that matches neither is held while a readback may
+still come, and at the end of a run every beat must have matched. DC
+settings are changed only with the source paused, so the bench knows the
+first beat that sees them.
+
+Analyzer polling
+~~~~~~~~~~~~~~~~
+
+Where the analyzer runs, the bench reads ``COUNT`` every eight ``clk_cfg``
+cycles. At a new snapshot it reads ``SNAP_CYCLES``. At a new period it
+reads every tap twice, 16 ``clk_cfg`` cycles apart, and requires them
+equal, then reads the sixteen ``IRR(c, s)`` registers and checks their
+sign extension. ``COUNT`` must advance by one period at a time.
+
+Loop bounds
+~~~~~~~~~~~
+
+The loop runs load ``tests/cases/NAME.stim.hex``, ``NAME.irr_min.hex``,
+``NAME.taps_min.hex`` and ``NAME.taps_max.hex``. A file that cannot be
+opened, a line that is not a hex word, or a word count that does not fit
+fails the run. After period p every ``IRR(c, s)`` must reach its lower
+bound and every ``TAP(c, k)`` component must lie within its bounds. The
+bounds assume 4 conjugate taps, and a run on another size fails. The case
+settings are those of Eelpout-IQC reference model, Test signal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - chains streamed and enabled
+     - ``STEP``
+     - ``AVG_LEN``
+     - periods checked
+   * - ``workload``
+     - ``mismatch``
+     - 0 to 3
+     - 1
+     - 0
+     - 8
+   * - ``stepmax``
+     - ``stepmax``
+     - 0 to 3
+     - 0
+     - 0
+     - 10
+   * - ``fullscale``
+     - ``fullscale``
+     - 0
+     - 2
+     - 8
+     - 1
+
+In ``stepmax`` an ``IRR(c, s)`` code must also not fall by more than 26
+codes from one period to the next. The model saw subband codes fall by up
+to 20 codes between periods on accumulator noise, and the bounds carry a
+margin of 6 codes.
+
+Verdict
+~~~~~~~
+
+Every failed check prints ``ERROR`` with the simulation time, what was
+expected and what was seen. The first error ends the run with ``BENCH
+FAIL`` and its reason (``+max_errors=N`` lets a diagnosis run go on). A
+run that passes prints its figures and then ``BENCH PASS`` as its last
+line. Each run has a watchdog in core cycles, which fails it, and every
+wait in the bench has its own limit. ``+watchdog=N`` overrides the
+watchdog.
+
+Class code in Verilator must not write the block's inputs, because the
+combinational logic behind them is then not re-evaluated (seen on the
+register decode). The bench therefore posts every port change to one
+process of the module, and the AXI transfers run in another.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - source
+   * - after each edge, ``in_ready`` is high exactly when at most 8 beats
+       are in flight and the core is out of reset and was out of reset
+       before the edge
+     - specification, Flow control and Resets
+   * - at most 9 beats in flight
+     - specification, Flow control
+   * - a beat with ``out_ready`` high from its acceptance edge to its exit
+       leaves exactly 8 edges after acceptance
+     - specification, Latency
+   * - beats leave in acceptance order with their tags, none lost or
+       added, each bit exact
+     - specification, Stream and chains, DC removal, Widely-linear
+       corrector
+   * - ``out_valid`` and the output data hold until taken
+     - interface, Streams
+   * - ``out_valid`` is low while the core is in reset
+     - specification, Resets
+   * - stream outputs change only on a ``clk_core`` rise, and the AXI
+       ready and valid outputs only on a ``clk_cfg`` rise
+     - interface, Streams and AXI4-Lite port
+   * - ``awready`` and ``wready`` equal, each ready high one cycle, only
+       after a request seen on the edge before; responses within two
+       cycles of the handshake and held until taken; no response without
+       a transfer
+     - interface, AXI4-Lite port
+   * - every AXI ready low while the configuration domain is in reset
+     - interface, AXI4-Lite port
+   * - a commit switches the taps of all chains on one edge
+     - interface, Requests that meet
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks beyond every run's
+     - covers
+   * - ``workload``
+     - ``mismatch`` case on all four chains at one beat per cycle,
+       analyzer and update running, ``out_ready`` high
+     - bounds after each of 8 periods; prints ``latency_cycles``,
+       ``input_stall_cycles`` (cycles with ``in_valid`` high and
+       ``in_ready`` low) and ``snapshot_cycles`` (largest
+       ``SNAP_CYCLES``, which must not pass 9,600)
+     - R11, R12, S1; the power workload
+   * - ``stalls``
+     - random beats at full rate with random taps; ``out_ready`` low for
+       1, 2, 3, 7 and 20 cycles, then 40 one-cycle stalls every 16 cycles
+     - each stall of m cycles refuses exactly m beats
+     - R3, R12, S6
+   * - ``bursts``
+     - runs of one tag of up to 40 beats and of 200, idle gaps, DC
+       offsets; ``DC_SHIFT`` 0, 1, 4, 15 and 8; ``DC_BYPASS``; two tap
+       sets written while frozen and committed mid-stream; DC removal
+       pushed into saturation; extreme taps on full-scale samples
+     - active taps unchanged by tap writes until ``CTRL.COMMIT``
+     - specification, DC removal and Widely-linear corrector
+   * - ``stepmax``
+     - ``stepmax`` case, largest step, one snapshot per period
+     - bounds after each of 10 periods; no IRR code falls by more than 26
+     - R1
+   * - ``fullscale``
+     - ``fullscale`` case, chain 0 only, 256 snapshots in one period
+     - bounds after the period
+     - R2
+   * - ``bist_mid``
+     - random stream, committed taps, analyzer running; ``mbist_start``
+       40 cycles before the end of the second snapshot's last statistics
+       pass, placed from the first snapshot's ``SNAP_CYCLES``
+     - ``STATUS`` shows the analyzer busy and no BIST while the pass runs;
+       BIST passes; the snapshot counts as complete; taps kept; the
+       analyzer starts again
+     - R4
+   * - ``bist``
+     - BIST with ``in_valid`` low from reset; a second request during a
+       run; ``MBIST_CTRL.INJECT``; a core reset; a request with the
+       stream stopped during a capture
+     - done and fail low during a run and held after it; at least 10,240
+       cycles (March C- on both ports of 512 words); the second request
+       changes neither the length nor the result; failure seen on
+       ``mbist_fail``, ``STATUS[4]`` and ``MBIST_STATUS`` bit 0 alone;
+       a core reset clears them; the abandoned capture is discarded, so
+       the next one takes 1,024 new beats
+     - R4, S3; interface, Requests that meet
+   * - ``axi``
+     - every register; unmapped addresses (including taps k of T or
+       more); address bits 1:0; byte strobes; a read and a write of
+       ``STEP`` on one edge; held ``bready`` and ``rready``; tap write
+       rules; then the analyzer on a random stream with ``AVG_LEN``,
+       ``STEP``, ``FREEZE``, ``CHAIN_EN``, ``DC_SHIFT`` and
+       ``CTRL.ENABLE`` changed during snapshots
+     - reset values and access types; DECERR reading 0; SLVERR for
+       read-only writes, for tap writes while not frozen and with a
+       strobe low; the colliding read returns the old value;
+       ``CTRL.COMMIT`` while not frozen has no effect; ``AVG_LEN`` and a
+       chain switched on act at the next period; ``FREEZE`` acts on the
+       current one; a masked chain leaves at once, ends the capture
+       waiting for it and keeps its IRR; clearing ``ENABLE`` stops the
+       analyzer and ``COUNT``
+     - R10, S2; interface, AXI4-Lite port, Requests that meet, Registers
+   * - ``resets``
+     - random stream with random stalls and committed taps; each reset
+       alone at its minimum length mid-traffic with reads running; both
+       together; the core held in reset for 150 cycles; a reset of each
+       domain at each of 32 core cycles of a tap-write command crossing
+     - an AXI access and an input beat in the first cycle after each
+       reset ends; core reset clears taps, shadow taps, counters, IRR and
+       the stream, and keeps the configuration; configuration reset
+       restores the configuration registers, stops the analyzer and keeps
+       the taps and the stream; core-owned registers answer SLVERR and
+       read 0 in core reset; the crossing command acts once or not at all
+     - R6; specification, Resets
+   * - ``test``
+     - a short stream, then ``test_mode`` and ``scan_en`` toggled with
+       the scan clocks running and the resets pulsed in test mode, then
+       functional mode through a reset of both domains
+     - reset values, tap load and a checked stream after the return
+     - specification, Test modes
+
+The crossing cases write ``TAP(1, 2)`` from A to B while ``TAP(0, 0)``
+holds a third value, and read the taps before and after a commit. No
+active tap may change before the commit, the untouched taps must keep
+their values, and the written tap must read A or B (0 or B after a core
+reset). A write answered more than 16 core cycles before the reset must
+have acted, and after a core reset it must not act again.
+
+Results
+-------
+
+We built the bench with Verilator 5.046 as sign-off does (``--timing``,
+``--x-initial unique``, ``-O1``) and ran each entry with
+``+period_ns=8.333``, on the RTL of commit ``386b668`` with
+``analyzer_ctrl``, ``tap_update``, ``tap_cosine_table`` and
+``tap_log_code`` as they stood, not yet committed, in the working tree.
+All ten runs together took 7.3 s of Verilator CPU time. We also ran every
+run in the team's four-state simulator, from its X start and from two
+random start states of the block (seeds 1 and 2); the commands belong
+with the tool layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator
+     - CPU s
+     - beats checked
+     - figures
+     - four-state
+     - random start 1
+     - random start 2
+   * - ``workload``
+     - pass
+     - 0.87
+     - 69,371
+     - ``latency_cycles 8``, ``input_stall_cycles 0``,
+       ``snapshot_cycles 4800``
+     - pass
+     - fail (history)
+     - pass
+   * - ``stalls``
+     - pass
+     - 0.02
+     - 840
+     - ``latency_cycles 8``
+     - pass
+     - fail (history)
+     - pass
+   * - ``bursts``
+     - pass
+     - 0.12
+     - 6,475
+     - ``latency_cycles 8``
+     - pass
+     - fail (history)
+     - pass
+   * - ``stepmax``
+     - pass
+     - 1.16
+     - 86,599
+     - ``latency_cycles 8``
+     - pass
+     - fail (history)
+     - pass
+   * - ``fullscale``
+     - pass
+     - 4.01
+     - 374,671
+     - ``latency_cycles 8``
+     - pass
+     - fail (history)
+     - pass
+   * - ``bist_mid``
+     - fail (``COUNT``)
+     - 0.19
+     - 34,585
+     -
+     - fail (``COUNT``)
+     - fail (history)
+     - fail (``COUNT``)
+   * - ``bist``
+     - pass
+     - 0.43
+     - 6,273
+     - ``latency_cycles 8``
+     - pass
+     - pass
+     - pass
+   * - ``axi``
+     - fail (``STATUS``)
+     - 0.18
+     - 23,546
+     -
+     - fail (``STATUS``)
+     - fail (IRR reset)
+     - fail (``STATUS``)
+   * - ``resets``
+     - pass
+     - 0.27
+     - 3,127
+     - ``latency_cycles 8``
+     - pass
+     - fail (history)
+     - pass
+   * - ``test``
+     - pass
+     - 0.03
+     - 1,100
+     - ``latency_cycles 8``
+     - pass
+     - fail (history)
+     - pass
+
+The figures are from the Verilator runs. Every beat that was timed left
+after exactly 8 cycles, no input cycle was refused in ``workload``, and
+the longest snapshot took 4,800 cycles against the specification's
+9,600. The loop runs stayed within every bound: ``workload`` for its 8
+periods (8 commits followed), ``stepmax`` for its 10 with no IRR fall
+over 26 codes, and ``fullscale`` after its 256 snapshots. A BIST run took
+10,248 cycles in ``bist``. A failing run stops at its first error; run
+with ``+max_errors=50``, ``bist_mid`` and ``axi`` show no error beyond
+those listed below.
+
+Findings
+--------
+
+Each row is a check that the RTL fails, with the first failing case. The
+checks stay in, and the runs stay failing, until the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - expected
+     - seen
+   * - ``axi``
+     - 101,629 ns
+     - after ``CHAIN_EN`` goes from F to 7 while the capture waits for
+       the silent chain 3, ``STATUS[11:8]`` reads 7, because chain 3
+       leaves the period at once (specification, Snapshot sequence, chain
+       mask)
+     - ``STATUS`` = 0x0000_0F02. The capture did end and ``IRR(3, s)``
+       kept its values, so only the readback is wrong. The same field
+       then reads F, not 7, at 131,828 ns.
+   * - ``bist_mid``
+     - 188,126 ns
+     - ``mbist_start`` at core edge 12,272, 40 cycles before the end of
+       the second snapshot's last statistics pass (capture end seen at
+       edge 7,512, ``SNAP_CYCLES`` 4,800); the pass finishes first
+       (specification, Memory BIST), so ``COUNT`` shows 2 snapshots
+     - ``COUNT`` = 0x0000_0001. BIST passed, the taps were kept and the
+       stream stayed exact.
+   * - every run that streams, random start 1 (also Verilator with
+       ``+verilator+rand+reset+2 +verilator+seed+3``)
+     - 312 ns in ``resets``
+     - the first beat of each chain after reset gives d[n - D] with a zero
+       history, so 0 for the first beat (specification, Widely-linear
+       corrector)
+     - chain 2, accepted at core edge 30, left with 5CE4C6. The
+       corrector's history is not cleared by the core reset.
+   * - ``axi``, random start 1
+     - 1,033 ns
+     - ``IRR(0, 0)`` reads 0 after reset (specification, Resets)
+     - 0xFFFF_ECBC. The image-rejection estimates are not cleared by the
+       core reset.
+
+Gate-level sign-off runs from random start states, so the last two rows
+will fail it on both netlists until the RTL clears that state.
+
+Checks seen to fail
+-------------------
+
+Each row is a fault put into a copy of the RTL in the build folder, or a
+bad input to the bench, with the first line that the run printed. Every
+fault was caught by the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault or bad input
+     - run
+     - first line
+   * - ``output_stage``: ``in_ready`` while 9 or fewer beats are in
+       flight
+     - ``stalls``
+     - in_ready is 1, expected 0 (9 beats in flight, core out of reset)
+   * - top level: one more register between the corrector and the output
+       stage
+     - ``stalls``
+     - latency 9 cycles with out_ready high, expected 8
+   * - ``output_stage``: the head register ignores ``out_ready``
+     - ``stalls``
+     - output beat 2/C99165 changed to 2/800395 before it was taken
+   * - ``input_stage``: ``DC_SHIFT`` 0 used as 0
+     - ``bursts``
+     - chain 3 beat ... left with D940D4, expected D6403F
+   * - ``corrector``: rounding constant dropped
+     - ``stalls``
+     - chain 1 beat ... left with FCEEEF, expected FCFEEF
+   * - ``regs``: ``bvalid`` held for one cycle only
+     - ``axi``
+     - write response changed before bready
+   * - ``regs``: unmapped reads answered OKAY
+     - ``axi``
+     - read of 02C gave 00000000 OKAY, expected ... DECERR
+   * - ``core_cmd``: no realignment after a core reset
+     - ``resets``
+     - core reset 22 cycles into a tap write: the write (OKAY) acted
+       again after the reset
+   * - ``core_cmd``: a toggle cleared by a configuration reset taken as
+       a command
+     - ``resets``
+     - untouched tap after a reset 2 cycles into a tap write: read of 100
+       gave 00000000
+   * - ``reset_sync``: reset asserted one cycle early
+     - ``resets``
+     - in_ready is 0, expected 1 (8 beats in flight, core out of reset)
+   * - top level: ``MBIST_CTRL.INJECT`` not connected
+     - ``bist``
+     - BIST with MBIST_CTRL.INJECT passed
+   * - top level: BIST granted as soon as it is requested
+     - ``bist_mid``
+     - STATUS reads 00000F06 during the statistics pass, expected busy and
+       no BIST
+   * - top level: update step S + 1
+     - ``workload``, ``stepmax``
+     - TAP(0,0) Q after period 0 is 7, outside 9 to 33
+   * - top level: active taps negated, with ``stepmax`` bounds widened to
+       the full range
+     - ``stepmax``
+     - IRR(1,2) fell from 118 to 82 after period 4, more than 26 codes
+   * - ``mismatch.taps_max.hex`` missing
+     - ``workload``
+     - ...mismatch.taps_max.hex cannot be opened
+   * - a line ``00g1`` in ``mismatch.irr_min.hex``
+     - ``workload``
+     - ...mismatch.irr_min.hex: line 40 is not a hex word
+   * - ``+watchdog=3000``
+     - ``workload``
+     - watchdog: run workload passed 3000 core cycles
+
+The cases were run on the RTL of commit ``1f5c775`` and the working tree
+of that time, and are not committed.
+
+What was not run, and weaknesses
+--------------------------------
+
+* Sign-off's gate-level, coverage and mutant checks were not run: there
+  is no netlist yet, and mutants need every run to pass first.
+* The bench cannot see a capture, so the rule that every captured sample
+  used one tap set (R1) is judged only through the loop bounds and the
+  limit on IRR falls. The 26-code limit catches an oscillating loop, not a
+  slow drift.
+* ``STEP`` written during a snapshot is not checked against a value,
+  because that needs the model in the loop. ``DC_SHIFT`` and
+  ``DC_BYPASS`` are changed with the source paused, so "from the next
+  cycle" is checked only as "before the next beat".
+* Clearing ``CTRL.ENABLE`` is tried with ``FREEZE`` set, so its "no
+  commit" is not tested, only that the analyzer and ``COUNT`` stop.
+* A crossing command that acts twice with the same data is invisible at
+  the ports. The crossing cases catch a repeat only where it differs in
+  effect, after a core reset or with the configuration's reset data. The
+  16-cycle bound after the write response, beyond which the command must
+  have acted, is the bench's own.
+* The ``bist_mid`` request is placed from the previous snapshot's
+  ``SNAP_CYCLES`` and a ``STATUS`` poll, which is good to about ten
+  cycles, so a statistics pass shorter than about 50 cycles would be
+  missed.
+* The memory enables around ``BIST_EN`` edges, the enables held low in
+  test mode and the observation flops are inside the block. Scan outputs
+  are not checked, since the chains exist only after scan insertion.
+* Verilator is two-state, so the checks for unknown values act only in
+  the four-state simulator.
+* The loop bounds hold for 4 conjugate taps and for a first capture
+  within 4,351 samples of reset (Eelpout-IQC reference model, Bounds and
+  margins). The bench reads the size from ``ID`` and has run only at 4.
+* No case has power on both sides of a pair, so the loop is not checked
+  where the model's note finds the step gain largest.
