@@ -263,6 +263,8 @@ module eelpout_iqc_tb;
     int     poll_snapshots   = 0;
     int     poll_periods     = 0;
     int     poll_resets      = 0;
+    longint poll_snapshot_edge = 0;
+    longint poll_period_edge   = 0;
     int     snap_cycles_max  = 0;
     int     periods_logged   = 0;
     int     snapshots_at_period [MAX_PERIODS];
@@ -1044,14 +1046,16 @@ module eelpout_iqc_tb;
                             error("SNAP_CYCLES is 0 after a snapshot");
                         if (int'(value[15:0]) > snap_cycles_max)
                             snap_cycles_max = int'(value[15:0]);
-                        poll_snapshots = snapshots;
+                        poll_snapshots     = snapshots;
+                        poll_snapshot_edge = core_edges;
                     end
                     if (periods != poll_periods) begin
                         if (periods != poll_periods + 1)
                             error($sformatf("COUNT went from %0d to %0d periods between two polls", poll_periods, periods));
                         if (periods - 1 < MAX_PERIODS)
                             snapshots_at_period[periods - 1] = snapshots;
-                        poll_periods = periods;
+                        poll_periods     = periods;
+                        poll_period_edge = core_edges;
                         period_end(periods - 1);
                     end
                 end else if (!aborted && core_up && poll_resets == core_resets) begin
@@ -1657,6 +1661,10 @@ module eelpout_iqc_tb;
             longint      irr3 [4];
             longint      seen_at;
             int          commits;
+            int          periods;
+            int          snapshots;
+            int          update_cycles;
+            longint      stopped;
             watchdog_cycles = 90000;
             start_run();
 
@@ -1841,6 +1849,42 @@ module eelpout_iqc_tb;
             read_expect(ADDR_COUNT, value, 32'hFFFF_FFFF, RESP_OKAY, "COUNT after ENABLE was cleared");
             write_ctrl(CTRL_ENABLE | CTRL_FREEZE);
             wait_status(32'hF03, 32'hF03, 400, "a new period with all chains", seen_at);
+
+            // clearing ENABLE during the tap update abandons it: no commit
+            write_register(ADDR_AVG_LEN, 32'h0);
+            taps_may_change = 1'b1;
+            write_ctrl(CTRL_ENABLE);
+            periods = poll_periods;
+            wait_periods(periods + 2, 30000);
+            update_cycles = int'(poll_period_edge - poll_snapshot_edge);
+            if (update_cycles < 200)
+                error($sformatf("the tap update took %0d cycles, too short to stop inside", update_cycles));
+            snapshots = poll_snapshots;
+            wait_snapshots(snapshots + 1, 20000);
+            wait_edge(poll_snapshot_edge + update_cycles / 2);
+            $display("tap update of about %0d cycles, ENABLE cleared at core edge %0d", update_cycles, core_edges);
+            write_ctrl(32'h0);
+            stopped = core_edges;
+            wait_status(32'h3, 32'h0, 4000, "the analyzer stopped", seen_at);
+            if (seen_at - stopped > 200)
+                error($sformatf("the analyzer stayed busy for %0d cycles after ENABLE was cleared during the update",
+                                seen_at - stopped));
+            read_active_taps();
+            if (!seen_taps_equal_active())
+                error("taps were committed after ENABLE was cleared during the update");
+            wait_cycles(update_cycles);
+            read_register(ADDR_COUNT, value);
+            if (int'(value[31:16]) != poll_periods)
+                error($sformatf("COUNT reads %08h, a period ended after ENABLE was cleared", value));
+
+            // the abandoned update must not have written the shadow taps either
+            write_ctrl(CTRL_FREEZE);
+            write_register(ADDR_CTRL, CTRL_FREEZE | CTRL_COMMIT);
+            wait_cycles(40);
+            read_active_taps();
+            if (!seen_taps_equal_active())
+                error("shadow taps changed by an update abandoned when ENABLE was cleared");
+            learn_taps();
             finish_run(1'b1);
         endtask
 
