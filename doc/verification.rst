@@ -297,13 +297,13 @@ Results
 
 We built the bench with Verilator 5.046 as sign-off does (``--timing``,
 ``--x-initial unique``, ``-O1``) and ran each entry with
-``+period_ns=8.333``, on the RTL of commit ``386b668`` with
+``+period_ns=8.333``, on the RTL of commit ``59acfb8`` with
 ``analyzer_ctrl``, ``tap_update``, ``tap_cosine_table`` and
 ``tap_log_code`` as they stood, not yet committed, in the working tree.
-All ten runs together took 7.3 s of Verilator CPU time. We also ran every
-run in the team's four-state simulator, from its X start and from two
-random start states of the block (seeds 1 and 2); the commands belong
-with the tool layer.
+All ten runs together took 9.4 s of Verilator CPU time on the shared
+machine. We also ran every run in the team's four-state simulator, from
+its X start and from two random start states of the block (seeds 1 and
+2). The simulator's commands belong with the tool layer.
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +312,20 @@ with the tool layer.
      - Verilator
      - CPU s
      - beats checked
-     - figures
      - four-state
      - random start 1
      - random start 2
    * - ``workload``
      - pass
-     - 0.87
+     - 0.94
      - 69,371
-     - ``latency_cycles 8``, ``input_stall_cycles 0``,
-       ``snapshot_cycles 4800``
      - pass
-     - fail (history)
+     - fail (history, working taps)
      - pass
    * - ``stalls``
      - pass
      - 0.02
      - 840
-     - ``latency_cycles 8``
      - pass
      - fail (history)
      - pass
@@ -337,81 +333,95 @@ with the tool layer.
      - pass
      - 0.12
      - 6,475
-     - ``latency_cycles 8``
      - pass
      - fail (history)
      - pass
    * - ``stepmax``
      - pass
-     - 1.16
+     - 0.92
      - 86,599
-     - ``latency_cycles 8``
      - pass
      - fail (history)
      - pass
    * - ``fullscale``
      - pass
-     - 4.01
+     - 5.25
      - 374,671
-     - ``latency_cycles 8``
      - pass
      - fail (history)
      - pass
    * - ``bist_mid``
-     - fail (``COUNT``)
-     - 0.19
-     - 34,585
-     -
-     - fail (``COUNT``)
+     - pass
+     - 0.42
+     - 28,671
+     - pass
      - fail (history)
-     - fail (``COUNT``)
+     - pass
    * - ``bist``
      - pass
-     - 0.43
+     - 0.63
      - 6,273
-     - ``latency_cycles 8``
      - pass
      - pass
      - pass
    * - ``axi``
-     - fail (``STATUS``)
-     - 0.18
-     - 23,546
-     -
-     - fail (``STATUS``)
-     - fail (IRR reset)
-     - fail (``STATUS``)
+     - fail (``ENABLE``)
+     - 0.66
+     - 57,620
+     - fail (``ENABLE``)
+     - fail (IRR, shadow taps)
+     - fail (``ENABLE``)
    * - ``resets``
      - pass
-     - 0.27
+     - 0.42
      - 3,127
-     - ``latency_cycles 8``
      - pass
      - fail (history)
      - pass
    * - ``test``
      - pass
-     - 0.03
+     - 0.04
      - 1,100
-     - ``latency_cycles 8``
      - pass
      - fail (history)
      - pass
 
-The figures are from the Verilator runs. Every beat that was timed left
-after exactly 8 cycles, no input cycle was refused in ``workload``, and
-the longest snapshot took 4,800 cycles against the specification's
-9,600. The loop runs stayed within every bound: ``workload`` for its 8
-periods (8 commits followed), ``stepmax`` for its 10 with no IRR fall
-over 26 codes, and ``fullscale`` after its 256 snapshots. A BIST run took
-10,248 cycles in ``bist``. A failing run stops at its first error; run
-with ``+max_errors=50``, ``bist_mid`` and ``axi`` show no error beyond
-those listed below.
+The figures below are from these Verilator runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - specification
+   * - ``latency_cycles``
+     - 8 in every run that passed
+     - all
+     - 8 (Latency)
+   * - ``input_stall_cycles``
+     - 0
+     - ``workload``
+     - 0 (Flow control)
+   * - ``snapshot_cycles``
+     - 4,800
+     - ``workload``
+     - at most 9,600 (Snapshot sequence)
+   * - BIST run length
+     - 10,248 cycles
+     - ``bist``
+     - at least 10,240 (Memory BIST, one March step a cycle)
+
+The loop runs stayed within every bound: ``workload`` for its 8 periods
+(8 commits followed), ``stepmax`` for its 10 with no IRR fall over 26
+codes, and ``fullscale`` after its 256 snapshots. A failing run stops at
+its first error. Run with ``+max_errors=50``, ``axi`` shows no error
+beyond the two listed below.
 
 Findings
 --------
 
-Each row is a check that the RTL fails, with the first failing case. The
+Each row is a check that the RTL fails, with its first failing case. The
 checks stay in, and the runs stay failing, until the RTL changes.
 
 .. list-table::
@@ -422,22 +432,18 @@ checks stay in, and the runs stay failing, until the RTL changes.
      - expected
      - seen
    * - ``axi``
-     - 101,629 ns
-     - after ``CHAIN_EN`` goes from F to 7 while the capture waits for
-       the silent chain 3, ``STATUS[11:8]`` reads 7, because chain 3
-       leaves the period at once (specification, Snapshot sequence, chain
-       mask)
-     - ``STATUS`` = 0x0000_0F02. The capture did end and ``IRR(3, s)``
-       kept its values, so only the readback is wrong. The same field
-       then reads F, not 7, at 131,828 ns.
-   * - ``bist_mid``
-     - 188,126 ns
-     - ``mbist_start`` at core edge 12,272, 40 cycles before the end of
-       the second snapshot's last statistics pass (capture end seen at
-       edge 7,512, ``SNAP_CYCLES`` 4,800); the pass finishes first
-       (specification, Memory BIST), so ``COUNT`` shows 2 snapshots
-     - ``COUNT`` = 0x0000_0001. BIST passed, the taps were kept and the
-       stream stayed exact.
+     - 472,481 ns
+     - ``CTRL.ENABLE`` cleared at core edge 56,427, halfway through a tap
+       update of about 2,782 cycles; the period is abandoned at once
+       (specification, Snapshot sequence), so ``STATUS[1:0]`` reads 0
+       within 200 cycles
+     - the analyzer stayed busy for 264 cycles
+   * - ``axi``
+     - 498,330 ns
+     - no update and no commit: a ``CTRL.COMMIT`` afterwards, while
+       frozen, leaves the active taps as they were
+     - the taps changed, so the abandoned update had written the shadow
+       taps. No period ended and no commit came by itself.
    * - every run that streams, random start 1 (also Verilator with
        ``+verilator+rand+reset+2 +verilator+seed+3``)
      - 312 ns in ``resets``
@@ -449,11 +455,24 @@ checks stay in, and the runs stay failing, until the RTL changes.
    * - ``axi``, random start 1
      - 1,033 ns
      - ``IRR(0, 0)`` reads 0 after reset (specification, Resets)
-     - 0xFFFF_ECBC. The image-rejection estimates are not cleared by the
-       core reset.
+     - 0xFFFF_ECBC. The image-rejection estimates are not cleared.
+   * - ``axi``, random start 1
+     - 15,383 ns
+     - active ``TAP(1, 2)`` still 0 after a ``CTRL.COMMIT`` that followed
+       the reset with no tap written (specification, Resets: shadow taps
+       cleared)
+     - 0x6B53_40FE. The shadow taps are not cleared.
+   * - ``workload``, random start 1
+     - 75,830 ns
+     - ``TAP(0, 0)`` I within -26 to 2 after period 0
+     - -27,542, and every tap far outside its bounds. The working taps
+       are not cleared.
 
-Gate-level sign-off runs from random start states, so the last two rows
-will fail it on both netlists until the RTL clears that state.
+Gate-level sign-off runs from random start states, so the last four
+rows will fail it on both netlists until the RTL clears that state. Two
+earlier findings, ``STATUS[11:8]`` keeping a masked chain and ``COUNT``
+not counting a snapshot whose last statistics pass ran to its end before
+BIST took over, passed once ``analyzer_ctrl`` changed.
 
 Checks seen to fail
 -------------------
