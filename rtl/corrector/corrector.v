@@ -58,7 +58,9 @@ module corrector #(
             wire                   gclk;
             reg [HISTORY_BITS-1:0] value;
 
-            assign shift = dc_valid & (dc_chain == chain);
+            // The gate also opens in reset, so the asynchronous clear acts
+            // even when the reset starts low and never shows an edge.
+            assign shift = (dc_valid & (dc_chain == chain)) | ~rst_n;
 
             clock_gate u_cg (
                 .clk     (clk),

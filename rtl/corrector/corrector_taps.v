@@ -28,7 +28,8 @@ module corrector_taps #(
                 wire       gclk;
                 reg [31:0] value;
 
-                assign write = shadow_we & (shadow_chain == chain) & (shadow_tap == tap);
+                // Open in reset too, so the clear acts without a reset edge.
+                assign write = (shadow_we & (shadow_chain == chain) & (shadow_tap == tap)) | ~rst_n;
 
                 clock_gate u_cg (
                     .clk     (clk),
@@ -58,7 +59,7 @@ module corrector_taps #(
 
             clock_gate u_cg (
                 .clk     (clk),
-                .en      (commit),
+                .en      (commit | ~rst_n),
                 .test_en (scan_en),
                 .gclk    (gclk)
             );
