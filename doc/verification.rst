@@ -255,8 +255,9 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
        more); address bits 1:0; byte strobes; a read and a write of
        ``STEP`` on one edge; held ``bready`` and ``rready``; tap write
        rules; then the analyzer on a random stream with ``AVG_LEN``,
-       ``STEP``, ``FREEZE``, ``CHAIN_EN``, ``DC_SHIFT`` and
-       ``CTRL.ENABLE`` changed during snapshots
+       ``STEP``, ``FREEZE``, ``CHAIN_EN`` and ``DC_SHIFT`` changed during
+       snapshots, and ``CTRL.ENABLE`` cleared during a capture and
+       halfway through a tap update
      - reset values and access types; DECERR reading 0; SLVERR for
        read-only writes, for tap writes while not frozen and with a
        strobe low; the colliding read returns the old value;
@@ -264,7 +265,8 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
        chain switched on act at the next period; ``FREEZE`` acts on the
        current one; a masked chain leaves at once, ends the capture
        waiting for it and keeps its IRR; clearing ``ENABLE`` stops the
-       analyzer and ``COUNT``
+       analyzer within 200 cycles and ``COUNT`` with it, and during an
+       update leaves the active and shadow taps as they were
      - R10, S2; interface, AXI4-Lite port, Requests that meet, Registers
    * - ``resets``
      - random stream with random stalls and committed taps; each reset
@@ -562,8 +564,9 @@ What was not run, and weaknesses
   because that needs the model in the loop. ``DC_SHIFT`` and
   ``DC_BYPASS`` are changed with the source paused, so "from the next
   cycle" is checked only as "before the next beat".
-* Clearing ``CTRL.ENABLE`` is tried with ``FREEZE`` set, so its "no
-  commit" is not tested, only that the analyzer and ``COUNT`` stop.
+* Clearing ``CTRL.ENABLE`` during an update is placed from the length of
+  the previous update, measured by polling ``COUNT``, so it lands within
+  about 30 cycles of the middle of the update.
 * A crossing command that acts twice with the same data is invisible at
   the ports. The crossing cases catch a repeat only where it differs in
   effect, after a core reset or with the configuration's reset data. The
@@ -583,3 +586,12 @@ What was not run, and weaknesses
   margins). The bench reads the size from ``ID`` and has run only at 4.
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
+* The IRR bounds are lower bounds only, so an estimate that comes out
+  too high passes. A trial of sign-off's mutant check on a private
+  configuration without the failing ``axi`` run caught 25 of 30 drawn
+  mutants and 16 of 20 in control logic. Among the survivors were a
+  stuck bit in the IRR leading-one search and an inverted pair match in
+  the tap update, which the loop bounds let through, and a BIST collar of
+  ``fft_bank0`` that never compares, which no port can show because only
+  ``cap_buf0`` has an injected failure. The same trial gave 98.8% of RTL
+  lines and 97.6% of branches covered.
