@@ -590,8 +590,9 @@ What was not run, and weaknesses
   too high passes. A trial of sign-off's mutant check on a private
   configuration without the failing ``axi`` run caught 25 of 30 drawn
   mutants and 16 of 20 in control logic. Among the survivors were a
-  stuck bit in the IRR leading-one search and an inverted pair match in
-  the tap update, which the loop bounds let through, and a BIST collar of
-  ``fft_bank0`` that never compares, which no port can show because only
-  ``cap_buf0`` has an injected failure. The same trial gave 98.8% of RTL
-  lines and 97.6% of branches covered.
+  stuck term in the leading-one search of the IRR log code and an
+  inverted condition in the tap update's pair selection, which the loop
+  bounds let through, and the address-range flag of the ``fft_bank0``
+  BIST collar stuck at 0, which no port showed, since only ``cap_buf0``
+  has an injected failure. The same trial gave 98.8% of RTL lines and
+  97.6% of branches covered.
