@@ -1172,7 +1172,7 @@ module eelpout_iqc_tb;
                         error($sformatf("IRR(%0d,%0d) after period %0d is %0d, the bound is %0d", c, s, period,
                                         irr_log[period][c][s], bound));
                     // The model saw a subband code fall by up to 20 between
-                    // periods, from accumulator noise; 6 more is the bound's margin.
+                    // periods from accumulator noise. The other 6 are the bound's margin.
                     if (loop_monotonic && period > 0) begin
                         drop    = irr_log[period - 1][c][s] - irr_log[period][c][s];
                         allowed = 26;
