@@ -101,7 +101,10 @@ The loop runs load ``tests/cases/NAME.stim.hex``, ``NAME.irr_min.hex``,
 opened, a line that is not a hex word, or a word count that does not fit
 fails the run. After period p every ``IRR(c, s)`` must reach its lower
 bound and every ``TAP(c, k)`` component must lie within its bounds. The
-bounds assume 4 conjugate taps, and a run on another size fails. The case
+files hold four tap lines a chain, and the line of a tap that the design
+lacks bounds it to 0, which is what the bench logs for it, so a design of
+another size than the files' fails. A design of 5 taps fails at once. The
+case
 settings are those of Eelpout-IQC reference model, Test signal:
 
 .. list-table::
@@ -581,9 +584,10 @@ What was not run, and weaknesses
   are not checked, since the chains exist only after scan insertion.
 * Verilator is two-state, so the checks for unknown values act only in
   the four-state simulator.
-* The loop bounds hold for 4 conjugate taps and for a first capture
-  within 4,351 samples of reset (Eelpout-IQC reference model, Bounds and
-  margins). The bench reads the size from ``ID`` and has run only at 4.
+* The loop bounds hold for the model's number of conjugate taps and for a
+  first capture within 4,351 samples of reset (Eelpout-IQC reference
+  model, Bounds and margins). The bench reads the size from ``ID``, and
+  has run at 4 and at the present default of 3.
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
 * The IRR bounds are lower bounds only, so an estimate that comes out

@@ -1159,8 +1159,10 @@ module eelpout_iqc_tb;
             int     line;
             if (period >= loop_periods)
                 return;
-            if (taps != 4) begin
-                error($sformatf("the bounds assume 4 taps, the design has %0d", taps));
+            // Each chain has four tap lines. A line of a tap that the design lacks
+            // bounds it to 0, which is what the readback holds for it.
+            if (taps > 4) begin
+                error($sformatf("the bounds hold 4 taps a chain, the design has %0d", taps));
                 return;
             end
             errors_before = errors;
