@@ -26,11 +26,14 @@ Parameters
      - range
      - meaning
    * - ``CONJ_TAPS``
-     - 4
+     - 3
      - 3 to 5
      - conjugate taps per chain (T below)
 
-The direct-path delay is D = floor((T - 1) / 2), which is 1 for T = 4.
+The direct-path delay is D = floor((T - 1) / 2), which is 1 for T = 3 and
+T = 4. The first synthesis set the default: 48,432 logic cells at T = 3,
+the count nearest the planned 32,000 (see the run record on the block's
+size).
 
 Number formats
 --------------
@@ -253,10 +256,10 @@ lower powers of pair b, and phi = 2 pi b (k - D) / 256:
 
 A pair's correction lands on the side whose mirror carries the power,
 so taps k and 2D - k move independently. For one tone pair at T = 4 and
-S = 0 this is a full Newton step. For any signal the step on every mode
+S = 0 this is a full Newton step, and at T = 3 three quarters of one. For any signal the step on every mode
 of the taps is at most 2^-S times T / 4, because a pair's share of the
-gradient's curvature is at most T (Pu + Pl)^2. So at T = 4 and S = 0 the
-image falls monotonically, and at T = 5 the loop still converges.
+gradient's curvature is at most T (Pu + Pl)^2. So at T = 3 or 4 and S = 0
+the image falls monotonically, and at T = 5 the loop still converges.
 
 At the end of a period, for each participating chain, over the pairs
 b = 1 to 127 (pair 0 is left out), the arithmetic is exactly:
@@ -316,8 +319,8 @@ Reference model result
 On the ``mismatch`` test signal (four chains with frequency-dependent
 gain and phase mismatch, L = 0) the loop starts at 27.0 to 27.4 dB of
 image rejection and settles at 52.7 to 61.4 dB, measured from the
-accumulators. It comes within 1 dB of that after 14 to 28 averaging
-periods at S = 0 and after 29 to 58 at S = 1 (``python3
+accumulators, at T = 3. It comes within 1 dB of that after 13 to 28
+averaging periods at S = 0 and after 27 to 57 at S = 1 (``python3
 model/loop_report.py``). The signal, the method and the full results are
 in the Eelpout-IQC reference model note, section Loop results.
 

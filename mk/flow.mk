@@ -1,5 +1,5 @@
 DESIGN_TOP ?= eelpout_iqc
-CONJ_TAPS ?= 4
+CONJ_TAPS ?= 3
 SYNTH_DIR ?= build/synth
 LAYOUT_DIR ?= build/layout
 IMAGE_FILE ?= runs/eelpout_iqc_placed.png

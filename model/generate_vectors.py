@@ -104,6 +104,7 @@ def excess(record, irr_low, tap_low, tap_high):
 
 
 # HEX FILES
+TAP_LINES = 4
 def write_hex(path, words, digits):
     mask = (1 << (4 * digits)) - 1
     lines = [HEADER] + [f"{int(word) & mask:0{digits}x}" for word in words]
@@ -117,10 +118,14 @@ def write_case(case, record, directory):
 
     write_hex(directory / f"{case.name}.irr_min.hex", irr_bound(record, case, IRR_MARGIN).reshape(-1), 4)
 
+    # Each chain has four tap lines whatever CONJ_TAPS is; the lines of taps
+    # that the design lacks bound them to 0, which is what the bench logs.
     low, high = tap_bounds(record, case, TAP_MARGIN)
     for label, bound in (("min", low), ("max", high)):
         words = ((bound[..., 0] & 0xFFFF) << 16) | (bound[..., 1] & 0xFFFF)
-        write_hex(directory / f"{case.name}.taps_{label}.hex", words.reshape(-1), 8)
+        lines = np.zeros(words.shape[:-1] + (TAP_LINES,), np.int64)
+        lines[..., :iqc.CONJ_TAPS] = words
+        write_hex(directory / f"{case.name}.taps_{label}.hex", lines.reshape(-1), 8)
 
 
 def read_hex(path):
@@ -139,7 +144,7 @@ def read_bounds(case, directory):
     for label in ("min", "max"):
         words = read_hex(directory / f"{case.name}.taps_{label}.hex")
         pairs = np.stack([to_signed(words >> 16, 16), to_signed(words & 0xFFFF, 16)], axis=-1)
-        taps.append(pairs.reshape(case.periods, iqc.CHAINS, iqc.CONJ_TAPS, 2))
+        taps.append(pairs.reshape(case.periods, iqc.CHAINS, TAP_LINES, 2)[:, :, :iqc.CONJ_TAPS])
     return irr_low, taps[0], taps[1]
 
 

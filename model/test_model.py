@@ -340,13 +340,18 @@ def test_outer_taps_move_independently():
 
 
 def test_one_tone_pair_is_a_newton_step():
-    # A frequency-flat mismatch of 5% and 4 degrees leaves 27 dB, and one period at S = 0 removes it.
+    # A frequency-flat mismatch of 5% and 4 degrees leaves 27 dB. At S = 0 a
+    # period takes T / 4 of a Newton step, so T = 4 removes it in one period
+    # and T = 3 leaves a quarter of the image after each.
+    periods = 2 if iqc.CONJ_TAPS >= 4 else 4
     for bin_index in (1, 50, -100):
         signal = stimulus.ChainSignal(tones=[(bin_index, 1.0)], gain=1.05, phase_deg=4.0)
-        case = stimulus.Case("tone", (0,), 0, 0, 2, [signal, None, None, None], streamed=(0,), seed=3)
+        case = stimulus.Case("tone", (0,), 0, 0, periods, [signal, None, None, None], streamed=(0,), seed=3)
         record = generate_vectors.run_case(case, np.array([2000]), np.random.default_rng(3))
         image = generate_vectors.tone_image_db(case, record["acc"])[0, :, 0]
-        assert image[0] < 30 and image[1] > 55, (bin_index, image)
+        assert image[0] < 30 and image[-1] > 55, (bin_index, image)
+        if iqc.CONJ_TAPS == 3:
+            assert abs(image[1] - image[0] - 20 * np.log10(4)) < 1.5, (bin_index, image)
 
 
 def test_freeze_and_chain_mask():

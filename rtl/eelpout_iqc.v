@@ -1,6 +1,6 @@
 // IQ-mismatch correction receive front end of a four-receiver zero-IF radio.
 module eelpout_iqc #(
-    parameter CONJ_TAPS = 4
+    parameter CONJ_TAPS = 3
 ) (
     // CLOCKS AND RESETS
     input  wire        clk_core,

@@ -1,6 +1,6 @@
 // AXI4-Lite slave and register file of the configuration domain.
 module regs #(
-    parameter CONJ_TAPS = 4
+    parameter CONJ_TAPS = 3
 ) (
     input  wire                        clk,
     input  wire                        rst_n,

@@ -1,6 +1,6 @@
 // Widely-linear corrector with a delayed direct path and conjugate taps per chain.
 module corrector #(
-    parameter CONJ_TAPS = 4
+    parameter CONJ_TAPS = 3
 ) (
     input  wire                      clk,
     input  wire                      rst_n,

@@ -1,6 +1,6 @@
 // Shadow and active conjugate tap banks of the four chains.
 module corrector_taps #(
-    parameter CONJ_TAPS = 4
+    parameter CONJ_TAPS = 3
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
