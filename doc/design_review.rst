@@ -117,7 +117,8 @@ Plan review
      - The die, inset and rows did not close.
      - minor
      - Trial die 2,450 by 1,633 um, insets 40 and 10 um, rows and
-       channels recomputed in the implementation plan.
+       channels recomputed in the implementation plan; the die is now
+       2,520 by 1,680 um, from the first placed cell area.
      - floorplan check in CI
    * - R14
      - The farthest sink is about 2.6 mm from its port, which leaves

@@ -31,19 +31,28 @@ plus macros over the core area.
    * - macro area
      - 1,180,200 um2
      - 6 x 96,267 + 4 x 150,650
+   * - standard cells, placed
+     - 0.856 mm2
+     - 48,432 logic cells at ``CONJ_TAPS`` = 3, after scan and repair
+       (run record on the block's size)
    * - standard cells after the tree and repairs
-     - 0.82 mm2 expected
-     - about 32,000 logic cells, scan flops at 63.5 um2
+     - about 0.94 mm2 expected
+     - 10% for the tree, hold buffers and timing repair
    * - core
-     - 2,430 x 1,553 um = 3.77 mm2
-     - (1,180,200 + 820,000) / 0.53, at 1.5 to 1
+     - 2,500 x 1,595 um = 3.99 mm2
+     - (1,180,200 + 940,000) / 0.53, at 1.5 to 1 for the die
    * - die
-     - 2,450 x 1,633 um
-     - core inset 40 um north and south, 10 um east and west
+     - 2,520 x 1,680 um
+     - core inset 40 um north and south, 10 um east and west, rounded
+       to the row and site grid
 
 The north and south insets carry the supply taps and the TopMetal1 edge
-bars. This outline is the trial one. At RTL freeze it is recomputed from
-the first routed cell area and then held.
+bars. The plan's trial die of 2,450 x 1,633 um assumed 32,000 logic
+cells. The first full synthesis gave 48,432 at the smallest tap count,
+and the placed utilization of that die was 54.1%, so the trial outline was
+recomputed from the placed cell area as above (51.1% placed). At RTL
+freeze it is recomputed once more from the first routed cell area and
+then held.
 
 Macro rows
 ----------
@@ -63,17 +72,17 @@ R0). We place four rows so that each pin edge faces a logic band.
      - ``cap_buf0``, ``cap_buf1``, ``cap_buf2``
      - R0
      - south, band 1
-     - 1,416.0 to 1,553.0
+     - 1,458.1 to 1,595.1
    * - M1
      - ``cap_buf3``, ``fft_bank0``, ``fft_bank1``
      - MX
      - north, band 1
-     - 864.2 to 1,001.2
+     - 885.3 to 1,022.3
    * - M2
      - ``acc_re``, ``acc_im``
      - R0
      - south, band 2
-     - 634.5 to 854.2
+     - 655.6 to 875.3
    * - S
      - ``acc_up``, ``acc_lo``
      - MX
@@ -82,14 +91,14 @@ R0). We place four rows so that each pin edge faces a logic band.
 
 * Rows N and M1 hold three 256x32 macros (2,108.5 um). The outer two sit
   flush with the core's east and west edges, which leaves two channels of
-  160.7 um for the AXI wires and the band-to-band crossing.
+  195.7 um for the AXI wires and the band-to-band crossing.
 * Rows M2 and S hold two 512x32 macros each, flush with the core's edges,
-  which leaves a centre gap of 1,059 um. The gap joins the two bands and
+  which leaves a centre gap of 1,129 um. The gap joins the two bands and
   brings in the test ports and the clocks.
 * Rows M1 and M2 stand back to back, 10 um apart, because neither has
   pins on that side.
-* Each band is then (1,553 - 2 x 136.97 - 2 x 219.77 - 10) / 2 = 414.7 um
-  tall.
+* Each band is then (1,595.2 - 2 x 136.97 - 2 x 219.77 - 10) / 2 =
+  435.8 um tall.
 * Halos are 20 um to start.
 
 Placement regions
@@ -149,7 +158,7 @@ padded to within 0.1 ns of the core tree, because paths between the two
 domains are timed as synchronous paths with one core period.
 
 Insertion delay is at most 3.0 ns at the slow corner on every clock. The
-farthest sink is about 2.6 mm of wire from its port (the north-west
+farthest sink is about 2.7 mm of wire from its port (the north-west
 corner of band 1 from the south centre), so we build a trial tree at the
 placed stage and use a strong trunk on Metal5.
 
@@ -216,8 +225,8 @@ stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
 
 The block's supply pins are only the six taps per net that the chip
 feeds through TopMetal2: TopMetal1 squares of 30 um on the die edge, VDD
-centred at x = W/6 - 40, W/2 - 40 and 5W/6 - 40 um (368, 1,185 and
-2,002 um for W = 2,450) and VSS at the same sites plus 40 um, on the
+centred at x = W/6 - 40, W/2 - 40 and 5W/6 - 40 um (380, 1,220 and
+2,060 um for W = 2,520) and VSS at the same sites plus 40 um, on the
 north and south edges. TopMetal1 bars along the north and south edges,
 inside the 40 um insets, spread each tap's current across its third of
 the width.
