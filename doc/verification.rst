@@ -135,10 +135,17 @@ settings are those of Eelpout-IQC reference model, Test signal:
      - 8
      - 1
 
-In ``stepmax`` an ``IRR(c, s)`` code must also not fall by more than 26
-codes from one period to the next. The model saw subband codes fall by up
-to 20 codes between periods on accumulator noise, and the bounds carry a
-margin of 6 codes.
+In ``workload`` and ``stepmax`` the image of the active taps must also
+rise every period. The bench takes the DFT of each chain's case period
+with its mean removed, finds the tones as the bins within 18 dB of the
+strongest (every case's mirrors lie 27 dB or more below its tones),
+applies the taps logged after each period in floating point, and forms
+the ratio of tone power to mirror power. This is the model's own measure
+of the image (Eelpout-IQC reference model, Step stability), where it rose
+in every period step of every ``stepmax`` schedule, and never fell below
+60 dB on ``mismatch`` at S = 1. The IRR codes themselves are not held to rise,
+because the model's codes fall between periods on capture noise. They are
+held only to their bounds.
 
 Verdict
 ~~~~~~~
@@ -209,7 +216,8 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
    * - ``workload``
      - ``mismatch`` case on all four chains at one beat per cycle,
        analyzer and update running, ``out_ready`` high
-     - bounds after each of 8 periods; prints ``latency_cycles``,
+     - bounds after each of 8 periods; the image of the taps rises every
+       period; prints ``latency_cycles``,
        ``input_stall_cycles`` (cycles with ``in_valid`` high and
        ``in_ready`` low) and ``snapshot_cycles`` (largest
        ``SNAP_CYCLES``, which must not pass 9,600)
@@ -228,7 +236,8 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
      - specification, DC removal and Widely-linear corrector
    * - ``stepmax``
      - ``stepmax`` case, largest step, one snapshot per period
-     - bounds after each of 10 periods; no IRR code falls by more than 26
+     - bounds after each of 10 periods; the image of the taps rises every
+       period
      - R1
    * - ``fullscale``
      - ``fullscale`` case, chain 0 only, 256 snapshots in one period
@@ -418,8 +427,9 @@ The figures below are from these Verilator runs.
      - at least 10,240 (Memory BIST, one March step a cycle)
 
 The loop runs stayed within every bound: ``workload`` for its 8 periods
-(8 commits followed), ``stepmax`` for its 10 with no IRR fall over 26
-codes, and ``fullscale`` after its 256 snapshots. A failing run stops at
+(8 commits followed), ``stepmax`` for its 10, and ``fullscale`` after its
+256 snapshots, and the image of the taps rose in every period of
+``workload`` and ``stepmax``. A failing run stops at
 its first error. Run with ``+max_errors=50``, ``axi`` shows no error
 beyond the two listed below.
 
@@ -537,10 +547,11 @@ fault was caught by the run named.
    * - top level: update step S + 1
      - ``workload``, ``stepmax``
      - TAP(0,0) Q after period 0 is 7, outside 9 to 33
-   * - top level: active taps negated, with ``stepmax`` bounds widened to
-       the full range
-     - ``stepmax``
-     - IRR(1,2) fell from 118 to 82 after period 4, more than 26 codes
+   * - top level: active taps negated, with the bounds widened to the full
+       range
+     - ``stepmax``, ``workload``
+     - the image of chain 0's taps fell from 27.333 to 22.751 dB after
+       period 0
    * - ``mismatch.taps_max.hex`` missing
      - ``workload``
      - ...mismatch.taps_max.hex cannot be opened
@@ -561,8 +572,7 @@ What was not run, and weaknesses
   is no netlist yet, and mutants need every run to pass first.
 * The bench cannot see a capture, so the rule that every captured sample
   used one tap set (R1) is judged only through the loop bounds and the
-  limit on IRR falls. The 26-code limit catches an oscillating loop, not a
-  slow drift.
+  rise of the image of the taps.
 * ``STEP`` written during a snapshot is not checked against a value,
   because that needs the model in the loop. ``DC_SHIFT`` and
   ``DC_BYPASS`` are changed with the source paused, so "from the next

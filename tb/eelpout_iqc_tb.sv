@@ -183,7 +183,8 @@ module eelpout_iqc_tb;
         logic [59:0] hist_q;
     } beat_t;
 
-    localparam int MAX_GENERATIONS = 64;
+    localparam int  MAX_GENERATIONS = 64;
+    localparam real PI              = 3.14159265358979323846;
 
     beat_t  expected_beats [$];
     beat_t  unchecked_beats [$];
@@ -275,6 +276,10 @@ module eelpout_iqc_tb;
     // LOOP CASE
     bit          loop_active     = 1'b0;
     bit          loop_monotonic  = 1'b0;
+    real         spectrum_re [4][256];       // DFT of each chain's case period, mean removed
+    real         spectrum_im [4][256];
+    bit          tone_bin [4][256];
+    real         image_before [4];           // image of the active taps before the period, dB
     int          loop_periods    = 0;
     logic [31:0] irr_min [$];
     logic [31:0] taps_min [$];
@@ -1154,9 +1159,8 @@ module eelpout_iqc_tb;
             longint bound;
             longint low;
             longint high;
-            longint drop;
-            longint allowed;
             int     line;
+            real    image;
             if (period >= loop_periods)
                 return;
             // Each chain has four tap lines. A line of a tap that the design lacks
@@ -1173,15 +1177,6 @@ module eelpout_iqc_tb;
                     if (irr_log[period][c][s] < bound)
                         error($sformatf("IRR(%0d,%0d) after period %0d is %0d, the bound is %0d", c, s, period,
                                         irr_log[period][c][s], bound));
-                    // The model saw a subband code fall by up to 20 between
-                    // periods from accumulator noise. The other 6 are the bound's margin.
-                    if (loop_monotonic && period > 0) begin
-                        drop    = irr_log[period - 1][c][s] - irr_log[period][c][s];
-                        allowed = 26;
-                        if (drop > allowed)
-                            error($sformatf("IRR(%0d,%0d) fell from %0d to %0d after period %0d, more than %0d codes", c, s,
-                                            irr_log[period - 1][c][s], irr_log[period][c][s], period, allowed));
-                    end
                 end
             for (int c = 0; c < 4; c++)
                 for (int k = 0; k < 4; k++) begin
@@ -1199,6 +1194,103 @@ module eelpout_iqc_tb;
                 end
             if (errors == errors_before)
                 $display("period %0d: IRR and taps within the bounds", period);
+
+            // The image of the active taps must rise every period, as the model's does.
+            if (loop_monotonic) begin
+                for (int c = 0; c < 4; c++)
+                    if (source_chains[c]) begin
+                        image = tap_image_db(c, period);
+                        $display("period %0d: chain %0d image of the taps %0.3f dB, before %0.3f dB", period, c, image,
+                                 image_before[c]);
+                        if (!(image > image_before[c]))
+                            error($sformatf("the image of chain %0d's taps fell from %0.3f to %0.3f dB after period %0d", c,
+                                            image_before[c], image, period));
+                        image_before[c] = image;
+                    end
+            end
+        endfunction
+
+        // Spectrum of each chain's case period with its mean removed, and its
+        // tones: the bins within 18 dB of the strongest. A tone's mirror holds
+        // only image, 27 dB or more below it in every case.
+        static function void prepare_tap_image();
+            real mean_i;
+            real mean_q;
+            real d_i [256];
+            real d_q [256];
+            real angle;
+            real strongest;
+            real power;
+            for (int c = 0; c < 4; c++) begin
+                mean_i = 0.0;
+                mean_q = 0.0;
+                for (int n = 0; n < 256; n++) begin
+                    mean_i += real'(sext12(case_samples[256 * c + n][23:12])) / 256.0;
+                    mean_q += real'(sext12(case_samples[256 * c + n][11:0])) / 256.0;
+                end
+                for (int n = 0; n < 256; n++) begin
+                    d_i[n] = real'(sext12(case_samples[256 * c + n][23:12])) - mean_i;
+                    d_q[n] = real'(sext12(case_samples[256 * c + n][11:0])) - mean_q;
+                end
+                strongest = 0.0;
+                for (int b = 0; b < 256; b++) begin
+                    spectrum_re[c][b] = 0.0;
+                    spectrum_im[c][b] = 0.0;
+                    for (int n = 0; n < 256; n++) begin
+                        angle = -2.0 * PI * real'((b * n) % 256) / 256.0;
+                        spectrum_re[c][b] += d_i[n] * $cos(angle) - d_q[n] * $sin(angle);
+                        spectrum_im[c][b] += d_i[n] * $sin(angle) + d_q[n] * $cos(angle);
+                    end
+                    power = spectrum_re[c][b] ** 2 + spectrum_im[c][b] ** 2;
+                    if (b != 0 && power > strongest)
+                        strongest = power;
+                end
+                for (int b = 0; b < 256; b++)
+                    tone_bin[c][b] = (b != 0) && (spectrum_re[c][b] ** 2 + spectrum_im[c][b] ** 2 >= strongest / 64.0);
+                image_before[c] = tap_image_db(c, -1);
+            end
+        endfunction
+
+        // Tone over mirror power of one period corrected by the active taps
+        // logged after the period, in floating point (-1: zero taps). The
+        // spectrum of conj(d) at bin b is the conjugate of d's at 256 - b.
+        static function real tap_image_db(int chain, int period);
+            real tone_power;
+            real mirror_power;
+            real angle;
+            real y_re;
+            real y_im;
+            real e_re;
+            real e_im;
+            real w_re;
+            real w_im;
+            int  m;
+            int  delay;
+            delay        = (taps - 1) / 2;
+            tone_power   = 0.0;
+            mirror_power = 0.0;
+            for (int b = 0; b < 256; b++) begin
+                if (!tone_bin[chain][b] && !tone_bin[chain][(256 - b) % 256])
+                    continue;
+                angle = -2.0 * PI * real'((b * delay) % 256) / 256.0;
+                y_re  = spectrum_re[chain][b] * $cos(angle) - spectrum_im[chain][b] * $sin(angle);
+                y_im  = spectrum_re[chain][b] * $sin(angle) + spectrum_im[chain][b] * $cos(angle);
+                m     = (256 - b) % 256;
+                for (int k = 0; k < taps && period >= 0; k++) begin
+                    angle = -2.0 * PI * real'((b * k) % 256) / 256.0;
+                    e_re  = spectrum_re[chain][m] * $cos(angle) + spectrum_im[chain][m] * $sin(angle);
+                    e_im  = spectrum_re[chain][m] * $sin(angle) - spectrum_im[chain][m] * $cos(angle);
+                    w_re  = real'(tap_log_i[period][chain][k]) / 32768.0;
+                    w_im  = real'(tap_log_q[period][chain][k]) / 32768.0;
+                    y_re += w_re * e_re - w_im * e_im;
+                    y_im += w_re * e_im + w_im * e_re;
+                end
+                if (tone_bin[chain][b])
+                    tone_power += y_re * y_re + y_im * y_im;
+                else
+                    mirror_power += y_re * y_re + y_im * y_im;
+            end
+            return 10.0 * $log10(tone_power / mirror_power);
         endfunction
 
         // RUN FRAME
@@ -1339,6 +1431,9 @@ module eelpout_iqc_tb;
         // LOOP RUNS
         static task run_loop(string name, logic [3:0] chains, int step, int avg_len, bit monotonic, int limit);
             load_case(name, $countones(chains));
+            source_chains = chains;
+            if (monotonic)
+                prepare_tap_image();
             start_run();
             stream_case(chains);
             write_register(ADDR_STEP, 32'(step));
@@ -1356,7 +1451,7 @@ module eelpout_iqc_tb;
 
         static task run_workload();
             watchdog_cycles = 400000;
-            run_loop("mismatch", 4'hF, 1, 0, 1'b0, 380000);
+            run_loop("mismatch", 4'hF, 1, 0, 1'b1, 380000);
             $display("FIGURE input_stall_cycles %0d", refused);
             $display("FIGURE snapshot_cycles %0d", snap_cycles_max);
             finish_run(1'b1);
