@@ -190,8 +190,13 @@ in progress stops waiting for it, and it is left out of the period's tap
 update and image-rejection estimate, whose values for it stay as they
 were.
 
-Clearing ``CTRL.ENABLE`` abandons the current period at once: no update
-and no commit. Setting it again starts a new period.
+Clearing ``CTRL.ENABLE`` abandons the current period at once: a capture
+stops, an FFT, statistics or update pass in progress runs to its end,
+and no commit follows, so the active taps stay as they were. An update
+pass stops writing taps at once. Chains that it had already finished
+keep their new shadow and working taps, which the next commit makes
+active. ``STATUS`` shows the analyzer busy until the pass ends, at most
+one update pass later. Setting ``ENABLE`` again starts a new period.
 
 FFT
 ~~~

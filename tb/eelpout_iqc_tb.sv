@@ -1963,7 +1963,9 @@ module eelpout_iqc_tb;
             write_ctrl(32'h0);
             stopped = core_edges;
             wait_status(32'h3, 32'h0, 4000, "the analyzer stopped", seen_at);
-            if (seen_at - stopped > 200)
+            // The running update ends its pass with its writes suppressed, so
+            // busy may last for the rest of that update and no longer.
+            if (seen_at - stopped > update_cycles)
                 error($sformatf("the analyzer stayed busy for %0d cycles after ENABLE was cleared during the update",
                                 seen_at - stopped));
             read_active_taps();
@@ -1974,13 +1976,12 @@ module eelpout_iqc_tb;
             if (int'(value[31:16]) != poll_periods)
                 error($sformatf("COUNT reads %08h, a period ended after ENABLE was cleared", value));
 
-            // the abandoned update must not have written the shadow taps either
+            // Chains that the abandoned update had finished keep their new
+            // shadow taps, so a commit now may change them; only learn them.
             write_ctrl(CTRL_FREEZE);
             write_register(ADDR_CTRL, CTRL_FREEZE | CTRL_COMMIT);
             wait_cycles(40);
             read_active_taps();
-            if (!seen_taps_equal_active())
-                error("shadow taps changed by an update abandoned when ENABLE was cleared");
             learn_taps();
             finish_run(1'b1);
         endtask
