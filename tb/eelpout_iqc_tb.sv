@@ -1647,8 +1647,10 @@ module eelpout_iqc_tb;
             wait_cycles(3000);
             check_bist_status(1'b1, 1'b0, 10'd0);
 
-            // an injected failure on cap_buf0
+            // an injected failure on cap_buf0, set before other writes
             write_register(ADDR_MBIST_CTRL, 32'h1);
+            write_register(ADDR_STEP, 32'h4);
+            write_register(ADDR_CHAIN_EN, 32'hF);
             requested = core_edges + 1;
             pulse_mbist_start();
             wait_bist(requested, 60000, duration, failed);
@@ -1761,9 +1763,15 @@ module eelpout_iqc_tb;
             int          periods;
             int          snapshots;
             int          update_cycles;
+            logic [11:0] isolation_address [6];
+            int          tone_i;
+            int          tone_q;
+            logic [31:0] isolation_values [6];
             longint      stopped;
             watchdog_cycles = 90000;
             start_run();
+
+            isolation_address = '{ADDR_CTRL, ADDR_STEP, ADDR_AVG_LEN, ADDR_CHAIN_EN, ADDR_DC_SHIFT, ADDR_MBIST_CTRL};
 
             // RESET VALUES
             check_reset_values("reset value");
@@ -1807,6 +1815,29 @@ module eelpout_iqc_tb;
             write_register(ADDR_AVG_LEN, 32'h2);
             write_register(ADDR_CHAIN_EN, 32'hF);
             write_register(ADDR_DC_SHIFT, 32'h8);
+
+            // A write to one register leaves every other as it was
+            isolation_values = '{32'h6, 32'h9, 32'h5, 32'hA, 32'h3, 32'h1};
+            for (int i = 0; i < 6; i++)
+                write_register(isolation_address[i], isolation_values[i]);
+            for (int round = 0; round < 2; round++)
+                for (int i = 0; i < 6; i++) begin
+                    isolation_values[i] = (round == 0) ? (isolation_values[i] ^ 32'h1) : isolation_values[i];
+                    if (i == 0)
+                        isolation_values[0] = isolation_values[0] & 32'h6;
+                    write_register(isolation_address[i], isolation_values[i]);
+                    table_address.delete();
+                    table_value.delete();
+                    for (int j = 0; j < 6; j++)
+                        add_row(isolation_address[j], isolation_values[j]);
+                    check_table($sformatf("after a write of %08h to %03h", isolation_values[i], isolation_address[i]));
+                end
+            write_register(ADDR_CTRL, 32'h0);
+            write_register(ADDR_STEP, 32'h4);
+            write_register(ADDR_AVG_LEN, 32'h2);
+            write_register(ADDR_CHAIN_EN, 32'hF);
+            write_register(ADDR_DC_SHIFT, 32'h8);
+            write_register(ADDR_MBIST_CTRL, 32'h0);
 
             // READ-ONLY REGISTERS
             read_only = '{ADDR_ID, ADDR_STATUS, ADDR_COUNT, ADDR_MBIST_STATUS, ADDR_SNAP_CYCLES, irr_address(0, 0),
@@ -1983,6 +2014,67 @@ module eelpout_iqc_tb;
             wait_cycles(40);
             read_active_taps();
             learn_taps();
+
+            // A bypassed DC input puts all power in pair 0, which the update
+            // leaves out, so Ptot is 0: taps stay and every IRR reads 0. The
+            // input runs first until each chain's history holds only DC.
+            drain_stream();
+            set_dc(8, 1'b1);
+            for (int c = 0; c < 4; c++) begin
+                source_offset_i[c] = 300 + 200 * c;
+                source_offset_q[c] = -500 + 150 * c;
+            end
+            stream_random(4'hF, 1, 0, 1, 0);
+            wait_beats(100);
+            commits = generations;
+            periods = poll_periods;
+            taps_may_change = 1'b1;
+            write_ctrl(CTRL_ENABLE | CTRL_DC_BYPASS);
+            wait_periods(periods + 1, 20000);
+            if (generations != commits)
+                error("taps changed after a period with power only in pair 0");
+            for (int c = 0; c < 4; c++)
+                for (int s = 0; s < 4; s++)
+                    if (irr_log[periods][c][s] != 0)
+                        error($sformatf("IRR(%0d,%0d) is %0d after a period with no power in its subband", c, s,
+                                        irr_log[periods][c][s]));
+
+            // Chains 0 and 1 get one mismatched tone from equal taps, chain 0
+            // with a large DC offset on top. DC lies in pair 0 alone, so both
+            // chains must reach the same taps after one period, within 4 LSB.
+            write_ctrl(CTRL_FREEZE | CTRL_DC_BYPASS);
+            drain_stream();
+            for (int c = 0; c < 4; c++)
+                for (int k = 0; k < MAX_TAPS; k++) begin
+                    new_tap_i[c][k] = (k < taps) ? 600 * (k + 1) - 1500 : 0;
+                    new_tap_q[c][k] = (k < taps) ? 400 - 350 * k : 0;
+                end
+            load_taps_frozen();
+            for (int n = 0; n < 256; n++) begin
+                tone_i = $rtoi(700.0 * $cos(2.0 * PI * 5.0 * real'(n) / 256.0) + 1000.5) - 1000;
+                tone_q = $rtoi(630.0 * $sin(2.0 * PI * 5.0 * real'(n) / 256.0 + 0.09) + 1000.5) - 1000;
+                case_samples[n]       = {12'(tone_i + 900), 12'(tone_q - 700)};
+                case_samples[256 + n] = {12'(tone_i), 12'(tone_q)};
+            end
+            write_register(ADDR_CHAIN_EN, 32'h3);
+            stream_case(4'h3);
+            wait_beats(100);
+            commits = generations;
+            periods = poll_periods;
+            taps_may_change = 1'b1;
+            write_ctrl(CTRL_ENABLE | CTRL_DC_BYPASS);
+            wait_periods(periods + 1, 20000);
+            if (generations == commits)
+                error("the taps did not move on a mismatched tone");
+            // DC shifts the rounding of the FFT words that it shares a butterfly
+            // with, so the taps may differ by a few LSB.
+            for (int k = 0; k < taps; k++)
+                if (tap_log_i[periods][0][k] - tap_log_i[periods][1][k] > 4 || tap_log_i[periods][1][k] - tap_log_i[periods][0][k] > 4
+                    || tap_log_q[periods][0][k] - tap_log_q[periods][1][k] > 4 || tap_log_q[periods][1][k] - tap_log_q[periods][0][k] > 4)
+                    error($sformatf("TAP(0,%0d) is %0d,%0d with DC added, TAP(1,%0d) %0d,%0d without", k,
+                                    tap_log_i[periods][0][k], tap_log_q[periods][0][k], k, tap_log_i[periods][1][k],
+                                    tap_log_q[periods][1][k]));
+            write_ctrl(CTRL_DC_BYPASS);
             finish_run(1'b1);
         endtask
 
