@@ -2039,9 +2039,10 @@ module eelpout_iqc_tb;
                         error($sformatf("IRR(%0d,%0d) is %0d after a period with no power in its subband", c, s,
                                         irr_log[periods][c][s]));
 
-            // Chains 0 and 1 get one mismatched tone from equal taps, chain 0
-            // with a large DC offset on top. DC lies in pair 0 alone, so both
-            // chains must reach the same taps after one period, within 4 LSB.
+            // Chains 0 and 1 get one mismatched tone near the update's level
+            // threshold from equal taps, chain 0 with a large DC offset on top.
+            // DC lies in pair 0 alone, so both chains must reach the same taps
+            // after one period at the largest step, within 4 LSB.
             write_ctrl(CTRL_FREEZE | CTRL_DC_BYPASS);
             drain_stream();
             for (int c = 0; c < 4; c++)
@@ -2051,12 +2052,13 @@ module eelpout_iqc_tb;
                 end
             load_taps_frozen();
             for (int n = 0; n < 256; n++) begin
-                tone_i = $rtoi(700.0 * $cos(2.0 * PI * 5.0 * real'(n) / 256.0) + 1000.5) - 1000;
-                tone_q = $rtoi(630.0 * $sin(2.0 * PI * 5.0 * real'(n) / 256.0 + 0.09) + 1000.5) - 1000;
-                case_samples[n]       = {12'(tone_i + 900), 12'(tone_q - 700)};
+                tone_i = $rtoi(300.0 * $cos(2.0 * PI * 5.0 * real'(n) / 256.0) + 1000.5) - 1000;
+                tone_q = $rtoi(270.0 * $sin(2.0 * PI * 5.0 * real'(n) / 256.0 + 0.09) + 1000.5) - 1000;
+                case_samples[n]       = {12'(tone_i + 1300), 12'(tone_q - 1300)};
                 case_samples[256 + n] = {12'(tone_i), 12'(tone_q)};
             end
             write_register(ADDR_CHAIN_EN, 32'h3);
+            write_register(ADDR_STEP, 32'h0);
             stream_case(4'h3);
             wait_beats(100);
             commits = generations;
