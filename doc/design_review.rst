@@ -60,8 +60,10 @@ Plan review
        0.75 ns and missed by 1.3 to 2.8 ns, because the scan flop's D
        checks ignore the scan enable.
      - serious
-     - The shift SDC removes setup, and only setup, between different
-       scan clocks, with its reason; hold stays timed.
+     - The shift SDC times paths between different scan clocks against
+       one scan period (a 25 ns maximum delay) in place of the stagger,
+       with its reason; hold stays timed. A plain setup false path would
+       leave them with no bound, which sign-off refuses.
      - shift-mode timing in sign-off (after the first full pass); chain
        flush simulation at 40 MHz with the stagger (after the first full
        pass)

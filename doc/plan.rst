@@ -148,7 +148,9 @@ centre. The scan stage splits the placed scan flops into four regions of
 equal count (first at the median x, then each half at its median y) and
 puts one clock mux per functional clock of a region at the region's
 corner nearest the die centre, selecting ``scan_clkg`` when ``test_mode``
-is high. Every clock sink, SRAM clock pins included, lies below such a
+is high. The groups are numbered 0 south-west, 1 north-west, 2
+south-east and 3 north-east, and the configuration domain falls wholly in
+one of them. Every clock sink, SRAM clock pins included, lies below such a
 mux, so the trees below the muxes serve all three modes with the same
 skew, and the functional and scan trunks run together from the south
 centre to each mux.
@@ -203,8 +205,10 @@ Timing budgets
      - 25 - 10 = 15 ns inside the block
      - 
    * - shift, between groups
-     - setup removed, hold timed
-     - no chain crosses a group
+     - bounded by one scan period (25 ns) in place of the stagger, hold
+       timed
+     - no chain crosses a group; a plain false path would leave the
+       paths with no bound
    * - insertion delay
      - 3.0 ns, every clock
      - cfg tree within 0.1 ns of the core tree
