@@ -2511,6 +2511,13 @@ module eelpout_iqc_tb;
         s_axi_wvalid  = 1'b0;
         s_axi_arvalid = 1'b0;
         axi_accepted  = !axi_aborted;
+
+        // Address and data are free once accepted; new values here show a
+        // response that is not held.
+        s_axi_awaddr = 12'(bench::random32());
+        s_axi_araddr = 12'(bench::random32());
+        s_axi_wdata  = bench::random32();
+        s_axi_wstrb  = 4'(bench::random32());
         if (axi_accepted && steady && edges != 2)
             bench::error($sformatf("request to %03h accepted on clk_cfg edge %0d after it was raised, expected 2", axi_address,
                             edges));
