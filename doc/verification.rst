@@ -61,8 +61,10 @@ Register access
 The AXI4-Lite master has one transfer open at a time. It raises the
 request in mid-cycle, with random ``prot`` values, and expects the
 handshake on the second ``clk_cfg`` edge, as the interface gives it
-(Eelpout-IQC interface, AXI4-Lite port). Responses may be held back by a
-late ``bready`` or ``rready``. A transfer that a configuration reset cuts
+(Eelpout-IQC interface, AXI4-Lite port). Once a request is accepted the
+master drives new random address, data and strobe values, so a response
+that follows the bus instead of holding is seen. Responses may be held
+back by a late ``bready`` or ``rready``. A transfer that a configuration reset cuts
 off is abandoned.
 
 Reference and tap commits
@@ -253,8 +255,8 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
      - R4
    * - ``bist``
      - BIST with ``in_valid`` low from reset; a second request during a
-       run; ``MBIST_CTRL.INJECT``; a core reset; a request with the
-       stream stopped during a capture
+       run; ``MBIST_CTRL.INJECT`` followed by other register writes; a
+       core reset; a request with the stream stopped during a capture
      - done and fail low during a run and held after it; at least 10,240
        cycles (March C- on both ports of 512 words); the second request
        changes neither the length nor the result; failure seen on
@@ -264,22 +266,29 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
      - R4, S3; interface, Requests that meet
    * - ``axi``
      - every register; unmapped addresses (including taps k of T or
-       more); address bits 1:0; byte strobes; a read and a write of
-       ``STEP`` on one edge; held ``bready`` and ``rready``; tap write
-       rules; then the analyzer on a random stream with ``AVG_LEN``,
-       ``STEP``, ``FREEZE``, ``CHAIN_EN`` and ``DC_SHIFT`` changed during
-       snapshots, and ``CTRL.ENABLE`` cleared during a capture and
-       halfway through a tap update
+       more); address bits 1:0; byte strobes; every configuration
+       register written in turn; a read and a write of ``STEP`` on one
+       edge; held ``bready`` and ``rready``; tap write rules; then the
+       analyzer on a random stream with ``AVG_LEN``, ``STEP``,
+       ``FREEZE``, ``CHAIN_EN`` and ``DC_SHIFT`` changed during
+       snapshots, ``CTRL.ENABLE`` cleared during a capture and halfway
+       through a tap update; last a bypassed DC input alone, then one
+       mismatched tone on chains 0 and 1 from equal taps, chain 0 with a
+       large DC offset added
      - reset values and access types; DECERR reading 0; SLVERR for
        read-only writes, for tap writes while not frozen and with a
-       strobe low; the colliding read returns the old value;
-       ``CTRL.COMMIT`` while not frozen has no effect; ``AVG_LEN`` and a
-       chain switched on act at the next period; ``FREEZE`` acts on the
-       current one; a masked chain leaves at once, ends the capture
-       waiting for it and keeps its IRR; clearing ``ENABLE`` stops the
-       analyzer within 200 cycles and ``COUNT`` with it, and during an
-       update leaves the active and shadow taps as they were
-     - R10, S2; interface, AXI4-Lite port, Requests that meet, Registers
+       strobe low; a write leaves the other registers; the colliding
+       read returns the old value; ``CTRL.COMMIT`` while not frozen has
+       no effect; ``AVG_LEN`` and a chain switched on act at the next
+       period; ``FREEZE`` acts on the current one; a masked chain leaves
+       at once, ends the capture waiting for it and keeps its IRR;
+       clearing ``ENABLE`` stops a capture within 200 cycles and an
+       update within the rest of its pass, ends ``COUNT`` and commits
+       nothing; a DC input moves no tap and reads IRR 0, and DC added to
+       the tone leaves chain 0's taps within 4 LSB of chain 1's, because
+       pair 0 stays out of the update
+     - R10, R12, S2; interface, AXI4-Lite port, Requests that meet,
+       Registers
    * - ``resets``
      - random stream with random stalls and committed taps; each reset
        alone at its minimum length mid-traffic with reads running; both
@@ -311,13 +320,12 @@ Results
 
 We built the bench with Verilator 5.046 as sign-off does (``--timing``,
 ``--x-initial unique``, ``-O1``) and ran each entry with
-``+period_ns=8.333``, on the RTL of commit ``59acfb8`` with
-``analyzer_ctrl``, ``tap_update``, ``tap_cosine_table`` and
-``tap_log_code`` as they stood, not yet committed, in the working tree.
-All ten runs together took 9.4 s of Verilator CPU time on the shared
-machine. We also ran every run in the team's four-state simulator, from
-its X start and from two random start states of the block (seeds 1 and
-2). The simulator's commands belong with the tool layer.
+``+period_ns=8.333`` on the RTL and bench of commit ``c93c82e``
+(``CONJ_TAPS`` = 3). All ten runs together took 4.9 s of Verilator CPU
+time on the shared machine. We also ran every run in the team's
+four-state simulator, from its X start and from two random start states
+of the block (seeds 1 and 2). The simulator's commands belong with the
+tool layer.
 
 .. list-table::
    :header-rows: 1
@@ -331,73 +339,73 @@ its X start and from two random start states of the block (seeds 1 and
      - random start 2
    * - ``workload``
      - pass
-     - 0.94
-     - 69,371
+     - 0.47
+     - 65,063
      - pass
-     - fail (history, working taps)
+     - fail (working taps)
      - pass
    * - ``stalls``
      - pass
-     - 0.02
+     - 0.01
      - 840
      - pass
-     - fail (history)
+     - pass
      - pass
    * - ``bursts``
      - pass
-     - 0.12
-     - 6,475
+     - 0.10
+     - 6,416
      - pass
-     - fail (history)
+     - pass
      - pass
    * - ``stepmax``
      - pass
-     - 0.92
-     - 86,599
+     - 0.59
+     - 81,227
      - pass
-     - fail (history)
+     - fail (working taps)
      - pass
    * - ``fullscale``
      - pass
-     - 5.25
-     - 374,671
+     - 2.55
+     - 374,477
      - pass
-     - fail (history)
+     - fail (IRR reset)
      - pass
    * - ``bist_mid``
      - pass
-     - 0.42
-     - 28,671
+     - 0.20
+     - 28,449
      - pass
-     - fail (history)
+     - pass
      - pass
    * - ``bist``
      - pass
-     - 0.63
-     - 6,273
+     - 0.31
+     - 6,289
      - pass
      - pass
      - pass
    * - ``axi``
-     - fail (``ENABLE``)
-     - 0.66
-     - 57,620
-     - fail (``ENABLE``)
-     - fail (IRR, shadow taps)
-     - fail (``ENABLE``)
+     - pass
+     - 0.52
+     - 66,608
+     - pass
+     - fail (IRR reset)
+     - pass
    * - ``resets``
      - pass
-     - 0.42
-     - 3,127
+     - 0.18
+     - 2,782
      - pass
-     - fail (history)
+     - pass
      - pass
    * - ``test``
      - pass
-     - 0.04
+     - 0.02
      - 1,100
      - pass
-     - fail (history)
+     - pass
      - pass
 
 The figures below are from these Verilator runs.
@@ -410,7 +418,7 @@ The figures below are from these Verilator runs.
      - run
      - specification
    * - ``latency_cycles``
-     - 8 in every run that passed
+     - 8 in every run
      - all
      - 8 (Latency)
    * - ``input_stall_cycles``
@@ -428,16 +436,23 @@ The figures below are from these Verilator runs.
 
 The loop runs stayed within every bound: ``workload`` for its 8 periods
 (8 commits followed), ``stepmax`` for its 10, and ``fullscale`` after its
-256 snapshots, and the image of the taps rose in every period of
-``workload`` and ``stepmax``. A failing run stops at
-its first error. Run with ``+max_errors=50``, ``axi`` shows no error
-beyond the two listed below.
+256 snapshots. The image of the taps rose in every period, on
+``workload`` from 27.0 to 33.1 dB (chain 0) and 27.4 to 38.4 dB (chain 1),
+and on ``stepmax`` from 27.3 to 35.9 dB (chain 0).
+
+Sign-off's own design, bench, coverage and mutant checks, run on a copy
+of the configuration with an output folder of our own, passed on the
+same commit. The bench gave the three figures above in 3.7 s of
+simulation, coverage reached 99.1% of RTL lines and 98.7% of branches,
+and the mutant draw was caught 27 of 30 times, and 18 of 20 times in
+control logic.
 
 Findings
 --------
 
-Each row is a check that the RTL fails, with its first failing case. The
-checks stay in, and the runs stay failing, until the RTL changes.
+Each row is a check that the RTL of commit ``c93c82e`` fails, with its
+first failing case. The checks stay in, and the runs stay failing, until
+the RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -446,55 +461,39 @@ checks stay in, and the runs stay failing, until the RTL changes.
      - time
      - expected
      - seen
-   * - ``axi``
-     - 472,481 ns
-     - ``CTRL.ENABLE`` cleared at core edge 56,427, halfway through a tap
-       update of about 2,782 cycles; the period is abandoned at once
-       (specification, Snapshot sequence), so ``STATUS[1:0]`` reads 0
-       within 200 cycles
-     - the analyzer stayed busy for 264 cycles
-   * - ``axi``
-     - 498,330 ns
-     - no update and no commit: a ``CTRL.COMMIT`` afterwards, while
-       frozen, leaves the active taps as they were
-     - the taps changed, so the abandoned update had written the shadow
-       taps. No period ended and no commit came by itself.
-   * - every run that streams, random start 1 (also Verilator with
+   * - ``axi``, ``fullscale``, random start 1 (also Verilator with
        ``+verilator+rand+reset+2 +verilator+seed+3``)
-     - 312 ns in ``resets``
-     - the first beat of each chain after reset gives d[n - D] with a zero
-       history, so 0 for the first beat (specification, Widely-linear
-       corrector)
-     - chain 2, accepted at core edge 30, left with 5CE4C6. The
-       corrector's history is not cleared by the core reset.
-   * - ``axi``, random start 1
-     - 1,033 ns
+     - 1,033 ns in ``axi``
      - ``IRR(0, 0)`` reads 0 after reset (specification, Resets)
-     - 0xFFFF_ECBC. The image-rejection estimates are not cleared.
-   * - ``axi``, random start 1
-     - 15,383 ns
-     - active ``TAP(1, 2)`` still 0 after a ``CTRL.COMMIT`` that followed
-       the reset with no tap written (specification, Resets: shadow taps
-       cleared)
-     - 0x6B53_40FE. The shadow taps are not cleared.
-   * - ``workload``, random start 1
-     - 75,830 ns
-     - ``TAP(0, 0)`` I within -26 to 2 after period 0
+     - 0xFFFF_ECBC. The image-rejection estimates are not cleared by the
+       core reset, and a chain outside ``CHAIN_EN`` keeps a random value
+       (``IRR(1, 1)`` = -16,208 after the ``fullscale`` period).
+   * - ``workload``, ``stepmax``, random start 1
+     - 70,964 ns
+     - ``TAP(0, 0)`` I within -26 to 2 after period 0 of ``workload``
      - -27,542, and every tap far outside its bounds. The working taps
-       are not cleared.
+       are not cleared by the core reset.
 
-Gate-level sign-off runs from random start states, so the last four
-rows will fail it on both netlists until the RTL clears that state. Two
-earlier findings, ``STATUS[11:8]`` keeping a masked chain and ``COUNT``
-not counting a snapshot whose last statistics pass ran to its end before
-BIST took over, passed once ``analyzer_ctrl`` changed.
+Gate-level sign-off runs from random start states, so both rows will fail
+it on both netlists until the RTL clears that state. Earlier findings
+that the RTL has since met: ``STATUS[11:8]`` keeping a masked chain,
+``COUNT`` not counting a snapshot whose last statistics pass ran to its
+end before BIST took over, BIST reported running while a statistics pass
+still ran, and the corrector's history and the shadow taps not cleared by
+the core reset. The bench's check that clearing ``CTRL.ENABLE`` during an
+update leaves the shadow taps unchanged failed too, and the specification
+then settled that chains already updated keep their new shadow taps
+(Snapshot sequence). The check now holds the active taps unchanged and
+the analyzer busy for no longer than the rest of the update.
 
 Checks seen to fail
 -------------------
 
-Each row is a fault put into a copy of the RTL in the build folder, or a
+Each row is a fault put into a copy of the RTL of commit ``7307025``
+(``113ed54`` for the two ``tap_update`` rows) in the build folder, or a
 bad input to the bench, with the first line that the run printed. Every
-fault was caught by the run named.
+fault was caught by the run named. The copies and the widened bounds are
+not committed.
 
 .. list-table::
    :header-rows: 1
@@ -512,13 +511,13 @@ fault was caught by the run named.
      - latency 9 cycles with out_ready high, expected 8
    * - ``output_stage``: the head register ignores ``out_ready``
      - ``stalls``
-     - output beat 2/C99165 changed to 2/800395 before it was taken
+     - output beat 1/AF7CB5 changed to 1/075C88 before it was taken
    * - ``input_stage``: ``DC_SHIFT`` 0 used as 0
      - ``bursts``
-     - chain 3 beat ... left with D940D4, expected D6403F
+     - chain 2 beat ... left with 21F0DD, expected 1F00A1
    * - ``corrector``: rounding constant dropped
      - ``stalls``
-     - chain 1 beat ... left with FCEEEF, expected FCFEEF
+     - chain 1 beat ... left with D071DC, expected D081DC
    * - ``regs``: ``bvalid`` held for one cycle only
      - ``axi``
      - write response changed before bready
@@ -545,13 +544,19 @@ fault was caught by the run named.
      - STATUS reads 00000F06 during the statistics pass, expected busy and
        no BIST
    * - top level: update step S + 1
-     - ``workload``, ``stepmax``
+     - ``workload``
      - TAP(0,0) Q after period 0 is 7, outside 9 to 33
    * - top level: active taps negated, with the bounds widened to the full
        range
-     - ``stepmax``, ``workload``
+     - ``stepmax``
      - the image of chain 0's taps fell from 27.333 to 22.751 dB after
        period 0
+   * - ``tap_update``: the first pass starts at pair 0
+     - ``axi``
+     - TAP(0,0) is -900,400 with DC added, TAP(1,0) -1075,-65 without
+   * - ``tap_update``: the gradient pass starts at pair 0
+     - ``axi``
+     - TAP(0,0) is -9082,-6195 with DC added, TAP(1,0) -1075,-65 without
    * - ``mismatch.taps_max.hex`` missing
      - ``workload``
      - ...mismatch.taps_max.hex cannot be opened
@@ -562,14 +567,17 @@ fault was caught by the run named.
      - ``workload``
      - watchdog: run workload passed 3000 core cycles
 
-The cases were run on the RTL of commit ``1f5c775`` and the working tree
-of that time, and are not committed.
+Three sign-off mutants that had survived were caught after the bench
+changed. The register isolation check failed on the mutant that clears
+``MBIST_CTRL.INJECT`` on a write to another register (after a write of
+00000006 to 004: read of 020 gave 00000000). The pair-0 check caught the
+mutant that starts the update's first pass at pair 0, and new address
+and data values after each accepted request caught a read response that
+followed the bus.
 
 What was not run, and weaknesses
 --------------------------------
 
-* Sign-off's gate-level, coverage and mutant checks were not run: there
-  is no netlist yet, and mutants need every run to pass first.
 * The bench cannot see a capture, so the rule that every captured sample
   used one tap set (R1) is judged only through the loop bounds and the
   rise of the image of the taps.
@@ -601,12 +609,12 @@ What was not run, and weaknesses
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
 * The IRR bounds are lower bounds only, so an estimate that comes out
-  too high passes. A trial of sign-off's mutant check on a private
-  configuration without the failing ``axi`` run caught 25 of 30 drawn
-  mutants and 16 of 20 in control logic. Among the survivors were a
-  stuck term in the leading-one search of the IRR log code and an
-  inverted condition in the tap update's pair selection, which the loop
-  bounds let through, and the address-range flag of the ``fft_bank0``
-  BIST collar stuck at 0, which no port showed, since only ``cap_buf0``
-  has an injected failure. The same trial gave 98.8% of RTL lines and
-  97.6% of branches covered.
+  too high passes. Five mutants of sign-off's draw survive: a stuck term
+  in the leading-one search of the IRR log code, which the bounds let
+  through; the read enable of an
+  ``fft_bank1`` port held during writes, and the address-range flag of
+  the ``fft_bank0`` BIST collar stuck at 0, which no port shows, since
+  only ``cap_buf0`` has an injected failure; a capture-done flag in the
+  analyzer's abort branch; and an FFT read flag left without reset.
+* Sign-off's gate-level check was not run, since there is no netlist
+  yet. The random-start findings above will fail it.
