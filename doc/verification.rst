@@ -23,7 +23,8 @@ files.
    * - ``tb/eelpout_iqc_tb_pkg.sv``
      - register addresses, DC removal and corrector arithmetic, hex reader
    * - ``tb/eelpout_iqc_tb.f``
-     - file list: kit cell and SRAM models (``FUNCTIONAL``), RTL, bench
+     - file list: kit cell models with their primitives, kit SRAM models
+       (``FUNCTIONAL``), RTL, bench
 
 Testbench
 ---------
@@ -347,7 +348,7 @@ tool layer.
    * - ``stalls``
      - pass
      - 0.01
-     - 840
+     - 880
      - pass
      - pass
      - pass

@@ -1486,7 +1486,7 @@ module eelpout_iqc_tb;
             for (int i = 0; i < 40; i++) begin
                 start = core_edges;
                 stall(1);
-                wait_edge(start + 15);
+                wait_edge(start + 16);
             end
             wait_cycles(30);
             finish_run(1'b1);
