@@ -321,8 +321,8 @@ Results
 
 We built the bench with Verilator 5.046 as sign-off does (``--timing``,
 ``--x-initial unique``, ``-O1``) and ran each entry with
-``+period_ns=8.333`` on the RTL and bench of commit ``c93c82e``
-(``CONJ_TAPS`` = 3). All ten runs together took 4.9 s of Verilator CPU
+``+period_ns=8.333`` on the RTL and bench of commit ``40cdd9c``
+(``CONJ_TAPS`` = 3). All ten runs together took 5.8 s of Verilator CPU
 time on the shared machine. We also ran every run in the team's
 four-state simulator, from its X start and from two random start states
 of the block (seeds 1 and 2). The simulator's commands belong with the
@@ -340,7 +340,7 @@ tool layer.
      - random start 2
    * - ``workload``
      - pass
-     - 0.47
+     - 0.51
      - 65,063
      - pass
      - fail (working taps)
@@ -354,49 +354,49 @@ tool layer.
      - pass
    * - ``bursts``
      - pass
-     - 0.10
+     - 0.11
      - 6,416
      - pass
      - pass
      - pass
    * - ``stepmax``
      - pass
-     - 0.59
+     - 0.64
      - 81,227
      - pass
      - fail (working taps)
      - pass
    * - ``fullscale``
      - pass
-     - 2.55
+     - 2.84
      - 374,477
      - pass
      - fail (IRR reset)
      - pass
    * - ``bist_mid``
      - pass
-     - 0.20
+     - 0.24
      - 28,449
      - pass
      - pass
      - pass
    * - ``bist``
      - pass
-     - 0.31
+     - 0.55
      - 6,289
      - pass
      - pass
      - pass
    * - ``axi``
      - pass
-     - 0.52
+     - 0.64
      - 66,608
      - pass
      - fail (IRR reset)
      - pass
    * - ``resets``
      - pass
-     - 0.18
+     - 0.19
      - 2,782
      - pass
      - pass
@@ -442,8 +442,9 @@ The loop runs stayed within every bound: ``workload`` for its 8 periods
 and on ``stepmax`` from 27.3 to 35.9 dB (chain 0).
 
 Sign-off's own design, bench, coverage and mutant checks, run on a copy
-of the configuration with an output folder of our own, passed on the
-same commit. The bench gave the three figures above in 3.7 s of
+of the configuration with an output folder of our own, passed on
+commit ``c93c82e``, which differs only in the spacing of the one-cycle
+stalls. The bench gave the three figures above in 3.7 s of
 simulation, coverage reached 99.1% of RTL lines and 98.7% of branches,
 and the mutant draw was caught 27 of 30 times, and 18 of 20 times in
 control logic.
@@ -451,7 +452,7 @@ control logic.
 Findings
 --------
 
-Each row is a check that the RTL of commit ``c93c82e`` fails, with its
+Each row is a check that the RTL of commit ``40cdd9c`` fails, with its
 first failing case. The checks stay in, and the runs stay failing, until
 the RTL changes.
 
