@@ -611,12 +611,15 @@ What was not run, and weaknesses
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
 * The IRR bounds are lower bounds only, so an estimate that comes out
-  too high passes. Five mutants of sign-off's draw survive: a stuck term
-  in the leading-one search of the IRR log code, which the bounds let
-  through; the read enable of an
-  ``fft_bank1`` port held during writes, and the address-range flag of
-  the ``fft_bank0`` BIST collar stuck at 0, which no port shows, since
-  only ``cap_buf0`` has an injected failure; a capture-done flag in the
-  analyzer's abort branch; and an FFT read flag left without reset.
+  too high passes. Five mutants of sign-off's draw survive:
+
+  * a stuck term in the leading-one search of the IRR log code, which the
+    bounds let through;
+  * the read enable of an ``fft_bank1`` port held high during writes,
+    and the address-range flag of the ``fft_bank0`` BIST collar stuck at
+    0, which no port shows, since only ``cap_buf0`` has an injected
+    failure;
+  * a capture-done flag in the analyzer's abort branch;
+  * an FFT read flag left without reset.
 * Sign-off's gate-level check was not run, since there is no netlist
   yet. The random-start findings above will fail it.
