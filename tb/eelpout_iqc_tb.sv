@@ -267,7 +267,6 @@ module eelpout_iqc_tb;
     longint poll_snapshot_edge = 0;
     longint poll_period_edge   = 0;
     int     snap_cycles_max  = 0;
-    int     periods_logged   = 0;
     int     snapshots_at_period [MAX_PERIODS];
     longint irr_log [MAX_PERIODS][4][4];
     longint tap_log_i [MAX_PERIODS][4][MAX_TAPS];
@@ -1015,7 +1014,6 @@ module eelpout_iqc_tb;
                         tap_log_q[period][c][k] = seen_tap_q[c][k];
                     end
                 end
-                periods_logged = period + 1;
             end
             if (loop_active)
                 check_loop_period(period);
@@ -2197,7 +2195,6 @@ module eelpout_iqc_tb;
         endtask
 
         static task run_resets();
-            logic [31:0] value;
             longint      seen_at;
             watchdog_cycles = 120000;
             start_run();
