@@ -325,9 +325,10 @@ module tap_update #(
             wire       irr_clk;
             reg [15:0] estimate;
 
+            // Open in reset too, so the clear acts without a reset edge.
             clock_gate u_cg_irr (
                 .clk     (clk),
-                .en      (irr_we && ({chain, irr_band} == SELECT_CODE)),
+                .en      ((irr_we && ({chain, irr_band} == SELECT_CODE)) || !rst_n),
                 .test_en (scan_en),
                 .gclk    (irr_clk)
             );
@@ -846,9 +847,10 @@ module tap_update #(
                 assign work_load = (sw_tap_we && (sw_chain == WORK_CHAIN) && (sw_tap == WORK_TAP)) ||
                                    (update_write && (chain == WORK_CHAIN) && (tap == WORK_TAP));
 
+                // Open in reset too, so the clear acts without a reset edge.
                 clock_gate u_cg_work (
                     .clk     (clk),
-                    .en      (work_load),
+                    .en      (work_load || !rst_n),
                     .test_en (scan_en),
                     .gclk    (work_clk)
                 );
