@@ -452,41 +452,24 @@ control logic.
 Findings
 --------
 
-Each row is a check that the RTL of commit ``40cdd9c`` fails, with its
-first failing case. The checks stay in, and the runs stay failing, until
-the RTL changes.
+The RTL passes every run. After the last fixes it also passes ``axi``,
+``workload``, ``fullscale`` and ``resets`` from random start states
+(Verilator with ``+verilator+rand+reset+2`` and seeds 3 and 5, on the
+bench that sign-off builds), which gate-level sign-off will repeat on the
+netlists.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - time
-     - expected
-     - seen
-   * - ``axi``, ``fullscale``, random start 1 (also Verilator with
-       ``+verilator+rand+reset+2 +verilator+seed+3``)
-     - 1,033 ns in ``axi``
-     - ``IRR(0, 0)`` reads 0 after reset (specification, Resets)
-     - 0xFFFF_ECBC. The image-rejection estimates are not cleared by the
-       core reset, and a chain outside ``CHAIN_EN`` keeps a random value
-       (``IRR(1, 1)`` = -16,208 after the ``fullscale`` period).
-   * - ``workload``, ``stepmax``, random start 1
-     - 70,964 ns
-     - ``TAP(0, 0)`` I within -26 to 2 after period 0 of ``workload``
-     - -27,542, and every tap far outside its bounds. The working taps
-       are not cleared by the core reset.
-
-Gate-level sign-off runs from random start states, so both rows will fail
-it on both netlists until the RTL clears that state. Earlier findings
-that the RTL has since met: ``STATUS[11:8]`` keeping a masked chain,
-``COUNT`` not counting a snapshot whose last statistics pass ran to its
-end before BIST took over, BIST reported running while a statistics pass
-still ran, and the corrector's history and the shadow taps not cleared by
-the core reset. The bench's check that clearing ``CTRL.ENABLE`` during an
-update leaves the shadow taps unchanged failed too, and the specification
-then settled that chains already updated keep their new shadow taps
-(Snapshot sequence). The check now holds the active taps unchanged and
-the analyzer busy for no longer than the rest of the update.
+Findings that the RTL has since met: ``STATUS[11:8]`` keeping a masked
+chain, ``COUNT`` not counting a snapshot whose last statistics pass ran
+to its end before BIST took over, BIST reported running while a
+statistics pass still ran, and state that the core reset did not clear
+from a random start (the corrector's history, the shadow taps, the
+working taps and the image-rejection estimates, all behind clock gates
+that now open during reset). The bench's check that clearing
+``CTRL.ENABLE`` during an update leaves the shadow taps unchanged failed
+too, and the specification then settled that chains already updated keep
+their new shadow taps (Snapshot sequence). The check now holds the active
+taps unchanged and the analyzer busy for no longer than the rest of the
+update.
 
 Checks seen to fail
 -------------------
