@@ -75,6 +75,18 @@ Overflow and DRC count stay empty until routing exists.
      - 
      - this table: ``clk_core`` 2.065 ns mean, 2.107 ns latest;
        ``clk_cfg`` 1.127 ns mean
+   * - *trial-route*
+     - 0e84266
+     - global route on the trial clock tree, Metal1 to Metal5
+     - +0.543
+     - 0
+     - -0.791
+     - 26 tracks on 21 edges
+     - 
+     - 894,115
+     - 52.0%
+     - Trial global route (propagated trial tree, global-route
+       parasitics)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.
