@@ -63,6 +63,17 @@ Overflow and DRC count stay empty until routing exists.
      - 855,949
      - 51.1%
      - CI checks
+   * - *ci-0e84266*
+     - 0e84266, clean checkout
+     - detailed placement, equivalence, early sign-off
+     - +0.578
+     - 0
+     - -0.460
+     - 
+     - 
+     - 857,616
+     - 51.1%
+     - CI checks
    * - *trial-cts-3*
      - 74eb789
      - trial clock tree on the placed layout
