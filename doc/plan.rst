@@ -33,7 +33,7 @@ plus macros over the core area.
      - 6 x 96,267 + 4 x 150,650
    * - standard cells, placed
      - 0.856 mm2
-     - 48,432 logic cells at ``CONJ_TAPS`` = 3, after scan and repair
+     - 48,576 logic cells at ``CONJ_TAPS`` = 3 (run *synth3*), after scan and repair
        (run record on the block's size)
    * - standard cells after the tree and repairs
      - about 0.94 mm2 expected
@@ -48,7 +48,7 @@ plus macros over the core area.
 
 The north and south insets carry the supply taps and the TopMetal1 edge
 bars. The plan's trial die of 2,450 x 1,633 um assumed 32,000 logic
-cells. The first full synthesis gave 48,432 at the smallest tap count,
+cells. The first full synthesis gave 48,576 at the smallest tap count,
 and the placed utilization of that die was 54.1%, so the trial outline was
 recomputed from the placed cell area as above (51.1% placed). At RTL
 freeze it is recomputed once more from the first routed cell area and

@@ -31,7 +31,7 @@ Parameters
      - conjugate taps per chain (T below)
 
 The direct-path delay is D = floor((T - 1) / 2), which is 1 for T = 3 and
-T = 4. The first synthesis set the default: 48,432 logic cells at T = 3,
+T = 4. The first synthesis set the default: 48,576 logic cells at T = 3 (run *synth3*),
 the count nearest the planned 32,000 (see the run record on the block's
 size).
 
