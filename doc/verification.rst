@@ -594,15 +594,36 @@ What was not run, and weaknesses
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
 * The IRR bounds are lower bounds only, so an estimate that comes out
-  too high passes. Five mutants of sign-off's draw survive:
+  too high passes. Four mutants of sign-off's draw survive. We put each
+  into a copy of the RTL and ran the bench on it (below), and found no
+  port at which three of them show, so we wrote no check for those:
 
-  * a stuck term in the leading-one search of the IRR log code, which the
-    bounds let through;
-  * the read enable of an ``fft_bank1`` port held high during writes,
-    and the address-range flag of the ``fft_bank0`` BIST collar stuck at
-    0, which no port shows, since only ``cap_buf0`` has an injected
-    failure;
-  * a capture-done flag in the analyzer's abort branch;
-  * an FFT read flag left without reset.
+  * A stuck term in the leading-one search of the log code, which drops a
+    leading one at bit 33 alone. Every value that the code is taken of
+    stays below 2^32. A snapshot's power over all bins is at most 2^23
+    after the statistics' rounding, because samples have 12 bits, and a
+    period has at most 256 snapshots. Ptot, A, B and the scaled Q are no
+    larger.
+  * The address-range flag of the ``fft_bank0`` BIST collar stuck at 0.
+    BIST then skips ``fft_bank0``, which shows only when that memory is
+    faulty, and ``MBIST_CTRL.INJECT`` reaches ``cap_buf0`` alone.
+  * The capture-done flag seen as set in the capture's end condition.
+    It only restarts the snapshot cycle counter during a capture.
+    ``SNAP_CYCLES`` takes the counter at the end of a snapshot, and every
+    snapshot's FFT follows a capture that ran to its end and restarted
+    the counter as the RTL does, so ``SNAP_CYCLES`` is the same. Switching
+    every chain off during a capture takes the other branch, so it cannot
+    show this mutant. That case is not checked yet.
+  * The FFT read flag left without reset. After a core reset that lands
+    in an FFT read phase, the FFT goes on through its stages for up to
+    about 1,100 cycles. That can show at the ports only if the analyzer
+    starts a new FFT before then, which needs a core reset in the read
+    phase of an FFT and a full-rate stream with the analyzer enabled.
+    No run places a reset there, and there is no check for it yet.
+
+  On the copies with the log-code and capture-done mutants every run
+  passed. On the copy with the FFT read flag ``workload``, ``bist_mid``,
+  ``bist``, ``axi`` and ``resets`` passed from a start of all ones, and
+  the other runs were not tried.
 * Sign-off's gate-level check was not run, since there is no netlist
   yet. The random-start findings above will fail it.
