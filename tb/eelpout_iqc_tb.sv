@@ -2194,6 +2194,67 @@ module eelpout_iqc_tb;
             learn_taps();
         endtask
 
+        // A core reset clears every pass in progress, so the snapshots after one
+        // that lands inside an FFT pass take as long as an undisturbed one. The
+        // stream runs at full rate in turn over the four chains, so that the next
+        // capture ends as soon as it can after the release.
+        static task core_reset_in_fft();
+            logic [31:0] value;
+            longint      seen_at;
+            longint      capture_end;
+            longint      released;
+            int          clean;
+            int          value_i;
+            int          value_q;
+            for (int i = 0; i < 1024; i++) begin
+                value_i         = random_range(-1500, 1500);
+                value_q         = random_range(-1500, 1500);
+                case_samples[i] = {value_i[11:0], value_q[11:0]};
+            end
+            sink_mode  = 0;
+            sink_level = 1'b1;
+            stream_case(4'hF);
+            write_register(ADDR_CHAIN_EN, 32'hF);
+            poll_on = 1'b1;
+            write_ctrl(CTRL_ENABLE | CTRL_FREEZE);
+
+            // undisturbed snapshot
+            wait_snapshots(1, 1100 + 9600);
+            read_register(ADDR_SNAP_CYCLES, value);
+            clean = int'(value[15:0]);
+            $display("undisturbed snapshot of %0d cycles", clean);
+            wait_status(32'h1, 32'h1, 4000, "a capture in progress", seen_at);
+            wait_status(32'h1, 32'h0, 4000, "the end of the capture", capture_end);
+
+            // The reset lands 300 cycles after the capture, in the read phase of
+            // the first chain's FFT.
+            wait_edge(capture_end + 290);
+            read_register(ADDR_STATUS, value);
+            if (value[1:0] !== 2'b10)
+                error($sformatf("STATUS reads %08h before the reset, expected an FFT pass", value));
+            apply_resets(4, 0);
+            released = core_edges;
+            $display("capture end seen at core edge %0d, core reset released at %0d", capture_end, released);
+            wait_domains_up();
+
+            // ENABLE stays set over a core reset, so the analyzer starts a new
+            // period at the release.
+            for (int snapshot = 1; snapshot <= 2; snapshot++) begin
+                wait_snapshots(snapshot, snapshot * (1100 + 9600) - int'(core_edges - released));
+                read_register(ADDR_SNAP_CYCLES, value);
+                if (int'(value[15:0]) != clean)
+                    error($sformatf("snapshot %0d after a core reset in an FFT pass took %0d cycles, an undisturbed one %0d",
+                                    snapshot, value[15:0], clean));
+                read_expect(ADDR_COUNT, 32'(snapshot), 32'hFFFF_FFFF, RESP_OKAY,
+                            $sformatf("COUNT after snapshot %0d after a core reset in an FFT pass", snapshot));
+            end
+            stop_polling();
+            write_ctrl(CTRL_FREEZE);
+            wait_status(32'h3, 32'h0, 4000, "the analyzer idle", seen_at);
+            write_register(ADDR_CHAIN_EN, 32'h5);
+            check_taps_zero("after a core reset in an FFT pass");
+        endtask
+
         static task run_resets();
             longint      seen_at;
             watchdog_cycles = 120000;
@@ -2300,6 +2361,9 @@ module eelpout_iqc_tb;
             wait_cycles(24);
             check_taps_zero("after a tap write during a core reset");
             wait_beats(100);
+
+            // CORE RESET DURING AN FFT PASS
+            core_reset_in_fft();
 
             // RESETS DURING A TAP-WRITE COMMAND CROSSING
             drain_stream();
