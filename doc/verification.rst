@@ -293,15 +293,20 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
    * - ``resets``
      - random stream with random stalls and committed taps; each reset
        alone at its minimum length mid-traffic with reads running; both
-       together; the core held in reset for 150 cycles; a reset of each
+       together; the core held in reset for 150 cycles; a core reset
+       300 cycles into the first FFT pass of a snapshot, with the analyzer
+       enabled and all four chains in turn at full rate; a reset of each
        domain at each of 32 core cycles of a tap-write command crossing
      - an AXI access and an input beat in the first cycle after each
        reset ends; core reset clears taps, shadow taps, counters, IRR and
        the stream, and keeps the configuration; configuration reset
        restores the configuration registers, stops the analyzer and keeps
        the taps and the stream; core-owned registers answer SLVERR and
-       read 0 in core reset; the crossing command acts once or not at all
-     - R6; specification, Resets
+       read 0 in core reset; after the reset in an FFT pass the next two
+       snapshots end within the budget with the ``SNAP_CYCLES`` of an
+       undisturbed one and ``COUNT`` reads 1 and 2; the crossing command
+       acts once or not at all
+     - R6; specification, Resets and Snapshot sequence
    * - ``test``
      - a short stream, then ``test_mode`` and ``scan_en`` toggled with
        the scan clocks running and the resets pulsed in test mode, then
@@ -447,7 +452,12 @@ commit ``c93c82e``, which differs only in the spacing of the one-cycle
 stalls. The bench gave the three figures above in 3.7 s of
 simulation, coverage reached 99.1% of RTL lines and 98.7% of branches,
 and the mutant draw was caught 27 of 30 times, and 18 of 20 times in
-control logic.
+control logic. Its lock, design, bench and mutant checks, run the same
+way on the RTL of commit ``e9a9796`` with the bench of commit
+``4c62cab``, passed: the bench took 4.5 s of simulation, and the draw was
+caught 28 of 30 times, and 19 of 20 times in control logic, where
+``resets`` caught the FFT read flag left without reset. Coverage was
+not run then.
 
 Findings
 --------
@@ -552,13 +562,17 @@ not committed.
      - ``workload``
      - watchdog: run workload passed 3000 core cycles
 
-Three sign-off mutants that had survived were caught after the bench
+Four sign-off mutants that had survived were caught after the bench
 changed. The register isolation check failed on the mutant that clears
 ``MBIST_CTRL.INJECT`` on a write to another register (after a write of
 00000006 to 004: read of 020 gave 00000000). The pair-0 check caught the
 mutant that starts the update's first pass at pair 0, and new address
 and data values after each accepted request caught a read response that
-followed the bus.
+followed the bus. The FFT read flag left without reset, put into a copy
+of the RTL of commit ``e9a9796``, fails ``resets`` of the bench of commit
+``4c62cab`` with "snapshot 1 after a core reset in an FFT pass took 4696
+cycles, an undisturbed one 4800"; the same run passes on the RTL, and on
+it from random start states with seeds 3 and 5.
 
 What was not run, and weaknesses
 --------------------------------
@@ -594,9 +608,9 @@ What was not run, and weaknesses
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
 * The IRR bounds are lower bounds only, so an estimate that comes out
-  too high passes. Four mutants of sign-off's draw survive. We put each
+  too high passes. Three mutants of sign-off's draw survive. We put each
   into a copy of the RTL and ran the bench on it (below), and found no
-  port at which three of them show, so we wrote no check for those:
+  port at which two of them show, so we wrote no check for those:
 
   * A stuck term in the leading-one search of the log code, which drops a
     leading one at bit 33 alone. Every value that the code is taken of
@@ -614,16 +628,17 @@ What was not run, and weaknesses
     the counter as the RTL does, so ``SNAP_CYCLES`` is the same. Switching
     every chain off during a capture takes the other branch, so it cannot
     show this mutant. That case is not checked yet.
-  * The FFT read flag left without reset. After a core reset that lands
-    in an FFT read phase, the FFT goes on through its stages for up to
-    about 1,100 cycles. That can show at the ports only if the analyzer
-    starts a new FFT before then, which needs a core reset in the read
-    phase of an FFT and a full-rate stream with the analyzer enabled.
-    No run places a reset there, and there is no check for it yet.
 
   On the copies with the log-code and capture-done mutants every run
-  passed. On the copy with the FFT read flag ``workload``, ``bist_mid``,
-  ``bist``, ``axi`` and ``resets`` passed from a start of all ones, and
-  the other runs were not tried.
+  passed.
+* The core reset in an FFT pass shows an FFT flag left without reset
+  only while the next capture ends before the FFT stages left running
+  after the reset. On the copy of the RTL of commit ``e9a9796`` with that
+  flag, a copy of the bench that paused the source for 30 cycles after
+  the release still failed, and one that paused it for 40 cycles passed.
+  A copy that cleared ``ENABLE`` before the reset and set it again after
+  the release passed on that copy when it waited 20 cycles or more
+  before the write, so the check keeps ``ENABLE`` set over the reset.
+  The four-state simulator has not run the new case.
 * Sign-off's gate-level check was not run, since there is no netlist
   yet. The random-start findings above will fail it.
