@@ -1,0 +1,20 @@
+# NETLIST SIMULATION RUNS
+# Poppy writes a status file whose second line names how the run ended,
+# such as finish, fatal or timeout. A verdict is taken only from a run that
+# the bench itself ended.
+# $(call sim_status_args,FILE)
+sim_status_args = --status $(1) --status-ended
+
+# $(call sim_ended_on,FILE,finish|fatal)
+sim_ended_on = grep -q '^$(2) ' $(1)
+
+# The prefix by which Poppy prints an $error or $fatal of the bench.
+sim_message_pattern = ^(ERROR|FATAL):
+
+# Registers start unknown only while no -initreg or --x-initial option is
+# given, so the reset bench runs on netlist_sim_cmd as it stands.
+# $(call reset_sim_cmd,NETLIST,STATUS)
+reset_sim_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f tb/reset/reset_sim.f $(1),reset_sim_tb)
+
+# $(call scan_flush_cmd,NETLIST,STATUS)
+scan_flush_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f tb/scan/scan_flush.f -f $(LAYOUT_DIR)/scan_chains.f $(1),scan_flush_tb)
