@@ -1,0 +1,72 @@
+RESET_SIM_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_FLUSH_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+include tools/sim.mk
+
+.PHONY: reset-sim reset-sim-cases scan-flush-final
+
+# RESET SIMULATION
+reset-sim: $(RESET_SIM_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@start=$$(date +%s); log=$(CHECKS_DIR)/reset_sim.log; \
+	$(call reset_sim_cmd,$(RESET_SIM_NETLIST),$(CHECKS_DIR)/reset_sim.status) > $$log 2>&1; status=$$?; \
+	grep -E '$(sim_message_pattern)' $$log | head -n 20; \
+	grep -E '^reset sim:' $$log; \
+	echo "reset-sim $$(( $$(date +%s) - start )) s, exit $$status, log in $$log"; \
+	if [ $$status -ne 0 ]; then exit $$status; fi; \
+	$(call sim_ended_on,$(CHECKS_DIR)/reset_sim.status,finish) || { echo "reset-sim: the bench did not end the run"; exit 1; }; \
+	grep -q '^reset sim: .* known on' $$log || { echo "reset-sim: no verdict"; exit 1; }
+
+# Each case ties the RESET_B pin of one register high in a copy of the
+# netlist, and the reset simulation must fail on the output behind it. The
+# done flag stays unknown from the start, and the count of beats in flight
+# shows only once beats enter, because the ready compare masks its low bit
+# at zero. The ready register itself loads a known 1 in reset, so only the
+# check of the readies in reset catches it.
+RESET_CASE_DIR = $(CHECKS_DIR)/reset_cases
+RESET_CASES = mbist_done in_flight ready
+
+reset_case_register.mbist_done = u_mbist.done_q
+reset_case_sign.mbist_done = reset sim: 1 control outputs unknown after reset: mbist_done(,|$$)
+
+reset_case_register.in_flight = u_output_stage.in_flight[0]
+reset_case_sign.in_flight = reset sim: [0-9]+ control outputs unknown after reset:[a-z_ ]* in_ready( |,|$$)
+
+reset_case_register.ready = u_output_stage.ready_q
+reset_case_sign.ready = reset sim: readies not low in reset: in_ready(,|$$)
+
+# $(call reset_case,CASE)
+reset_case = netlist=$(RESET_CASE_DIR)/$(1).v; log=$(RESET_CASE_DIR)/$(1).log; \
+	if python3 tb/reset/drop_reset.py $(RESET_SIM_NETLIST) '$(reset_case_register.$(1))' $$netlist \
+		> $(RESET_CASE_DIR)/$(1).case.log 2>&1; then \
+		$(call reset_sim_cmd,$$netlist,$(RESET_CASE_DIR)/$(1).status) > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 1 ] && $(call sim_ended_on,$(RESET_CASE_DIR)/$(1).status,fatal) \
+			&& grep -qE '$(reset_case_sign.$(1))' $$log; then \
+			echo "OK   $(1): exit 1, $$(grep -oE 'reset sim: .*' $$log)"; \
+		else \
+			echo "MISS $(1): exit $$status, see $$log"; misses=$$((misses + 1)); \
+		fi; \
+	else \
+		echo "MISS $(1): the case was not built, see $(RESET_CASE_DIR)/$(1).case.log"; misses=$$((misses + 1)); \
+	fi;
+
+reset-sim-cases: $(RESET_SIM_NETLIST)
+	@rm -rf $(RESET_CASE_DIR)
+	@mkdir -p $(RESET_CASE_DIR)
+	@misses=0; \
+	$(foreach case,$(RESET_CASES),$(call reset_case,$(case))) \
+	if [ $$misses -ne 0 ]; then echo "reset-sim-cases: $$misses cases did not fail the reset simulation"; exit 1; fi; \
+	echo "reset-sim-cases: the reset simulation fails on every case"
+
+# SCAN FLUSH ON THE FINAL NETLIST
+# The chain lengths come from the scan stage, which the routed netlist
+# keeps, because fill and antenna cells carry no logic.
+scan-flush-final: $(SCAN_FLUSH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@start=$$(date +%s); log=$(CHECKS_DIR)/scan_flush_final.log; \
+	$(call scan_flush_cmd,$(SCAN_FLUSH_NETLIST),$(CHECKS_DIR)/scan_flush_final.status) > $$log 2>&1; status=$$?; \
+	grep -E '$(sim_message_pattern)|^FIGURE|^scan flush' $$log; \
+	echo "scan-flush-final $$(( $$(date +%s) - start )) s, exit $$status, log in $$log"; \
+	if [ $$status -ne 0 ]; then exit $$status; fi; \
+	$(call sim_ended_on,$(CHECKS_DIR)/scan_flush_final.status,finish) || { echo "scan-flush-final: the bench did not end the run"; exit 1; }; \
+	grep -q '^scan flush: .* without loss' $$log || { echo "scan-flush-final: no verdict"; exit 1; }
