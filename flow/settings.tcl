@@ -96,3 +96,18 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8       ;# the kit's fanout limit binds the tree too
 set clock_cluster_diameter 60
 set insertion_limit 3.0
+set clock_max_skew 0.25
+set sram_root_buffer sg13g2_buf_16
+set sram_branch_buffer sg13g2_buf_8
+set sram_repeater_step 400.0
+set sram_mux_cell sg13g2_mux2_2
+set sram_wire_delay 0.4         ;# ns per mm, repeated, for choosing the trunk tap
+set sram_pad_buffer sg13g2_buf_1
+set sram_even_step 0.04
+set sram_lead_min 0.9          ;# SRAM clock pins ahead of the register mean
+set sram_lead_max 1.0
+set cfg_pad_buffer sg13g2_buf_4
+set core_pad_buffer sg13g2_buf_4
+set sram_lead_guard 0.02
+set cfg_match_aim 0.05
+set cfg_match_limit 0.1

@@ -25,7 +25,7 @@ SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
 SCAN_HELPERS := $(filter-out flow/scan_replace.tcl flow/scan_insert.tcl,$(wildcard flow/scan_*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place placed trial_cts image FORCE
+.PHONY: synth floorplan pdn place placed trial_cts cts image FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -33,6 +33,7 @@ pdn: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/4_gpl.odb
 placed: $(LAYOUT_DIR)/reports/6_placed_summary.rpt
 trial_cts: $(LAYOUT_DIR)/trial_cts/trial_cts.odb
+cts: $(LAYOUT_DIR)/7_cts.odb
 image: $(IMAGE_FILE)
 
 # CONTENT STAMPS
@@ -147,6 +148,25 @@ $(LAYOUT_DIR)/trial_cts.inputs: stamp_words = $(LAYOUT_VERSION)
 $(LAYOUT_DIR)/trial_cts/trial_cts.odb: $(LAYOUT_DIR)/trial_cts.inputs
 	$(call run_stage,flow/trial_cts.tcl,trial_cts)
 	@cat $(LAYOUT_DIR)/trial_cts/insertion_delay.rpt
+
+# CLOCK TREES
+CLOCK_SCRIPTS = flow/scenes.tcl flow/clock_branches.tcl
+MODE_SDC = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc constraints/test_ports.sdc
+
+$(LAYOUT_DIR)/7_tree.inputs: $(LAYOUT_DIR)/6_placed.odb
+$(LAYOUT_DIR)/7_tree.inputs: stamp_files = flow/cts.tcl $(CLOCK_SCRIPTS) $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/6_placed.odb
+$(LAYOUT_DIR)/7_tree.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/7_tree.odb: $(LAYOUT_DIR)/7_tree.inputs
+	$(call run_stage,flow/cts.tcl,7_tree)
+
+$(LAYOUT_DIR)/7_cts.inputs: $(LAYOUT_DIR)/7_tree.odb
+$(LAYOUT_DIR)/7_cts.inputs: stamp_files = flow/cts_balance.tcl $(CLOCK_SCRIPTS) $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/7_tree.odb
+$(LAYOUT_DIR)/7_cts.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.inputs
+	$(call run_stage,flow/cts_balance.tcl,7_cts)
+	@cat $(LAYOUT_DIR)/reports/7_clock_tree.rpt
 
 # PICTURE
 $(LAYOUT_DIR)/image.inputs: $(LAYOUT_DIR)/6_placed.def
