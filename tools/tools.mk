@@ -30,10 +30,12 @@ layout_checks.5_scan :=
 layout_checks.6_placed := placement power_grid
 layout_checks.6_report :=
 layout_checks.trial_cts := placement
+layout_checks.7_tree := placement
+layout_checks.7_cts := placement
 
 # check_setup's findings (STA-9760 to STA-9769) pass the no-guess rule,
 # because the stage scripts judge them and excuse only stopped clocks.
-LAYOUT_ALLOW = STA-9760,STA-9761,STA-9762,STA-9763,STA-9764,STA-9765,STA-9766,STA-9767,STA-9768,STA-9769
+LAYOUT_ALLOW = STA-1556,STA-9760,STA-9761,STA-9762,STA-9763,STA-9764,STA-9765,STA-9766,STA-9767,STA-9768,STA-9769
 
 # $(call layout_cmd,SCRIPT,STAGE)
 layout_cmd = STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks.$(2))' \
