@@ -23,13 +23,14 @@ set timing_modes {func shift capture}
 
 proc read_mode_constraints {tree_built} {
     set ::clock_tree_built $tree_built
-    foreach mode $::timing_modes {
-        read_sdc -mode $mode constraints/$mode.sdc
-    }
-    # The corners give the first mode its two scenes; the others get theirs here.
+    # The corners give the first mode its two scenes. The others get theirs
+    # before their constraints are read, since these query the registers.
+    read_sdc -mode [lindex $::timing_modes 0] constraints/[lindex $::timing_modes 0].sdc
     foreach mode [lrange $::timing_modes 1 end] {
+        set_mode $mode
         define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
         define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+        read_sdc -mode $mode constraints/$mode.sdc
     }
-    set_mode func
+    set_mode [lindex $::timing_modes 0]
 }

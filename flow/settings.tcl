@@ -111,3 +111,16 @@ set core_pad_buffer sg13g2_buf_4
 set sram_lead_guard 0.02
 set cfg_match_aim 0.05
 set cfg_match_limit 0.1
+
+# TIMING REPAIR
+set setup_margin 0.10
+set hold_margin 0.05
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set route_setup_margin 0.05
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_seed 1
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -25,7 +25,7 @@ SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
 SCAN_HELPERS := $(filter-out flow/scan_replace.tcl flow/scan_insert.tcl,$(wildcard flow/scan_*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place placed trial_cts cts image FORCE
+.PHONY: synth floorplan pdn place placed trial_cts cts grt route image FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -33,7 +33,9 @@ pdn: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/4_gpl.odb
 placed: $(LAYOUT_DIR)/reports/6_placed_summary.rpt
 trial_cts: $(LAYOUT_DIR)/trial_cts/trial_cts.odb
-cts: $(LAYOUT_DIR)/7_cts.odb
+cts: $(LAYOUT_DIR)/8_repair.odb
+grt: $(LAYOUT_DIR)/9_grt.odb
+route: $(LAYOUT_DIR)/10_route.odb
 image: $(IMAGE_FILE)
 
 # CONTENT STAMPS
@@ -167,6 +169,30 @@ $(LAYOUT_DIR)/7_cts.inputs: stamp_words = $(LAYOUT_VERSION)
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.inputs
 	$(call run_stage,flow/cts_balance.tcl,7_cts)
 	@cat $(LAYOUT_DIR)/reports/7_clock_tree.rpt
+
+$(LAYOUT_DIR)/8_repair.inputs: $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/8_repair.inputs: stamp_files = flow/cts_repair.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/8_repair.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/8_repair.odb: $(LAYOUT_DIR)/8_repair.inputs
+	$(call run_stage,flow/cts_repair.tcl,8_repair)
+	@cat $(LAYOUT_DIR)/reports/8_repair.rpt
+
+# ROUTING
+$(LAYOUT_DIR)/9_grt.inputs: $(LAYOUT_DIR)/8_repair.odb
+$(LAYOUT_DIR)/9_grt.inputs: stamp_files = flow/global_route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/8_repair.odb
+$(LAYOUT_DIR)/9_grt.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/9_grt.odb: $(LAYOUT_DIR)/9_grt.inputs
+	$(call run_stage,flow/global_route.tcl,9_grt)
+	@cat $(LAYOUT_DIR)/reports/9_grt.rpt
+
+$(LAYOUT_DIR)/10_route.inputs: $(LAYOUT_DIR)/9_grt.odb
+$(LAYOUT_DIR)/10_route.inputs: stamp_files = flow/detail_route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/9_grt.odb
+$(LAYOUT_DIR)/10_route.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/10_route.odb: $(LAYOUT_DIR)/10_route.inputs
+	$(call run_stage,flow/detail_route.tcl,10_route)
 
 # PICTURE
 $(LAYOUT_DIR)/image.inputs: $(LAYOUT_DIR)/6_placed.def
