@@ -32,6 +32,9 @@ layout_checks.6_report :=
 layout_checks.trial_cts := placement
 layout_checks.7_tree := placement
 layout_checks.7_cts := placement
+layout_checks.8_repair := placement
+layout_checks.9_grt := placement
+layout_checks.10_route := placement routed route_violations antennas
 
 # check_setup's findings (STA-9760 to STA-9769) pass the no-guess rule,
 # because the stage scripts judge them and excuse only stopped clocks.
