@@ -25,7 +25,7 @@ SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
 SCAN_HELPERS := $(filter-out flow/scan_replace.tcl flow/scan_insert.tcl,$(wildcard flow/scan_*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place placed trial_cts cts grt route image FORCE
+.PHONY: synth floorplan pdn place placed trial_cts cts grt route final gds image FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -36,6 +36,8 @@ trial_cts: $(LAYOUT_DIR)/trial_cts/trial_cts.odb
 cts: $(LAYOUT_DIR)/8_repair.odb
 grt: $(LAYOUT_DIR)/9_grt.odb
 route: $(LAYOUT_DIR)/10_route.odb
+final: $(LAYOUT_DIR)/final.def
+gds: $(LAYOUT_DIR)/final.gds
 image: $(IMAGE_FILE)
 
 # CONTENT STAMPS
@@ -193,6 +195,33 @@ $(LAYOUT_DIR)/10_route.inputs: stamp_words = $(LAYOUT_VERSION)
 
 $(LAYOUT_DIR)/10_route.odb: $(LAYOUT_DIR)/10_route.inputs
 	$(call run_stage,flow/detail_route.tcl,10_route)
+
+# FINAL VIEWS
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/10_route.odb
+$(LAYOUT_DIR)/final.inputs: stamp_files = flow/final.tcl $(LAYOUT_DIR)/10_route.odb
+$(LAYOUT_DIR)/final.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_functional.v &: $(LAYOUT_DIR)/final.inputs
+	$(call run_stage,flow/final.tcl,final)
+
+# The cells' drawn layouts replace their abstracts, by KLayout.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(MACRO_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(MACRO_NAMES),$(KIT_SRAM_DIR)/gds/$(name).gds)
+
+$(LAYOUT_DIR)/gds.inputs: $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/gds.inputs: stamp_files = flow/gds_merge.py $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/gds.inputs: stamp_words = $(shell $(GDS_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null) $(GDS_LEFS) $(GDS_CELLS)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
+	@echo "gds merge: $(LAYOUT_DIR)/final.def"
+	@$(GDS_PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --top $(DESIGN_TOP) \
+		$(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/logs/gds_merge.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds_merge.log; exit 1; }
+	@tail -n 1 $(LAYOUT_DIR)/logs/gds_merge.log
 
 # PICTURE
 $(LAYOUT_DIR)/image.inputs: $(LAYOUT_DIR)/6_placed.def

@@ -1,5 +1,6 @@
 include = "signoff/eelpout_iqc.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/synth/eelpout_iqc.v"
@@ -32,3 +33,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the group clock muxes are inserted after global placement; functional mode holds test_mode and scan_en low"
+
+# DECKS
+# The kit's extra rules run on one core for over an hour at this die size;
+# they are left out, as a release run of this size does.
+[decks]
+extra_rules = false
