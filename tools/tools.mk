@@ -35,10 +35,14 @@ layout_checks.7_cts := placement
 layout_checks.8_repair := placement
 layout_checks.9_grt := placement
 layout_checks.10_route := placement routed route_violations antennas
+layout_checks.final :=
 
 # check_setup's findings (STA-9760 to STA-9769) pass the no-guess rule,
 # because the stage scripts judge them and excuse only stopped clocks.
-LAYOUT_ALLOW = STA-1556,STA-9760,STA-9761,STA-9762,STA-9763,STA-9764,STA-9765,STA-9766,STA-9767,STA-9768,STA-9769
+# DRT-9890 names the technology LEF's density, current-density and
+# preferred-enclosure rules, which no router step holds: density and
+# current are judged at sign-off, not by the router.
+LAYOUT_ALLOW = DRT-9890,STA-1556,STA-9760,STA-9761,STA-9762,STA-9763,STA-9764,STA-9765,STA-9766,STA-9767,STA-9768,STA-9769
 
 # $(call layout_cmd,SCRIPT,STAGE)
 layout_cmd = STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks.$(2))' \
