@@ -3,14 +3,56 @@ SIGNOFF_CONFIG := signoff/eelpout_iqc.toml
 
 include mk/flow.mk
 include mk/checks.mk
+include mk/sim.mk
+include mk/power.mk
+include mk/views.mk
 
-.PHONY: bench ci
+.PHONY: bench ci signoff own-checks clock-report equiv-final
 
 # FUNCTION
-# The testbench, its design description and the mutants, as sign-off runs
-# them on every landing.
+# The testbench, its coverage, its design description and the mutants, as
+# sign-off runs them on every landing.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# OWN CHECKS ON THE FINAL LAYOUT
+CLOCK_REPORT_MODES = func shift
+
+clock-report: $(LAYOUT_DIR)/final.odb
+	@status=0; \
+	for mode in $(CLOCK_REPORT_MODES); do \
+		REPORT_MODE=$$mode $(call layout_script_cmd,flow/report_clocks.tcl,$(LAYOUT_DIR)/logs/clocks_$$mode.run.json) \
+			> $(LAYOUT_DIR)/logs/clocks_$$mode.log 2>&1 || status=1; \
+		cat $(LAYOUT_DIR)/reports/clocks_$$mode.rpt 2>/dev/null || { echo "clock-report: no $$mode report"; status=1; }; \
+	done; \
+	exit $$status
+
+equiv-final: $(LAYOUT_DIR)/final_functional.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final_functional.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final
+
+OWN_CHECKS = clock-report equiv-final reset-sim reset-sim-cases scan-flush-final ir-shift ir-shift-case views
+
+own-checks: $(LAYOUT_DIR)/final.gds
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# The whole run, every mode and corner and the decks, on the merged GDS,
+# after the project's own checks. Both must pass.
+SIGNOFF_OUT ?= build/signoff/eelpout_iqc
+
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
+	@$(MAKE) --no-print-directory own-checks; own=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); result=$$?; \
+	echo "own checks exit $$own, sign-off exit $$result"; \
+	test $$own -eq 0 -a $$result -eq 0
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases

@@ -127,6 +127,9 @@ proc nearest_net {nets x y} {
     set best ""
     set best_distance 1e9
     foreach net $nets {
+        if {![tap_allowed $net]} {
+            continue
+        }
         lassign [net_driver_xy $net] net_x net_y
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
         if {$distance < $best_distance} {
@@ -137,10 +140,18 @@ proc nearest_net {nets x y} {
     return $best
 }
 
+# A tap keeps the fanout limit, and port nets stay with their port buffer.
+proc tap_allowed {net} {
+    return [expr {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] < $::clock_tap_fanout}]
+}
+
 proc soonest_net {nets x y} {
     set best ""
     set best_arrival 1e9
     foreach net $nets {
+        if {![tap_allowed $net]} {
+            continue
+        }
         lassign [net_driver_xy $net] net_x net_y pin
         set arrival [pin_arrival $pin]
         if {$arrival eq ""} {
@@ -235,9 +246,11 @@ proc build_sram_branches {block detached} {
     }
 }
 
-# The SRAM branches are first evened out: each branch that is early by more
-# than sram_even_step gets small buffers ahead of its SRAM buffer, and a
-# buffer that overshoots the latest branch is taken out again.
+# Each SRAM branch that is early by more than sram_even_step against the
+# target arrival gets small buffers ahead of its SRAM buffer, and a buffer
+# that takes it past the latest arrival allowed is taken out again. The branches are evened
+# out on the latest one first, and brought to the window's centre after
+# the register trees are padded.
 proc branch_leaves {block} {
     set leaves {}
     foreach inst [$block getInsts] {
@@ -264,25 +277,38 @@ proc macro_arrival {macro} {
     return $latest
 }
 
-proc tune_sram_branches {block} {
-    set leaves [branch_leaves $block]
-    set target [tcl::mathfunc::max {*}[sram_arrivals $block]]
-    foreach entry $leaves {
+# Each pad is chosen from sram_pad_buffers as the one that brings the SRAM
+# nearest its target without passing the latest arrival allowed.
+proc tune_sram_branches {block target latest} {
+    foreach entry [branch_leaves $block] {
         lassign $entry macro leaf
-        for {set round 0} {$round < 24} {incr round} {
-            if {[macro_arrival $macro] >= $target - $::sram_even_step} {
+        for {set round 0} {$round < 12} {incr round} {
+            set arrival [macro_arrival $macro]
+            if {$arrival >= $target - $::sram_even_step} {
                 break
             }
             lassign [iterm_xy [[$block findInst $leaf] findITerm A]] x y
-            set pad [insert_buffer -buffer_cell $::sram_pad_buffer -load_pins [get_pins $leaf/A] \
-                -location [list $x $y] -buffer_name clock_sram_pad -net_name clock_sram_pad_net]
-            detailed_placement
-            estimate_parasitics -placement
-            if {[macro_arrival $macro] > $target + $::sram_even_step} {
-                remove_buffers [get_name $pad]
+            set best ""
+            set best_arrival $arrival
+            foreach size $::sram_pad_buffers {
+                set pad [insert_buffer -buffer_cell $size -load_pins [get_pins $leaf/A] \
+                    -location [list $x $y] -buffer_name clock_sram_trial -net_name clock_sram_trial_net]
                 estimate_parasitics -placement
+                set trial [macro_arrival $macro]
+                remove_buffers [get_name $pad]
+                if {$trial <= $latest && abs($trial - $target) < abs($best_arrival - $target)} {
+                    set best $size
+                    set best_arrival $trial
+                }
+            }
+            estimate_parasitics -placement
+            if {$best eq ""} {
                 break
             }
+            insert_buffer -buffer_cell $best -load_pins [get_pins $leaf/A] \
+                -location [list $x $y] -buffer_name clock_sram_pad -net_name clock_sram_pad_net
+            detailed_placement
+            estimate_parasitics -placement
         }
     }
 }
@@ -309,6 +335,8 @@ proc least_sram_lead {block} {
     return [expr {[mean [register_arrivals clk_core]] - [tcl::mathfunc::max {*}[sram_arrivals $block]]}]
 }
 
+# One group's tree is padded a round, in turn, so that the mean moves in
+# steps of about a quarter of one buffer's delay.
 proc pad_core_trees {block} {
     set muxes {}
     foreach inst [$block getInsts] {
@@ -316,20 +344,20 @@ proc pad_core_trees {block} {
             lappend muxes $inst
         }
     }
-    for {set round 0} {$round < 20} {incr round} {
+    set muxes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $muxes]
+    for {set round 0} {$round < 40} {incr round} {
         set lead [least_sram_lead $block]
         puts [format "pad_core_trees: round %d, least SRAM lead %.3f ns" $round $lead]
         if {$lead >= $::sram_lead_min + $::sram_lead_guard} {
             break
         }
-        foreach mux $muxes {
-            set net [[$mux findITerm X] getNet]
-            set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-            lassign [iterm_xy [$mux findITerm X]] x y
-            insert_buffer -buffer_cell $::core_pad_buffer -load_pins $loads \
-                -location [list [expr {$x + 4.0 + 2.0 * $round}] $y] \
-                -buffer_name clock_core_pad -net_name clock_core_pad_net
-        }
+        set mux [lindex $muxes [expr {$round % [llength $muxes]}]]
+        set net [[$mux findITerm X] getNet]
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        lassign [iterm_xy [$mux findITerm X]] x y
+        insert_buffer -buffer_cell $::core_pad_buffer -load_pins $loads \
+            -location [list [expr {$x + 4.0 + 2.0 * ($round / [llength $muxes])}] $y] \
+            -buffer_name clock_core_pad -net_name clock_core_pad_net
         detailed_placement
         estimate_parasitics -placement
     }
@@ -363,6 +391,43 @@ proc pad_cfg_tree {block} {
             -buffer_name clock_cfg_pad -net_name clock_cfg_pad_net
         estimate_parasitics -placement
     }
+}
+
+# SCAN TRUNK OF THE CONFIGURATION MUX
+# The tree builder delays the scan trunk into the cfg mux to make up for
+# the short cfg tree, which the padding after the mux now does in every
+# mode. The mux therefore takes its scan clock where its group's core mux
+# does, and the trunk buffers left without loads are removed.
+proc share_scan_trunk {block} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_mux_cfg_group(\d+)$} [$inst getName] -> group]} {
+            set core_mux [$block findInst clock_mux_core_group$group]
+            set scan_net [[$core_mux findITerm A1] getNet]
+            set pin [$inst findITerm A1]
+            $inst setDoNotTouch 0
+            $pin disconnect
+            $pin connect $scan_net
+            $inst setDoNotTouch 1
+        }
+    }
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0 && [[$inst getMaster] getName] ne $::clock_root_buffer} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set again 1
+            }
+        }
+    }
+    puts "share_scan_trunk: $removed unloaded trunk buffers removed"
 }
 
 # REPORT

@@ -17,11 +17,17 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # SRAM LEAD
-tune_sram_branches $block
+set latest_sram [tcl::mathfunc::max {*}[sram_arrivals $block]]
+tune_sram_branches $block $latest_sram [expr {$latest_sram + $sram_even_step}]
+puts [format "SRAM arrivals after evening: %.3f to %.3f ns" [tcl::mathfunc::min {*}[sram_arrivals $block]] [tcl::mathfunc::max {*}[sram_arrivals $block]]]
 pad_core_trees $block
+set core_mean [mean [register_arrivals clk_core]]
+tune_sram_branches $block [expr {$core_mean - ($sram_lead_min + $sram_lead_max) / 2.0}] \
+    [expr {$core_mean - $sram_lead_min - $sram_lead_guard / 2.0}]
 
 # CONFIGURATION TREE
 pad_cfg_tree $block
+share_scan_trunk $block
 detailed_placement
 estimate_parasitics -placement
 

@@ -6,9 +6,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def $layout_dir/6_placed.def
+read_def $::env(IMAGE_DEF)
 
-# PLACED LAYOUT
+# LAYOUT
 # The supply grid is left out, because its straps would hide the cells.
 save_image -width 800 \
     -display_option {Nets/Power false} \

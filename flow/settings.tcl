@@ -101,14 +101,15 @@ set sram_root_buffer sg13g2_buf_16
 set sram_branch_buffer sg13g2_buf_8
 set sram_repeater_step 400.0
 set sram_mux_cell sg13g2_mux2_2
+set clock_tap_fanout 7         ;# loads on a trunk net before an SRAM mux joins it
 set sram_wire_delay 0.4         ;# ns per mm, repeated, for choosing the trunk tap
-set sram_pad_buffer sg13g2_buf_1
-set sram_even_step 0.04
+set sram_pad_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_even_step 0.03
 set sram_lead_min 0.9          ;# SRAM clock pins ahead of the register mean
 set sram_lead_max 1.0
 set cfg_pad_buffer sg13g2_buf_4
 set core_pad_buffer sg13g2_buf_4
-set sram_lead_guard 0.02
+set sram_lead_guard 0.01
 set cfg_match_aim 0.05
 set cfg_match_limit 0.1
 
@@ -124,3 +125,4 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_seed 1
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set hold_area_limit_pct 8.0

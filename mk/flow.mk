@@ -3,6 +3,7 @@ CONJ_TAPS ?= 3
 SYNTH_DIR ?= build/synth
 LAYOUT_DIR ?= build/layout
 IMAGE_FILE ?= runs/eelpout_iqc_placed.png
+FINAL_IMAGE_FILE ?= runs/eelpout_iqc.png
 
 # RTL
 # design.json lists the sources; modules it leaves out are found by name in
@@ -25,7 +26,7 @@ SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
 SCAN_HELPERS := $(filter-out flow/scan_replace.tcl flow/scan_insert.tcl,$(wildcard flow/scan_*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place placed trial_cts cts grt route final gds image FORCE
+.PHONY: synth floorplan pdn place placed trial_cts cts grt route final gds image final-image FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -39,6 +40,7 @@ route: $(LAYOUT_DIR)/10_route.odb
 final: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 image: $(IMAGE_FILE)
+final-image: $(FINAL_IMAGE_FILE)
 
 # CONTENT STAMPS
 # build/ outlives a checkout, whose files are all new by date, so a stage
@@ -230,4 +232,12 @@ $(LAYOUT_DIR)/image.inputs: stamp_words = $(IMAGE_VERSION) $(IMAGE_FILE)
 
 $(IMAGE_FILE): $(LAYOUT_DIR)/image.inputs
 	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
-	$(image_cmd) flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -n 25 $(LAYOUT_DIR)/logs/image.log; exit 1; }
+	IMAGE_DEF=$(LAYOUT_DIR)/6_placed.def IMAGE_FILE=$@ $(image_cmd) flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -n 25 $(LAYOUT_DIR)/logs/image.log; exit 1; }
+
+$(LAYOUT_DIR)/final_image.inputs: $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final_image.inputs: stamp_files = flow/image.tcl flow/settings.tcl $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final_image.inputs: stamp_words = $(IMAGE_VERSION) $(FINAL_IMAGE_FILE)
+
+$(FINAL_IMAGE_FILE): $(LAYOUT_DIR)/final_image.inputs
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ $(image_cmd) flow/image.tcl > $(LAYOUT_DIR)/logs/final_image.log 2>&1 || { tail -n 25 $(LAYOUT_DIR)/logs/final_image.log; exit 1; }

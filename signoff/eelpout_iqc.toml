@@ -1,6 +1,10 @@
 include = "signoff/eelpout_iqc.limits.toml"
 design = "design.json"
 patience = 2
+# clk_cfg is clk_core divided by two outside the block, with its rising
+# edges on core edges, and the tester drives the four scan clocks with a
+# fixed stagger.
+related_clocks = [["clk_core", "clk_cfg"], ["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/synth/eelpout_iqc.v"
@@ -33,6 +37,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the group clock muxes are inserted after global placement; functional mode holds test_mode and scan_en low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.meta_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg.meta_n"]
+modes = ["func"]
+reason = "asynchronous configuration reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the reset ports drive the domain resets directly through the synchronizers' bypass muxes, and the tester changes them only between scan clock pulses"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "the register map is word-aligned and ignores address bits 1:0 and the protection inputs, as the interface description states"
 
 # DECKS
 # The kit's extra rules run on one core for over an hour at this die size;
