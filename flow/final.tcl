@@ -1,6 +1,6 @@
 set layout_dir $::env(LAYOUT_DIR)
 
-read_db $layout_dir/10_route.odb
+read_db $layout_dir/11_eco.odb
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v

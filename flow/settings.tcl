@@ -124,5 +124,6 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_seed 1
+set eco_lead_margin 0.005
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set hold_area_limit_pct 8.0

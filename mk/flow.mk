@@ -198,9 +198,18 @@ $(LAYOUT_DIR)/10_route.inputs: stamp_words = $(LAYOUT_VERSION)
 $(LAYOUT_DIR)/10_route.odb: $(LAYOUT_DIR)/10_route.inputs
 	$(call run_stage,flow/detail_route.tcl,10_route)
 
+# ECO
+$(LAYOUT_DIR)/11_eco.inputs: $(LAYOUT_DIR)/10_route.odb
+$(LAYOUT_DIR)/11_eco.inputs: stamp_files = flow/eco.tcl $(CLOCK_SCRIPTS) $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/10_route.odb
+$(LAYOUT_DIR)/11_eco.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/11_eco.inputs
+	$(call run_stage,flow/eco.tcl,11_eco)
+	@cat $(LAYOUT_DIR)/reports/11_eco.rpt
+
 # FINAL VIEWS
-$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/10_route.odb
-$(LAYOUT_DIR)/final.inputs: stamp_files = flow/final.tcl $(LAYOUT_DIR)/10_route.odb
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/11_eco.odb
+$(LAYOUT_DIR)/final.inputs: stamp_files = flow/final.tcl $(LAYOUT_DIR)/11_eco.odb
 $(LAYOUT_DIR)/final.inputs: stamp_words = $(LAYOUT_VERSION)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_functional.v &: $(LAYOUT_DIR)/final.inputs
