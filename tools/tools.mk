@@ -35,6 +35,7 @@ layout_checks.7_cts := placement
 layout_checks.8_repair := placement
 layout_checks.9_grt := placement
 layout_checks.10_route := placement routed route_violations antennas
+layout_checks.11_eco := placement routed route_violations antennas
 layout_checks.final :=
 
 # check_setup's findings (STA-9760 to STA-9769) pass the no-guess rule,
