@@ -169,7 +169,41 @@ of the register leaves, with a slew limit at those pins. The macros'
 hold requirement at the slow corner is about 1.0 ns on ``DIN`` and ``BM``
 and 0.9 ns on ``ADDR`` at ordinary slews, so the early branch covers
 about 3,000 input pins without hold buffers and also gives the read
-path its margin.
+path its margin (the read from ``A_CLK`` to ``A_DOUT`` takes 6.9 ns at
+the slow corner).
+
+Clock trees as built
+--------------------
+
+The trees follow the plan above with three changes that the first trees
+showed to be needed.
+
+* The group muxes' outputs arrive about 1.0 ns after the clock ports, and
+  the register trees below them take another 1.3 ns. An SRAM branch from
+  its group mux therefore reached the far SRAMs 0.1 to 0.6 ns ahead of
+  the registers, not 0.9. Each SRAM now has a clock mux of its own
+  (``clock_mux_sram_*``, selecting its group's scan clock under
+  ``test_mode`` as the group muxes do), fed from the ``clk_core`` and
+  scan trunks at the point that reaches it soonest, then a ``buf_16``
+  and repeaters at most 400 um apart along the way, and a ``buf_8``
+  beside its clock pins. The SRAM clock pins are still below a mux of
+  their group in every mode, but no longer below the group mux at the
+  region's corner.
+* The register trees are padded after their group muxes, one group a
+  round, until the latest SRAM leads the mean register arrival by at
+  least 0.91 ns, and each SRAM branch is padded by the buffer size that
+  brings it nearest the window's centre. Routing moves the leads by up
+  to 0.06 ns, so an ECO on the routed database mends a lead that leaves
+  the window.
+* ``clk_cfg`` is padded after its mux to the core tree's mean, and the
+  cfg mux takes its scan clock from the same trunk net as its group's
+  core mux. The tree builder had delayed the scan trunk into the cfg mux
+  to make up for the short cfg tree, which after the padding left the
+  cfg registers 1.06 ns late in shift mode.
+
+The design is one flat level, so the timing of sign-off, the flow and
+these reports is already flat: there is no block model or budget between
+levels to reconcile.
 
 Timing budgets
 --------------

@@ -31,9 +31,16 @@ ir_case_test.no_tap = [ $$status -ne 0 ] && [ ! -e $$folder/ir_shift.rpt ] \
 ir_case_test.live_enable = [ $$status -ne 0 ] && [ ! -e $$folder/ir_shift.rpt ] \
 	&& grep -q '1 SRAM enables are not held low in shift, first cap_buf0.u_macro/A_MEN' $$folder/ir_shift.log
 
+# The live enable is wired onto a flop output, which leaves its routed
+# wires open, so that case is built on the placed database, where the
+# check estimates the wires instead of extracting them.
+ir_case_db.single_tap = $(IR_DB)
+ir_case_db.no_tap = $(IR_DB)
+ir_case_db.live_enable = $(LAYOUT_DIR)/6_placed.odb
+
 # $(call ir_case,FAULT)
 ir_case = folder=$(IR_CASE_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
-	if IR_FAULT=$(1) IR_CASE_DIR=$$folder IR_DB=$(IR_DB) \
+	if IR_FAULT=$(1) IR_CASE_DIR=$$folder IR_DB=$(ir_case_db.$(1)) \
 		$(call layout_script_cmd,tests/cases/ir_shift_faults.tcl,$$folder/case.run.json) \
 		> $$folder/case.log 2>&1; then \
 		IR_DB=$$folder/$(1).odb POWER_DIR=$$folder \
@@ -50,7 +57,7 @@ ir_case = folder=$(IR_CASE_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
 		echo "MISS $(1): the case was not built, see $$folder/case.log"; misses=$$((misses + 1)); \
 	fi;
 
-ir-shift-case: $(IR_DB)
+ir-shift-case: $(IR_DB) $(LAYOUT_DIR)/6_placed.odb
 	@misses=0; \
 	$(foreach fault,$(IR_FAULTS),$(call ir_case,$(fault))) \
 	if [ $$misses -ne 0 ]; then echo "ir-shift-case: $$misses cases were not caught"; exit 1; fi; \

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per layout run that decided something. Timing is at the slow
-corner in functional mode, before any clock tree, with ideal clocks.
-Overflow and DRC count stay empty until routing exists.
+corner in functional mode: before any clock tree with ideal clocks, and
+from *route-2* on with the trees propagated, as sign-off times it (hold
+then at the fast corner, over all three modes).
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +99,41 @@ Overflow and DRC count stay empty until routing exists.
      - 52.0%
      - Trial global route (propagated trial tree, global-route
        parasitics)
+
+   * - *signoff-1*
+     - 72e3c97
+     - routed, GDS, whole sign-off
+     - +0.244
+     - 0
+     - +0.076
+     - none
+     - 0
+     - 909,657
+     - 52.4%
+     - Whole sign-off runs (SIGNOFF FAIL on structure, crossings,
+       electrical, clocks)
+   * - *route-2*
+     - 00f1663
+     - routed, ECO, GDS
+     - +0.781 (global route)
+     - 0
+     - +0.078 (global route)
+     - none (52 tracks on 42 edges over the reduced capacity, all with free tracks)
+     - 0
+     - 905,464
+     - 52.3%
+     - Clock trees
+   * - *signoff-2*
+     - 00f1663, configuration of 6bdc52e
+     - whole sign-off of *route-2*
+     - +0.539
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 905,464
+     - 52.3%
+     - Whole sign-off runs (SIGNOFF PASS)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.
