@@ -453,3 +453,11 @@ The functional inputs of every memory (address, data, enables) are
 XOR-folded into observation flip-flops that are clocked only while
 ``test_mode`` is high, so that scan observes the logic ahead of the macro
 pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e62a124, the RTL that the first whole
+sign-off passed on. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and its commit names that
+reason.

@@ -79,10 +79,12 @@ set edges [list north [expr {$die_height - $tap_size}] $die_height \
 set taps {}
 foreach {edge tap_y1 tap_y2 bar_y1 bar_y2} $edges {
     for {set k 0} {$k < 3} {incr k} {
-        set vdd_x [expr {($k + 0.5) * $third - $tap_pitch}]
+        # Places are rounded to whole microns, on the manufacturing grid
+        # for any die width.
+        set vdd_x [expr {round(($k + 0.5) * $third - $tap_pitch)}]
         set vss_x [expr {$vdd_x + $tap_pitch}]
-        set third_low [expr {max($core_llx, $k * $third + $edge_bar_gap / 2.0)}]
-        set third_high [expr {min($core_urx, ($k + 1) * $third - $edge_bar_gap / 2.0)}]
+        set third_low [expr {max($core_llx, round($k * $third) + $edge_bar_gap / 2.0)}]
+        set third_high [expr {min($core_urx, round(($k + 1) * $third) - $edge_bar_gap / 2.0)}]
 
         # Each VDD bar runs west from its tap and each VSS bar east, so the
         # two nets share the edge band on one layer without crossing.

@@ -37,8 +37,8 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-set die_width 2520.0
-set die_height 1680.0
+set die_width 2500.0
+set die_height 1667.0
 set core_inset_north 40.0      ;# room for the supply taps and edge bars
 set core_inset_south 40.0
 set core_inset_east 10.0
