@@ -31,28 +31,32 @@ plus macros over the core area.
    * - macro area
      - 1,180,200 um2
      - 6 x 96,267 + 4 x 150,650
-   * - standard cells, placed
-     - 0.856 mm2
-     - 48,576 logic cells at ``CONJ_TAPS`` = 3 (run *synth3*), after scan and repair
-       (run record on the block's size)
-   * - standard cells after the tree and repairs
-     - about 0.94 mm2 expected
-     - 10% for the tree, hold buffers and timing repair
+   * - standard cells, routed
+     - 905,464 um2
+     - no fill, after the trees, repairs and antenna diodes (sign-off
+       run *signoff-2*, on the trial die)
    * - core
-     - 2,500 x 1,595 um = 3.99 mm2
-     - (1,180,200 + 940,000) / 0.53, at 1.5 to 1 for the die
+     - 2,479.68 x 1,583.82 um = 3.927 mm2
+     - (1,180,200 + 905,464) / 0.53 = 3.935 mm2 at 1.5 to 1 for the
+       die, snapped to the site and row grid
    * - die
-     - 2,520 x 1,680 um
-     - core inset 40 um north and south, 10 um east and west, rounded
-       to the row and site grid
+     - 2,500 x 1,667 um
+     - core inset 40 um north and south, 10 um east and west
 
 The north and south insets carry the supply taps and the TopMetal1 edge
-bars. The plan's trial die of 2,450 x 1,633 um assumed 32,000 logic
-cells. The first full synthesis gave 48,576 at the smallest tap count,
-and the placed utilization of that die was 54.1%, so the trial outline was
-recomputed from the placed cell area as above (51.1% placed). At RTL
-freeze it is recomputed once more from the first routed cell area and
-then held.
+bars. The outline was set three times. The plan's trial die of 2,450 x
+1,633 um assumed 32,000 logic cells. The first full synthesis gave
+48,576 at the smallest tap count, so the die was recomputed from the
+placed cell area to 2,520 x 1,680 um (51.1% placed, 52.3% routed). At
+RTL freeze it was recomputed from the first routed cell area, as follows,
+and is now held.
+
+With W = 1.5 H and the insets, (W - 20)(H - 80) = 3,935,215 um2 gives
+1.5 H^2 - 140 H - 3,933,615 = 0, so H = 1,666.7 um and W = 2,500.1 um.
+We take 2,500 x 1,667 um. The core then starts at (10.08, 41.58) um, the
+first site and row inside the insets, and spans 5,166 sites of 0.48 um
+and 419 rows of 3.78 um, which is 53.1% for the routed cells of
+*signoff-2*.
 
 Macro rows
 ----------
@@ -72,17 +76,17 @@ R0). We place four rows so that each pin edge faces a logic band.
      - ``cap_buf0``, ``cap_buf1``, ``cap_buf2``
      - R0
      - south, band 1
-     - 1,458.1 to 1,595.1
+     - 1,446.9 to 1,583.8
    * - M1
      - ``cap_buf3``, ``fft_bank0``, ``fft_bank1``
      - MX
      - north, band 1
-     - 885.3 to 1,022.3
+     - 879.7 to 1,016.7
    * - M2
      - ``acc_re``, ``acc_im``
      - R0
      - south, band 2
-     - 655.6 to 875.3
+     - 649.9 to 869.7
    * - S
      - ``acc_up``, ``acc_lo``
      - MX
@@ -91,14 +95,14 @@ R0). We place four rows so that each pin edge faces a logic band.
 
 * Rows N and M1 hold three 256x32 macros (2,108.5 um). The outer two sit
   flush with the core's east and west edges, which leaves two channels of
-  195.7 um for the AXI wires and the band-to-band crossing.
+  185.6 um for the AXI wires and the band-to-band crossing.
 * Rows M2 and S hold two 512x32 macros each, flush with the core's edges,
-  which leaves a centre gap of 1,129 um. The gap joins the two bands and
+  which leaves a centre gap of 1,108.7 um. The gap joins the two bands and
   brings in the test ports and the clocks.
 * Rows M1 and M2 stand back to back, 10 um apart, because neither has
   pins on that side.
-* Each band is then (1,595.2 - 2 x 136.97 - 2 x 219.77 - 10) / 2 =
-  435.8 um tall.
+* Each band is then (1,583.82 - 2 x 136.97 - 2 x 219.77 - 10) / 2 =
+  430.2 um tall.
 * Halos are 20 um to start.
 
 Placement regions
@@ -263,8 +267,9 @@ stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
 
 The block's supply pins are only the six taps per net that the chip
 feeds through TopMetal2: TopMetal1 squares of 30 um on the die edge, VDD
-centred at x = W/6 - 40, W/2 - 40 and 5W/6 - 40 um (380, 1,220 and
-2,060 um for W = 2,520) and VSS at the same sites plus 40 um, on the
+centred at x = W/6 - 40, W/2 - 40 and 5W/6 - 40 um rounded to whole
+microns (377, 1,210 and 2,043 um for W = 2,500) and VSS at the same
+sites plus 40 um, on the
 north and south edges. TopMetal1 bars along the north and south edges,
 inside the 40 um insets, spread each tap's current across its third of
 the width.

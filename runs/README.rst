@@ -135,6 +135,30 @@ then at the fast corner, over all three modes).
      - 52.3%
      - Whole sign-off runs (SIGNOFF PASS)
 
+   * - *route-3*
+     - 709bd92
+     - routed, ECO, GDS, on the frozen outline
+     - +0.488 (global route)
+     - 0
+     - +0.092 (global route)
+     - none (118 tracks on 97 edges over the reduced capacity, all with
+       free tracks)
+     - 0
+     - 901,947
+     - 53.0% (die 2,500 x 1,667)
+     - Clock trees
+   * - *signoff-3*
+     - 709bd92, configuration of 6bdc52e
+     - whole sign-off of *route-3*
+     - +0.435
+     - 0
+     - +0.058
+     - none
+     - 0
+     - 901,947
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.
 The worst setup path of *placed3b* runs inside the corrector, from a

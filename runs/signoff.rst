@@ -126,3 +126,68 @@ Notes the run printed
   were held to the LEF's spacing, and the router's checker skips some
   LEF58 enclosure rules.
 * Three mutants survive, as listed in the verification plan.
+
+*signoff-3*: frozen outline, SIGNOFF PASS
+------------------------------------------
+
+Layout of commit 709bd92 (the outline of RTL freeze, 2,500 x 1,667 um,
+``make gds`` at the default thread count, run *route-3*), with the
+configuration of 6bdc52e. The first route on this outline left 52
+off-grid markers on the TopMetal1 supply taps, whose centres at W/6 - 40
+um fell between grid points for W = 2,500; the taps are now rounded to
+whole microns, and the route closed with no marker.
+
+::
+
+    PASS  slack        57 of 57 items passed, 141 s
+    PASS  ir           2 of 2 items passed, 386 s
+    PASS  lvs          11 of 11 items passed, 567 s
+    PASS  drc          3 of 3 items passed, 620 s
+    SIGNOFF PASS eelpout_iqc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - *signoff-2*
+     - *signoff-3*
+   * - die
+     - 2,520 x 1,680 um
+     - 2,500 x 1,667 um
+   * - utilization
+     - 52.3%
+     - 53.0%
+   * - cell area, no fill (um2)
+     - 905,464
+     - 901,947
+   * - worst setup slack (ns), func slow
+     - +0.539
+     - +0.435
+   * - worst hold slack (ns)
+     - +0.071 (capture, fast)
+     - +0.058 (func, fast)
+   * - shift and capture setup (ns), slow
+     - +5.154
+     - +4.921
+   * - port skew (ns)
+     - 0.572
+     - 0.494
+   * - clock latency, latest mean (ns)
+     - 2.397
+     - 2.471
+   * - power, workload (mW)
+     - 49.95
+     - 50.03
+   * - static drop (mV)
+     - 3.58 (0.30%)
+     - 3.60 (0.30%), limit 1.6%
+   * - wire length (m), vias
+     - 3.60, 446,543
+     - 3.61, 456,440
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+
+The run took 10 minutes on 12 cores. ``runs/signoff.csv`` now holds its
+figures (written with ``--record``). The notes it printed are those of
+*signoff-2*.
