@@ -574,6 +574,60 @@ of the RTL of commit ``e9a9796``, fails ``resets`` of the bench of commit
 cycles, an undisturbed one 4800"; the same run passes on the RTL, and on
 it from random start states with seeds 3 and 5.
 
+Checks on the laid-out design
+-----------------------------
+
+Beside sign-off, ``make own-checks`` runs these on the final layout. The
+figures are from the layout of commit 709bd92 (run *route-3*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - result
+     - seen to fail on
+   * - ``clock-report``
+     - insertion delay and spread of every clock, one mode a session, the
+       SRAM leads, the cfg match and the hold cells' share of cell area,
+       on extracted routes
+     - all met (run record on the clock trees)
+     - the first routed layout: ``fft_bank0`` lead 0.888 ns and
+       ``scan_clk3`` at 3.392 ns
+   * - ``equiv-final``
+     - final netlist against the RTL in functional mode
+     - equivalent (exit 0)
+     - a netlist with one gate changed ends undecided, which fails (CI
+       checks record)
+   * - ``reset-sim``
+     - four-state simulation of the final netlist from all registers
+       unknown: each reset held for its minimum length, then 400 idle
+       cycles, a read of every register and 16 beats with random sink
+       readies; the readies must be low in reset and all twelve control
+       outputs known on every cycle after it, data outputs whenever
+       their valid is high
+     - 12 control outputs known on 838 core cycles, readies low on 21
+       samples
+     - ``reset-sim-cases``: the reset pin of ``u_mbist.done_q``,
+       ``u_output_stage.in_flight[0]`` or ``u_output_stage.ready_q`` tied
+       high; each fails with the output behind it
+   * - ``scan-flush-final``
+     - random data through all eight chains of the final netlist at
+       40 MHz with the 6.25 ns stagger
+     - 8 chains shift 1,570 cycles without loss
+     - ``scan-flush-cases``: two chain heads crossed
+   * - ``ir-shift``
+     - static drop in shift mode, every flop toggling at half the 40 MHz
+       rate, fed only at the six TopMetal1 taps a net, typical corner
+     - 31.8 mW, VDD 2.98 mV, VSS 3.10 mV, limit 24 mV
+     - ``ir-shift-case``: one VDD tap left (32.4 mV, fails), no VDD tap
+       or a toggling SRAM enable (stops)
+   * - ``views``
+     - every hand-off view written and read back against the pin order
+     - all twelve views present and consistent
+     - faulty copies made by hand (a pin removed, the slow model named
+       fast, a truncated model); not committed
+
 What was not run, and weaknesses
 --------------------------------
 
@@ -597,8 +651,20 @@ What was not run, and weaknesses
   cycles, so a statistics pass shorter than about 50 cycles would be
   missed.
 * The memory enables around ``BIST_EN`` edges, the enables held low in
-  test mode and the observation flops are inside the block. Scan outputs
-  are not checked, since the chains exist only after scan insertion.
+  test mode and the observation flops are inside the block, so the bench
+  does not see them. The scan chains are checked on the laid-out netlist
+  only.
+* The reset simulation covers both resets together from time 0. A reset
+  of one domain alone, a reset during traffic and random start states
+  are covered by the bench, not by the netlist simulation. Netlist
+  simulations run without delays, so races between branches of the
+  clock tree cannot show there; sign-off's hold checks cover them.
+* The shift-mode drop uses average currents at 2p(1-p) toggles per cycle
+  for gates, ignores the correlation between neighbouring flops of a
+  chain, and is static, so the stagger plays no part.
+* Equivalence of the final netlist is proved in functional mode only.
+  Sign-off's own comparison rests on random cycles for 620 of its 20,750
+  compare points.
 * Verilator is two-state, so the checks for unknown values act only in
   the four-state simulator.
 * The loop bounds hold for the model's number of conjugate taps and for a
