@@ -6,6 +6,7 @@ include mk/checks.mk
 include mk/sim.mk
 include mk/power.mk
 include mk/views.mk
+include mk/capture.mk
 
 .PHONY: bench ci signoff own-checks clock-report equiv-final
 
@@ -30,7 +31,7 @@ clock-report: $(LAYOUT_DIR)/final.odb
 equiv-final: $(LAYOUT_DIR)/final_functional.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final_functional.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final
 
-OWN_CHECKS = clock-report equiv-final reset-sim reset-sim-cases scan-flush-final ir-shift ir-shift-case views
+OWN_CHECKS = clock-report equiv-final reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views
 
 own-checks: $(LAYOUT_DIR)/final.gds
 	@passed=0; failed=0; failures=""; \

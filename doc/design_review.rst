@@ -5,8 +5,8 @@ The architecture plan was reviewed before design work, and a second set
 of cases was raised against the plan and the requirements later. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
-by their ``+test`` plusarg (see the verification plan). A run marked
-"after the first full pass" exists only once the routed layout does.
+by their ``+test`` plusarg (see the verification plan). Runs on the
+routed layout are named in the run records.
 
 Plan review
 -----------
@@ -64,9 +64,9 @@ Plan review
        one scan period (a 25 ns maximum delay) in place of the stagger,
        with its reason; hold stays timed. A plain setup false path would
        leave them with no bound, which sign-off refuses.
-     - shift-mode timing in sign-off (after the first full pass); chain
-       flush simulation at 40 MHz with the stagger (after the first full
-       pass)
+     - shift-mode timing in sign-off (run *signoff-3*, setup and hold
+       met at every corner); ``make scan-flush-final``, the chain flush of
+       the final netlist at 40 MHz with the stagger
    * - R6
      - A reset of one domain alone made false events, changed registers
        between the other domain's edges, or let AXI write core state in
@@ -83,8 +83,9 @@ Plan review
      - serious
      - The SRAM clock branch is 0.9 to 1.0 ns early, with a slew limit at
        the SRAM clock pins.
-     - hold report on SRAM pins after the tree and the hold-buffer area
-       script against 8% (after the first full pass)
+     - ``make clock-report`` on the routed layout (every SRAM lead in
+       0.90 to 1.00 ns, hold cells under 8% of cell area, run record on
+       the clock trees); hold at every corner in sign-off
    * - R8
      - ``rst_cfg_n`` was timed against ``clk_core``.
      - minor
@@ -96,8 +97,8 @@ Plan review
      - minor
      - ``clk_core`` enters beside the scan clocks at the south centre;
        the group muxes sit at the regions' inner corners.
-     - floorplan check (pin sides); capture-mode hold in sign-off (after
-       the first full pass)
+     - floorplan check (pin sides); capture-mode hold and port skew in
+       sign-off (run *signoff-3*)
    * - R10
      - A capture waited for ever on a silent chain.
      - minor
@@ -119,15 +120,18 @@ Plan review
      - The die, inset and rows did not close.
      - minor
      - Trial die 2,450 by 1,633 um, insets 40 and 10 um, rows and
-       channels recomputed in the implementation plan; the die is now
-       2,520 by 1,680 um, from the first placed cell area.
+       channels recomputed in the implementation plan; the die was set
+       to 2,520 by 1,680 um from the first placed cell area, and at RTL
+       freeze to 2,500 by 1,667 um from the first routed cell area.
      - floorplan check in CI
    * - R14
      - The farthest sink is about 2.6 mm from its port, which leaves
        little under the 3.0 ns insertion limit.
      - minor
      - A trial tree at the placed stage and a strong Metal5 trunk.
-     - trial tree run at the placed stage
+     - trial tree run at the placed stage; insertion delay of every
+       clock on the routed layout (``make clock-report``, at most 2.46 ns
+       functional and 2.83 ns shift)
 
 Second review
 -------------
@@ -169,15 +173,18 @@ Second review
      - serious
      - The tester leaves one idle 25 ns period with ``scan_en`` settled
        before and after the capture pulse.
-     - specification (Test modes); chain flush simulation uses the
-       sequence (after the first full pass)
+     - specification (Test modes); capture-mode timing in sign-off; the
+       scan capture simulation of the final netlist (``make
+       scan-capture``) applies the sequence
    * - S5
      - Logic between the last flop and the SRAM inputs (the accumulator
        adders) was seen by neither scan nor BIST.
      - serious
      - The SRAM wrappers fold every functional macro input into eight
        observation flops per port, clocked only in test modes.
-     - scan shift and capture simulation (after the first full pass)
+     - scan capture simulation of the final netlist (``make
+       scan-capture``), which compares every observation flop with the
+       fold of the SRAM inputs
    * - S6
      - One stalled output cycle blocked the input for about eight
        cycles, halving throughput at one stall in 16.

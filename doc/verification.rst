@@ -616,6 +616,18 @@ figures are from the layout of commit 709bd92 (run *route-3*).
        40 MHz with the 6.25 ns stagger
      - 8 chains shift 1,570 cycles without loss
      - ``scan-flush-cases``: two chain heads crossed
+   * - ``scan-capture``
+     - 16 random patterns shifted into all eight chains of the final
+       netlist at 40 MHz, captured once with the specification's aligned
+       pulse and once with staggered pulses, with the idle periods around
+       the capture; every flop must capture its D pin, no captured bit
+       may be unknown, and all 160 SRAM observation flops must hold the
+       fold of their macro's write enable, address, data and ungated
+       enable
+     - 2,560 fold checks and 96,336 chain bits match in both runs, 0
+       unknown
+     - ``scan-capture-case``: one observation flop's D tied, and one fold
+       XOR input cut; each fails on exactly that flop
    * - ``ir-shift``
      - static drop in shift mode, every flop toggling at half the 40 MHz
        rate, fed only at the six TopMetal1 taps a net, typical corner
@@ -659,6 +671,12 @@ What was not run, and weaknesses
   are covered by the bench, not by the netlist simulation. Netlist
   simulations run without delays, so races between branches of the
   clock tree cannot show there; sign-off's hold checks cover them.
+* The scan capture check loads random read data into the SRAM models
+  before each capture, because no memory is read in test mode and the
+  models start unknown, so unknown read data is not tested. Its fold
+  reference reads the netlist's own macro pins, which is independent of
+  the fold logic but not of the logic ahead of the macros. One seed was
+  run, and the patterns are random, not ATPG patterns.
 * The shift-mode drop uses average currents at 2p(1-p) toggles per cycle
   for gates, ignores the correlation between neighbouring flops of a
   chain, and is static, so the stagger plays no part.
