@@ -14,8 +14,10 @@ Clocks
   synchronous paths of one core period, so the chip must balance the two
   ports to each other as well as to the block's neighbours.
 * Each clock has an insertion delay of at most 3.0 ns at the slow corner
-  from its port to the registers. The measured figures are in the run
-  records and the timing views.
+  from its port to the registers. On the signed-off layout the mean is
+  2.41 ns for ``clk_core``, 2.38 ns for ``clk_cfg`` and 1.94 to 2.22 ns
+  for the scan clocks (slow corner, run record on the clock trees); the
+  timing views carry each corner's figures.
 * ``scan_clk0`` to ``scan_clk3`` come from the chip's test controller,
   40 MHz, each 6.25 ns behind the previous one in shift mode, all aligned
   for the capture pulse. Leave at least one idle 25 ns period with
@@ -64,4 +66,7 @@ Hand-off views
 
 ``make handoff`` builds the GDS, LEF, Liberty for each corner, the final
 netlist, SPEF, the SDC of every mode and the pin order from the routed
-database.
+database. The block measures 2,500 x 1,667 um. Each Liberty model is
+written in a session with only its own corner loaded, and from the
+constraints without their driving cells. The platform's extraction rules
+are nominal only, so both SPEF files hold the same parasitics.
