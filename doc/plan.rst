@@ -274,8 +274,9 @@ north and south edges. TopMetal1 bars along the north and south edges,
 inside the 40 um insets, spread each tap's current across its third of
 the width.
 
-We expect 60 to 90 mW at full load, that is 50 to 75 mA, or 4 to 6 mA a
-tap. The drop limit of 2% at 1.25 times full-load power is 1.6% of 1.2 V
+We expected 60 to 90 mW at full load, that is 50 to 75 mA, or 4 to 6 mA
+a tap. The workload measures 50.0 mW at the typical corner (run
+*signoff-3*), about 42 mA or 7 mA a tap, with a static drop of 3.6 mV. The drop limit of 2% at 1.25 times full-load power is 1.6% of 1.2 V
 (19 mV) at the measured full-load power, which is what sign-off runs.
 The shift-mode drop, with every chain shifting random data at 40 MHz, is
 measured by our own script against 2%. The chip's own grid adds its drop
