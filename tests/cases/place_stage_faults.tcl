@@ -39,22 +39,41 @@ switch $fault {
     puts "fault: acc_im.u_macro unfixed, turned to MX and moved 3 dbu"
   }
   open_supply {
-    # The VDD edge bars on the north edge go, which leaves the north VDD
-    # taps with nothing to feed.
+    # The VDD edge bars on the north edge go, and so does every VDD strap
+    # that reaches a north tap, which leaves those taps with nothing to
+    # feed.
     set top_layer [[$db getTech] findLayer TopMetal1]
     set core_top [[$block getCoreArea] yMax]
     set die_top [[$block getDieArea] yMax]
+    set taps {}
+    foreach bpin [[$block findBTerm VDD] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == $die_top} {
+          lappend taps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
     set removed 0
     foreach wire [[$block findNet VDD] getSWires] {
       foreach sbox [$wire getWires] {
-        if {![$sbox isVia] && [$sbox getTechLayer] eq $top_layer
-            && [$sbox yMin] > $core_top && [$sbox yMax] < $die_top} {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $top_layer || [$sbox yMax] <= $core_top
+            || [$sbox yMax] >= $die_top} {
+          continue
+        }
+        set under_tap 0
+        foreach tap $taps {
+          lassign $tap tap_x1 tap_x2
+          if {[$sbox xMin] < $tap_x2 && [$sbox xMax] > $tap_x1} {
+            set under_tap 1
+          }
+        }
+        if {[$sbox yMin] > $core_top || $under_tap} {
           odb::dbSBox_destroy $sbox
           incr removed
         }
       }
     }
-    puts "fault: $removed VDD edge bar boxes removed on the north edge"
+    puts "fault: $removed VDD edge bar and strap boxes removed on the north edge"
   }
   default {
     error "no place stage fault $fault"
