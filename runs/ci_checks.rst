@@ -188,13 +188,26 @@ Failures seen on the way
   unconstrained endpoint in any run here, and commit 1f5c775 has since
   taken bit 1 out of those registers.
 
+Clean checkout at the frozen outline
+------------------------------------
+
+Run *ci-716540b*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit 716540b, whose ``build/`` started empty, ended with "ci: 10
+passed, 0 failed" in about five minutes. The bench target now runs
+sign-off's coverage check too (99.1% of lines, 98.7% of branches). The
+first clean run on the frozen outline, at 26f04ad, failed
+``place-cases``: the open-supply case removed the north VDD edge bars,
+but on the new outline a TopMetal1 strap runs under each north tap and
+kept the grid whole, so both place stages passed. The case now also cuts
+the straps under the taps, and both stages stop on PSM-0069 again.
+
 Open
 ----
 
-* ``check-floorplan`` fails on utilization (56.7% against 53%), because
-  synthesis gives 53,547 logic cells against the 32,000 planned. The
-  outline is to be recomputed at RTL freeze. The miss has no row in the
-  sign-off pending list yet.
+* An early run of ``check-floorplan`` failed on utilization (56.7%
+  against 53%) at 53,547 logic cells. The outline was recomputed twice
+  since, last at RTL freeze (implementation plan, Outline), and the
+  check passes.
 * A register whose D pin is tied to a constant is not caught. In a probe
   on the netlist of an earlier pass (run *ci-probe-constant*), one flop's
   D pin was tied low in copies of the inputs of both place stages. Both
@@ -209,5 +222,6 @@ Open
   defaults of case statements that have no arm for some values).
 * The scan flush runs without specify blocks, so it shows the chains'
   order and length but no hold between the staggered groups.
-* The top Makefile's ``ci`` target lists neither ``place-cases`` nor
-  ``scan-flush-cases``.
+* The own checks on the final layout (``make own-checks``) and the whole
+  sign-off run are not in CI, since they need the routed layout; ``make
+  signoff`` runs them.
