@@ -191,3 +191,22 @@ whole microns, and the route closed with no marker.
 The run took 10 minutes on 12 cores. ``runs/signoff.csv`` now holds its
 figures (written with ``--record``). The notes it printed are those of
 *signoff-2*.
+
+*signoff-4*: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+A fresh clone of commit 716540b, after ``make ci``, ran ``make signoff``:
+the flow from the frozen RTL to the merged GDS, the ten own checks on the
+final layout and the whole sign-off run. The layout came out the same as
+*route-3* (the same ECO edits and clock figures), and the record check
+found every main figure equal to ``runs/signoff.csv``.
+
+::
+
+    own checks: 10 passed, 0 failed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    own checks exit 0, sign-off exit 0
+
+The clone has no locked limits beside it, so the lock check had nothing
+to compare; in the working checkout it passes (*signoff-3*).
