@@ -68,3 +68,10 @@ max = 9600
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# OUTLINE
+# held from RTL freeze: 2,500 x 1,667 um, 1.5 to 1 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4160000
+max = 4170000
