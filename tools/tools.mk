@@ -16,6 +16,10 @@ SYNTH_THREADS ?= 8
 SYNTH_SCRIPT = tools/synth.tcl
 synth_cmd = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT)
 
+# SIZE BY UNIT
+unit_size_cmd = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(UNIT_SIZE_DIR)/unit_size.run.json tools/unit_size.tcl
+layout_cells_cmd = gatesyn --run-record $(UNIT_SIZE_DIR)/layout_cells.run.json tools/layout_cells.tcl
+
 # PLACE AND ROUTE
 # Each stage runs under the no-guess rule, so a constraint that names
 # nothing or a silently defaulted setting stops it. The checks named for a
