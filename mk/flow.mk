@@ -26,7 +26,7 @@ SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
 SCAN_HELPERS := $(filter-out flow/scan_replace.tcl flow/scan_insert.tcl,$(wildcard flow/scan_*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place placed trial_cts cts grt route final gds image final-image FORCE
+.PHONY: synth unit-size floorplan pdn place placed trial_cts cts grt route final gds image final-image FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -77,6 +77,20 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.inputs
 	else \
 		status=$$?; tail -n 25 $(SYNTH_DIR)/synth.log; exit $$status; \
 	fi
+
+# SIZE BY UNIT
+# A second synthesis keeps the module borders and counts the flat
+# synthesis' cells by unit, and the final netlist gives the cells that scan,
+# the clock trees and repair add. Nothing in the flow reads these reports.
+UNIT_SIZE_DIR ?= build/unit_size
+UNIT_SIZE_NETLIST ?= $(LAYOUT_DIR)/final.v
+export UNIT_SIZE_DIR UNIT_SIZE_NETLIST
+
+unit-size: $(SYNTH_DIR)/$(DESIGN_TOP).v $(UNIT_SIZE_NETLIST)
+	@mkdir -p $(UNIT_SIZE_DIR)
+	@$(unit_size_cmd) > $(UNIT_SIZE_DIR)/unit_size.log 2>&1 || { tail -n 20 $(UNIT_SIZE_DIR)/unit_size.log; exit 1; }
+	@$(layout_cells_cmd) > $(UNIT_SIZE_DIR)/layout_cells.log 2>&1 || { tail -n 20 $(UNIT_SIZE_DIR)/layout_cells.log; exit 1; }
+	@cat $(UNIT_SIZE_DIR)/unit_size.rpt $(UNIT_SIZE_DIR)/layout_cells.rpt
 
 # FLOORPLAN
 $(LAYOUT_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v
