@@ -31,13 +31,19 @@ place_fault_sign.open_supply = ERROR: check_power_grid VDD: PSM-0069
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 600
 equiv_job_cmd = EQUIV_DIR=$(EQUIV_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	EQUIV_MODE=$(EQUIV_MODE) EQUIV_CAPTURE_TOP=$(EQUIV_CAPTURE_TOP) EQUIV_CAPTURE_REFERENCE=$(EQUIV_CAPTURE_REFERENCE) \
 	gatesyn --run-record $(EQUIV_DIR)/job.run.json tools/equiv.tcl
+
+# The verdict line by which a bad case is seen to fail with a difference.
+equiv_difference_sign = Verdict: NOT-EQUIVALENT (exit 1)
+equiv_first_difference = Found difference for PO: [^ ]+
 
 # $(call equiv_run,NETLIST)
 define equiv_run
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@cp $(1) $(EQUIV_DIR)/inputs/netlist.v
+	@$(if $(EQUIV_WRAPPER),cp $(EQUIV_WRAPPER) $(EQUIV_DIR)/inputs/netlist_wrapper.v,true)
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	@$(equiv_job_cmd) > $(EQUIV_DIR)/job.log 2>&1 || { tail -n 25 $(EQUIV_DIR)/job.log; exit 1; }
 	@grep '^equiv:' $(EQUIV_DIR)/job.log || true

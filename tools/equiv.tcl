@@ -4,6 +4,33 @@ set equiv_dir $::env(EQUIV_DIR)
 set inputs $equiv_dir/inputs
 set top $::env(DESIGN_TOP)
 
+# MODE
+# In capture mode both sides are wrapped in a top of their own that hands
+# every clock sink the one aligned capture pulse, so the wrappers' ports
+# differ from the block's.
+set mode functional
+if {[info exists ::env(EQUIV_MODE)]} {
+    set mode $::env(EQUIV_MODE)
+}
+set rtl_files $::env(RTL_FILES)
+switch $mode {
+    functional {
+        set clocks $::env(DESIGN_CLOCKS)
+        set constants {scan_en: 0, test_mode: 0}
+    }
+    capture {
+        set top $::env(EQUIV_CAPTURE_TOP)
+        lappend rtl_files $::env(EQUIV_CAPTURE_REFERENCE)
+        set clocks {scan_clk clk_core clk_cfg}
+        set constants {scan_en: 0, test_mode: 1}
+    }
+    default {
+        puts "equiv: unknown mode $mode"
+        exit 1
+    }
+}
+set netlist_files [lsort [glob -directory $inputs -tails netlist*.v]]
+
 # REFERENCE
 read_liberty $slow_cell_lib
 foreach lib $slow_macro_libs {
@@ -13,11 +40,14 @@ set rtl_options [list -top $top -parameter CONJ_TAPS=$::env(CONJ_TAPS)]
 foreach dir $::env(RTL_LIBRARY_DIRS) {
     lappend rtl_options -library_dir $dir
 }
-read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
+read_rtl {*}$rtl_options {*}$rtl_files
 
 # The RTL ties the scan outputs low and only the scan stage connects them,
-# so they are left out of the reference and of the netlist's copy.
-remove_ports scan_out
+# so they are left out of the reference and of the netlist's copy. The
+# capture wrappers have none.
+if {$mode eq "functional"} {
+    remove_ports scan_out
+}
 write_reference -findings $inputs/reference.findings $inputs/reference.v
 
 # UNKNOWN VALUES
@@ -48,20 +78,20 @@ proc quoted {items} {
 set job [open $equiv_dir/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - [quoted {inputs/reference.v inputs/reference.v.boxes}]"
-puts $job "  - [quoted {inputs/netlist.v inputs/reference.v.boxes}]"
+puts $job "  - [quoted [concat [lmap file $netlist_files { string cat inputs/ $file }] inputs/reference.v.boxes]]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: [quoted [concat [list $slow_cell_lib] $slow_macro_libs]]"
 puts $job "mode: replace"
 puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
-puts $job "clock: [quoted $::env(DESIGN_CLOCKS)]"
+puts $job "clock: [quoted $clocks]"
 # Several clocks need the control rule off, so glitches and crossings are
 # left to the crossing check and the testbench.
 puts $job "control_rule: off"
-# Functional mode only: the scan flops take D and the clock muxes the
-# functional clocks.
-puts $job "constants: {scan_en: 0, test_mode: 0}"
+# The scan flops take D in both modes. The clock muxes and the reset
+# bypass follow test_mode.
+puts $job "constants: {$constants}"
 puts $job "hints: [quoted inputs/stages]"
 puts $job "threads: $::env(EQUIV_THREADS)"
 puts $job "budget_wall_s: $::env(EQUIV_BUDGET_S)"
