@@ -10,7 +10,7 @@ export DESIGN_CLOCKS
 
 include tools/checks.mk
 
-.PHONY: equiv early check-floorplan check-floorplan-cases place-cases scan-flush scan-flush-cases model-test
+.PHONY: equiv equiv-capture equiv-final-capture equiv-final-capture-case early check-floorplan check-floorplan-cases place-cases scan-flush scan-flush-cases model-test
 
 # PLACED NETLIST
 $(LAYOUT_DIR)/6_netlist.inputs: $(LAYOUT_DIR)/6_placed.odb
@@ -25,8 +25,60 @@ $(LAYOUT_DIR)/6_placed.v $(LAYOUT_DIR)/6_placed_functional.v &: $(LAYOUT_DIR)/6_
 # placement, against the RTL in functional mode.
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/6_placed_functional.v
 
+EQUIV_MODE ?= functional
+
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	$(call equiv_run,$(EQUIV_NETLIST))
+
+# EQUIVALENCE IN CAPTURE MODE
+# Any netlist against the RTL with test_mode high and scan_en low. The RTL
+# has no clock muxes, so its wrapper gives both functional clocks the
+# capture pulse, and the netlist's wrapper gives it to all four scan
+# clocks. The netlist is named on the command line and has no rule here.
+EQUIV_CAPTURE_TOP = eelpout_iqc_capture
+EQUIV_CAPTURE_REFERENCE = tb/capture/equiv_reference.v
+
+equiv-capture: EQUIV_MODE = capture
+equiv-capture: EQUIV_WRAPPER = tb/capture/equiv_netlist.v
+equiv-capture:
+	$(call equiv_run,$(EQUIV_NETLIST))
+
+equiv-final-capture: $(LAYOUT_DIR)/final_functional.v
+	@$(MAKE) --no-print-directory equiv-capture EQUIV_NETLIST=$(LAYOUT_DIR)/final_functional.v \
+		EQUIV_DIR=$(CHECKS_DIR)/equiv_final_capture
+
+# Each case ties one select in a copy of the netlist, which changes nothing
+# in functional mode, and the check must find a difference. The first keeps
+# group 2's core registers and SRAM clocks on clk_core, the second puts
+# the cfg reset back behind its synchronizer.
+EQUIV_CAPTURE_CASE_DIR = $(CHECKS_DIR)/equiv_capture_cases
+EQUIV_CAPTURE_CASES = clock_mux reset_bypass
+
+equiv_capture_tie.clock_mux = clock_mux_core_group2 S 0
+equiv_capture_tie.reset_bypass = u_rst_cfg.u_test_mux S 0
+
+# $(call equiv_capture_case,CASE)
+equiv_capture_case = netlist=$(EQUIV_CAPTURE_CASE_DIR)/$(1).v; log=$(EQUIV_CAPTURE_CASE_DIR)/$(1)/check.log; \
+	if python3 tb/capture/tie_pin.py $(LAYOUT_DIR)/final_functional.v $(equiv_capture_tie.$(1)) $$netlist \
+		> $(EQUIV_CAPTURE_CASE_DIR)/$(1).case.log 2>&1; then \
+		$(MAKE) --no-print-directory equiv-capture EQUIV_NETLIST=$$netlist EQUIV_DIR=$(EQUIV_CAPTURE_CASE_DIR)/$(1) \
+			> $(EQUIV_CAPTURE_CASE_DIR)/$(1).log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -qF '$(equiv_difference_sign)' $$log; then \
+			echo "OK   $(1): not equivalent, $$(grep -oE '$(equiv_first_difference)' $$log | head -n 1)"; \
+		else \
+			echo "MISS $(1): make exit $$status, see $(EQUIV_CAPTURE_CASE_DIR)/$(1).log"; misses=$$((misses + 1)); \
+		fi; \
+	else \
+		echo "MISS $(1): the case was not built, see $(EQUIV_CAPTURE_CASE_DIR)/$(1).case.log"; misses=$$((misses + 1)); \
+	fi;
+
+equiv-final-capture-case: $(LAYOUT_DIR)/final_functional.v
+	@rm -rf $(EQUIV_CAPTURE_CASE_DIR)
+	@mkdir -p $(EQUIV_CAPTURE_CASE_DIR)
+	@misses=0; \
+	$(foreach case,$(EQUIV_CAPTURE_CASES),$(call equiv_capture_case,$(case))) \
+	if [ $$misses -ne 0 ]; then echo "equiv-final-capture-case: $$misses cases were not found"; exit 1; fi; \
+	echo "equiv-final-capture-case: the capture-mode check fails on every case"
 
 # EARLY SIGN-OFF
 # The shift and capture constraints read the scan stage's port groups from
