@@ -129,11 +129,13 @@ set ties 0
 set macros 0
 set moved [dict create]
 
+set masters [dict create]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     set path [split $name /]
     set head [lindex $path 0]
+    dict incr masters $master
 
     if {[string match sg13g2_buf_* $master]} {
         incr buffers
@@ -177,22 +179,38 @@ foreach cell [get_cells *] {
 }
 
 # FLAT SYNTHESIS
-# The flow's own synthesis gives the count that the units must add up to.
-set flat_report $::env(SYNTH_DIR)/cell_count.rpt
+# The flow's own synthesis gives the cells that the units must add up to,
+# compared master by master with buffers aside.
+set flat_report $::env(SYNTH_DIR)/cell_usage.rpt
 set channel [open $flat_report]
-set flat [dict create]
+set flat_masters [dict create]
 foreach line [split [read $channel] \n] {
-    if {[llength $line] == 2} {
-        dict set flat {*}$line
+    if {[llength $line] == 3 && [regexp {^(sg13g2_|RM_)} [lindex $line 2]]} {
+        dict set flat_masters [lindex $line 2] [lindex $line 0]
     }
 }
 close $channel
-foreach key {logic_cells macros} {
-    if {![dict exists $flat $key]} {
-        error "$flat_report has no $key line"
+if {[dict size $flat_masters] == 0} {
+    error "$flat_report lists no cells"
+}
+
+set flat_logic 0
+dict for {master number} $flat_masters {
+    if {![string match sg13g2_buf_* $master] && $master ni {sg13g2_tiehi sg13g2_tielo} && $master ni $macro_names} {
+        incr flat_logic $number
     }
 }
-set flat_logic [expr {[dict get $flat logic_cells] - [dict get $flat macros]}]
+set unlike_masters {}
+foreach master [lsort -unique [concat [dict keys $flat_masters] [dict keys $masters]]] {
+    if {[string match sg13g2_buf_* $master]} {
+        continue
+    }
+    set flat_number [expr {[dict exists $flat_masters $master] ? [dict get $flat_masters $master] : 0}]
+    set unit_number [expr {[dict exists $masters $master] ? [dict get $masters $master] : 0}]
+    if {$flat_number != $unit_number} {
+        lappend unlike_masters "$master $flat_number $unit_number"
+    }
+}
 
 # REPORT
 set total 0
@@ -215,6 +233,10 @@ puts $report "macros             $macros"
 puts $report "all_cells          [llength [get_cells *]]"
 puts $report "flat_logic_cells   $flat_logic"
 puts $report "difference         [expr {$total - $flat_logic}]"
+puts $report "unlike_masters     [llength $unlike_masters]"
+foreach line $unlike_masters {
+    puts $report "unlike master, flat and here: $line"
+}
 dict for {head number} $moved {
     puts $report "observation gates grouped under $head: $number"
 }
