@@ -10,6 +10,156 @@ the BIST sequencer. Function, formats and modes are in the Eelpout-IQC
 specification; this note derives the sizes, the floorplan, the clocking
 and the power grid.
 
+Size
+----
+
+The specification estimates about 32,000 instances plus the ten SRAM
+macros, and leaves the conjugate tap count (``CONJ_TAPS``, 3 to 5) to be
+set once trial synthesis gives the area. Every tap count synthesized
+above the estimate, so the RTL default is 3, the smallest accepted
+setting (run record on the block's size). As built at that setting, the
+block has 48,476 logic cells after synthesis, counted as sign-off's size
+check counts them (buffers, ties and macros aside), which is 52% over the
+estimate. The routed layout holds 59,954 standard cells, fillers aside,
+and the ten macros.
+
+The synthesized cells by unit (run *unit-size-1*, ``make unit-size``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - flops
+     - cell area (um2)
+   * - input stage
+     - 1,731
+     - 246
+     - 25,752
+   * - corrector
+     - 11,773
+     - 1,550
+     - 174,474
+   * - output stage
+     - 945
+     - 250
+     - 18,455
+   * - capture
+     - 234
+     - 74
+     - 5,008
+   * - FFT
+     - 5,984
+     - 385
+     - 71,914
+   * - statistics
+     - 7,035
+     - 391
+     - 83,359
+   * - tap update
+     - 15,781
+     - 2,003
+     - 228,013
+   * - analyzer control
+     - 398
+     - 98
+     - 7,638
+   * - registers and command transfer
+     - 1,041
+     - 103
+     - 14,015
+   * - BIST sequencer and collars
+     - 1,074
+     - 97
+     - 14,785
+   * - SRAM port sharing, enables and read registers
+     - 1,980
+     - 660
+     - 44,497
+   * - SRAM observation flops, fold gates and their clock gates
+     - 494
+     - 160
+     - 12,877
+   * - reset synchronizers
+     - 6
+     - 4
+     - 236
+   * - total
+     - 48,476
+     - 6,021
+     - 701,022
+
+The flat netlist cannot be split by name, because only its registers,
+clock gates, macros and two reset multiplexers keep a hierarchical name
+(6,141 of 50,033 cells). The table therefore comes from a second
+synthesis that keeps every module but optimizes across the borders before
+it groups the cells into them. Apart from buffers, it has the same cells
+as the flat synthesis, master for master, and the same 6,021 register
+names, so the units add up to 48,476 with no difference. It has 433 more
+buffers, which the count leaves out. The port sharing at the top level and the SRAM wrappers' enables form
+one row, because the grouping puts the same multiplexers on either side
+of that border. The observation row takes every gate whose outputs reach
+only observation flops, wherever the grouping put it (76 of them sat at
+the top level).
+
+The tap update and the corrector hold 57% of the logic. The estimate
+assumed a smaller update than the gradient form of the specification's
+Tap update section, which needs the scaled powers, two weighted products
+per pair and tap, a divider and 24-bit working taps. The statistics unit
+has eight 16 x 16 multipliers. Sharing them over two cycles a pair would
+save about 3,500 cells by estimate within the snapshot budget. That is
+area recovery, and it stays open.
+
+The layout adds the scan and clock cells and the repair. The figures
+below come from the final netlist of the routed layout of commit a9cace2,
+the layout of sign-off run *signoff-4* (run *unit-size-1*). The clock and
+hold counts will move when the clock trees are padded again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - cell area (um2)
+   * - scan flops in place of the plain flops
+     - 6,021, none added
+     - 87,396 more than the plain flops
+   * - lockup latches
+     - 0
+     - 0
+   * - group and SRAM clock multiplexers
+     - 15
+     - 299
+   * - clock tree buffers and SRAM clock branches
+     - 2,261
+     - 41,385
+   * - hold buffers and delay cells
+     - 453
+     - 4,598
+   * - repair buffers and inverters
+     - 7,913
+     - 59,128
+   * - port buffers
+     - 144
+     - 1,181
+   * - scan output buffers
+     - 6
+     - 54
+   * - gates remapped by repair
+     - 104
+     - 1,055
+   * - tie cells, mostly at SRAM pins
+     - 1,581 (10 after synthesis)
+     - 11,474
+   * - synthesized cells removed or replaced
+     - 1,528 buffers and 1,008 other cells
+     - 
+
+No lockup latch is needed, because no scan chain crosses a group. The
+50,023 standard cells of synthesis, less the 2,536 removed and plus the
+12,467 added cells and extra ties, give the 59,954 of the layout, with a
+cell area of 901,722 um2.
+
 Outline
 -------
 
