@@ -36,6 +36,7 @@ layout_checks.6_report :=
 layout_checks.trial_cts := placement
 layout_checks.7_tree := placement
 layout_checks.7_cts := placement
+layout_checks.7_shift := placement
 layout_checks.8_repair := placement
 layout_checks.9_grt := placement
 layout_checks.10_route := placement routed route_violations antennas
