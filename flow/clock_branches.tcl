@@ -364,9 +364,12 @@ proc pad_core_trees {block} {
 }
 
 # CONFIGURATION TREE
-# clk_cfg reaches far fewer registers than clk_core, so its tree is
-# shorter. Buffers after its mux bring its mean arrival to the core's.
-proc pad_cfg_tree {block} {
+# clk_cfg reaches far fewer registers than clk_core, so its tree below the
+# mux is about 0.7 ns shorter than a core group's. Each clock is padded
+# ahead of the cfg mux, where no other clock passes: clk_cfg to the core's
+# mean in functional mode, and the group's scan clock to the rest of its
+# group in the test modes.
+proc cfg_mux {block} {
     set muxes {}
     foreach inst [$block getInsts] {
         if {[string match clock_mux_cfg_group* [$inst getName]]} {
@@ -377,27 +380,116 @@ proc pad_cfg_tree {block} {
         puts "ERROR: [llength $muxes] configuration clock muxes, one expected"
         exit 1
     }
-    set mux [lindex $muxes 0]
-    lassign [iterm_xy [$mux findITerm X]] x y
+    return [lindex $muxes 0]
+}
+
+# Each round tries every pad size ahead of the pin and keeps the one that
+# brings the gap nearest zero, so the last step is a fraction of a pad. The
+# pads gather beside the pin, and each is legalized before the next round
+# measures the gap.
+# gap_command returns how much later the loads below the pin should come.
+proc pad_ahead_of {inst pin_name gap_command pad_name} {
+    set pin [get_pins [$inst getName]/$pin_name]
+    lassign [iterm_xy [$inst findITerm $pin_name]] x y
+    $inst setDoNotTouch 0
     for {set round 0} {$round < 40} {incr round} {
-        set gap [expr {[mean [register_arrivals clk_core]] - [mean [register_arrivals clk_cfg]]}]
-        if {$gap <= $::cfg_match_aim} {
+        set gap [{*}$gap_command]
+        set location [list [expr {$x - 2.0}] $y]
+        set best ""
+        set best_gap $gap
+        foreach size $::clock_pad_buffers {
+            set pad [insert_buffer -buffer_cell $size -load_pins $pin -location $location \
+                -buffer_name clock_pad_trial -net_name clock_pad_trial_net]
+            if {$pad eq ""} {
+                puts "ERROR: no trial pad ahead of [get_full_name $pin]"
+                exit 1
+            }
+            estimate_parasitics -placement
+            set trial [{*}$gap_command]
+            remove_buffers [get_name $pad]
+            if {abs($trial) < abs($best_gap)} {
+                set best $size
+                set best_gap $trial
+            }
+        }
+        estimate_parasitics -placement
+        if {$best eq ""} {
             break
         }
-        set net [[$mux findITerm X] getNet]
-        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-        insert_buffer -buffer_cell $::cfg_pad_buffer -load_pins $loads \
-            -location [list $x [expr {$y + 4.0 + 2.0 * $round}]] \
-            -buffer_name clock_cfg_pad -net_name clock_cfg_pad_net
+        insert_buffer -buffer_cell $best -load_pins $pin -location $location \
+            -buffer_name $pad_name -net_name ${pad_name}_net
+        detailed_placement
         estimate_parasitics -placement
     }
+    $inst setDoNotTouch 1
+    puts [format "%s: %d rounds, gap %.3f ns" $pad_name $round [{*}$gap_command]]
+}
+
+proc cfg_gap {} {
+    return [expr {[mean [register_arrivals clk_core]] - [mean [register_arrivals clk_cfg]]}]
+}
+
+proc pad_cfg_tree {block} {
+    pad_ahead_of [cfg_mux $block] A0 cfg_gap clock_cfg_pad
+}
+
+# Clock pins below an instance's output, through the tree's buffers.
+proc tree_clock_pins {inst} {
+    set pins {}
+    set queue [list [[$inst findITerm X] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend queue [[$load findITerm X] getNet]
+            } else {
+                lappend pins [$load getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $pins
+}
+
+# In shift mode the cfg registers against the other registers of their
+# scan clock. Only the shift constraints may be loaded.
+proc scan_cfg_gap {clock cfg_pins} {
+    set cfg {}
+    set rest {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [pin_arrival $pin]
+        if {$arrival eq "" || [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        if {[dict exists $cfg_pins [get_full_name $pin]]} {
+            lappend cfg $arrival
+        } else {
+            lappend rest $arrival
+        }
+    }
+    return [expr {[mean $rest] - [mean $cfg]}]
+}
+
+proc pad_cfg_scan_clock {block} {
+    set mux [cfg_mux $block]
+    regexp {(\d+)$} [$mux getName] -> group
+    set cfg_pins [dict create]
+    foreach pin [tree_clock_pins $mux] {
+        dict set cfg_pins $pin 1
+    }
+    puts "pad_cfg_scan_clock: [dict size $cfg_pins] clock pins below [$mux getName]"
+    pad_ahead_of $mux A1 [list scan_cfg_gap scan_clk$group $cfg_pins] clock_cfg_scan_pad
 }
 
 # SCAN TRUNK OF THE CONFIGURATION MUX
 # The tree builder delays the scan trunk into the cfg mux to make up for
-# the short cfg tree, which the padding after the mux now does in every
-# mode. The mux therefore takes its scan clock where its group's core mux
-# does, and the trunk buffers left without loads are removed.
+# the short cfg tree. Below the mux the cfg tree is as deep as a core
+# group's, so the mux takes its scan clock where its group's core mux does,
+# and the trunk buffers left without loads are removed.
 proc share_scan_trunk {block} {
     foreach inst [$block getInsts] {
         if {[regexp {^clock_mux_cfg_group(\d+)$} [$inst getName] -> group]} {

@@ -4,7 +4,7 @@ source flow/checks.tcl
 set layout_dir $::env(LAYOUT_DIR)
 
 read_corner_libraries
-read_db $layout_dir/7_cts.odb
+read_db $layout_dir/7_shift.odb
 read_mode_constraints 1
 source $rc_script
 set_dont_use $dont_use_cells

@@ -107,10 +107,9 @@ set sram_pad_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 set sram_even_step 0.03
 set sram_lead_min 0.9          ;# SRAM clock pins ahead of the register mean
 set sram_lead_max 1.0
-set cfg_pad_buffer sg13g2_buf_4
+set clock_pad_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set core_pad_buffer sg13g2_buf_4
 set sram_lead_guard 0.01
-set cfg_match_aim 0.05
 set cfg_match_limit 0.1
 
 # TIMING REPAIR

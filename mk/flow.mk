@@ -188,8 +188,16 @@ $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.inputs
 	$(call run_stage,flow/cts_balance.tcl,7_cts)
 	@cat $(LAYOUT_DIR)/reports/7_clock_tree.rpt
 
-$(LAYOUT_DIR)/8_repair.inputs: $(LAYOUT_DIR)/7_cts.odb
-$(LAYOUT_DIR)/8_repair.inputs: stamp_files = flow/cts_repair.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/7_shift.inputs: $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/7_shift.inputs: stamp_files = flow/cts_shift.tcl $(CLOCK_SCRIPTS) $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/7_shift.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/7_shift.odb: $(LAYOUT_DIR)/7_shift.inputs
+	$(call run_stage,flow/cts_shift.tcl,7_shift)
+	@cat $(LAYOUT_DIR)/reports/7_shift.rpt
+
+$(LAYOUT_DIR)/8_repair.inputs: $(LAYOUT_DIR)/7_shift.odb
+$(LAYOUT_DIR)/8_repair.inputs: stamp_files = flow/cts_repair.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/7_shift.odb
 $(LAYOUT_DIR)/8_repair.inputs: stamp_words = $(LAYOUT_VERSION)
 
 $(LAYOUT_DIR)/8_repair.odb: $(LAYOUT_DIR)/8_repair.inputs
