@@ -18,3 +18,9 @@ reset_sim_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f tb/reset/
 
 # $(call scan_flush_cmd,NETLIST,STATUS)
 scan_flush_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f tb/scan/scan_flush.f -f $(LAYOUT_DIR)/scan_chains.f $(1),scan_flush_tb)
+
+# RTL BENCH RUNS
+# One run of the top-level testbench on the RTL, with the kit's SRAM models.
+# $(call bench_run_cmd,RUN,STATUS)
+bench_run_cmd = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) $(call sim_status_args,$(2)) \
+	-f tb/eelpout_iqc_tb.f --top eelpout_iqc_tb +test=$(1) +period_ns=8.333
