@@ -3,7 +3,7 @@ SCAN_FLUSH_NETLIST ?= $(LAYOUT_DIR)/final.v
 
 include tools/sim.mk
 
-.PHONY: reset-sim reset-sim-cases scan-flush-final
+.PHONY: reset-sim reset-sim-cases scan-flush-final bench-run
 
 # RESET SIMULATION
 reset-sim: $(RESET_SIM_NETLIST)
@@ -70,3 +70,19 @@ scan-flush-final: $(SCAN_FLUSH_NETLIST)
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
 	$(call sim_ended_on,$(CHECKS_DIR)/scan_flush_final.status,finish) || { echo "scan-flush-final: the bench did not end the run"; exit 1; }; \
 	grep -q '^scan flush: .* without loss' $$log || { echo "scan-flush-final: no verdict"; exit 1; }
+
+# ONE BENCH RUN ON THE RTL
+# The bench ends every run itself and prints BENCH PASS or BENCH FAIL, so
+# the verdict is that last line of a run that the bench ended.
+BENCH_RUN ?= bist
+BENCH_RUN_DIR ?= $(CHECKS_DIR)/bench
+
+bench-run:
+	@mkdir -p $(BENCH_RUN_DIR)
+	@start=$$(date +%s); log=$(BENCH_RUN_DIR)/$(BENCH_RUN).log; status_file=$(BENCH_RUN_DIR)/$(BENCH_RUN).status; \
+	$(call bench_run_cmd,$(BENCH_RUN),$$status_file) > $$log 2>&1; status=$$?; \
+	grep -E '$(sim_message_pattern)|^ERROR|^BENCH|^BIST' $$log | head -n 20; \
+	echo "bench-run $(BENCH_RUN) $$(( $$(date +%s) - start )) s, exit $$status, log in $$log"; \
+	if [ $$status -ne 0 ]; then exit $$status; fi; \
+	$(call sim_ended_on,$$status_file,finish) || { echo "bench-run: the bench did not end the run"; exit 1; }; \
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" || { echo "bench-run: $(BENCH_RUN) did not pass"; exit 1; }
