@@ -172,6 +172,13 @@ module eelpout_iqc_tb;
     longint      latency_beats       = 0;
     int          latency_max         = 0;
 
+    // BIST MONITOR
+    logic        start_sampled       = 1'b0;
+    logic        done_sampled        = 1'b0;
+    longint      bist_start_edge     = -1;    // last edge that sampled a rising mbist_start
+    longint      bist_done_edge      = -1;    // last edge on which mbist_done rose
+    logic        done_after_start    = 1'b0;  // mbist_done on the edge after bist_start_edge
+
     // REFERENCE STATE
     typedef struct packed {
         logic [1:0]  chain;
@@ -488,6 +495,18 @@ module eelpout_iqc_tb;
             core_edges++;
             if (core_edges > (watchdog_limit > 0 ? watchdog_limit : watchdog_cycles))
                 fail($sformatf("watchdog: run %s passed %0d core cycles", test_name, core_edges - 1));
+
+            // BIST MONITOR
+            // Values seen here were set on an earlier edge, so a rise of
+            // mbist_done seen now happened on the edge before.
+            if (core_edges == bist_start_edge + 1)
+                done_after_start = mbist_done;
+            if (mbist_start === 1'b1 && start_sampled !== 1'b1)
+                bist_start_edge = core_edges;
+            if (mbist_done === 1'b1 && done_sampled !== 1'b1)
+                bist_done_edge = core_edges - 1;
+            start_sampled = mbist_start;
+            done_sampled  = mbist_done;
 
             up_before = core_sync;
             core_sync = core_meta;
@@ -1384,26 +1403,26 @@ module eelpout_iqc_tb;
                 error($sformatf("an out_ready stall of %0d cycles refused %0d input beats", cycles, refused - stall_base));
         endtask
 
-        static task pulse_mbist_start();
+        // Returns the edge that sampled the rise. mbist_done must be low
+        // from that edge on.
+        static task pulse_mbist_start(output longint start_edge);
             @(negedge clk_core);
             drive_mbist_start = 1'b1;
             set_ports();
             wait_cycles(2);
             drive_mbist_start = 1'b0;
             set_ports();
+            start_edge = bist_start_edge;
+            if (done_after_start !== 1'b0)
+                error($sformatf("mbist_done is %b after the start edge %0d, expected low", done_after_start, start_edge));
         endtask
 
-        // Waits for the result of a BIST run that has been requested. Checks that
-        // done and fail stay low until the run ends.
-        static task wait_bist(longint requested, int limit, output int duration, output bit failed);
+        // Waits for the end of the run started on start_edge. done and fail
+        // stay low until then. Returns the cycles from the start edge to the
+        // edge on which mbist_done rose.
+        static task wait_bist(longint start_edge, int limit, output int duration, output bit failed);
             int cycles;
             cycles = 0;
-            while (mbist_done !== 1'b0) begin
-                @(negedge clk_core);
-                cycles++;
-                if (cycles > limit)
-                    fail("mbist_done did not fall after a BIST request");
-            end
             while (mbist_done !== 1'b1) begin
                 if (mbist_fail !== 1'b0)
                     error($sformatf("mbist_fail is %b while BIST runs", mbist_fail));
@@ -1412,19 +1431,35 @@ module eelpout_iqc_tb;
                 if (cycles > limit)
                     fail($sformatf("BIST did not end within %0d cycles", limit));
             end
-            duration = int'(core_edges - requested);
+            // the monitor sees the rise on the next edge
+            @(negedge clk_core);
+            if (bist_done_edge <= start_edge)
+                fail($sformatf("mbist_done high with no rise after the start edge %0d", start_edge));
+            duration = int'(bist_done_edge - start_edge);
             failed   = mbist_fail;
         endtask
 
-        static task check_bist_status(bit done, bit failed, logic [9:0] map);
-            logic [31:0] value;
-            read_register(ADDR_STATUS, value);
-            if (value[4:2] !== {failed, done, 1'b0})
-                error($sformatf("STATUS[4:2] reads %b, expected %b", value[4:2], {failed, done, 1'b0}));
-            read_expect(ADDR_MBIST_STATUS, {22'd0, map}, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_STATUS");
-            if (mbist_done !== done || mbist_fail !== failed)
-                error($sformatf("mbist_done %b and mbist_fail %b, expected %b and %b", mbist_done, mbist_fail, done, failed));
+        // Each MBIST_STATUS bit is the result of one memory, so the whole
+        // register is compared, and the pins and STATUS with it.
+        static task check_bist_status(string what, bit done, bit failed, logic [MEMORIES-1:0] map);
+            logic [31:0] memories;
+            logic [31:0] status;
+            read_register(ADDR_MBIST_STATUS, memories);
+            read_register(ADDR_STATUS, status);
+            if (memories[31:MEMORIES] !== '0)
+                error($sformatf("%s: MBIST_STATUS reads %08h, bits 31:10 must be 0", what, memories));
+            if (memories[MEMORIES-1:0] !== map || status[4:2] !== {failed, done, 1'b0} || mbist_done !== done
+                || mbist_fail !== failed)
+                error($sformatf("%s: mbist_done %b, mbist_fail %b, STATUS[4:2] %b, MBIST_STATUS %03h (%s); expected %b, %b, %b, %03h (%s)",
+                                what, mbist_done, mbist_fail, status[4:2], memories[MEMORIES-1:0],
+                                memory_list(memories[MEMORIES-1:0]), done, failed, {failed, done, 1'b0}, map,
+                                memory_list(map)));
         endtask
+
+        static function void check_bist_length(string what, int duration, int expected);
+            if (duration != expected)
+                error($sformatf("%s: mbist_done rose %0d cycles after the start edge, expected %0d", what, duration, expected));
+        endfunction
 
         // LOOP RUNS
         static task run_loop(string name, logic [3:0] chains, int step, int avg_len, bit monotonic, int limit);
@@ -1560,8 +1595,12 @@ module eelpout_iqc_tb;
         // BIST DURING A STATISTICS PASS
         static task run_bist_mid();
             logic [31:0] value;
+            longint      search_start;
+            longint      capture_busy;
             longint      capture_end;
             longint      requested;
+            longint      earliest;
+            longint      latest;
             int          snap_cycles;
             int          duration;
             bit          failed;
@@ -1575,29 +1614,49 @@ module eelpout_iqc_tb;
             write_ctrl(CTRL_ENABLE);
 
             // time the first snapshot, then find the end of the second capture
+            // between the last read that saw it running and the first that did not
             wait_snapshots(1, 20000);
             read_register(ADDR_SNAP_CYCLES, value);
-            snap_cycles = int'(value[15:0]);
-            wait_status(32'h1, 32'h1, 4000, "a capture in progress", capture_end);
-            wait_status(32'h1, 32'h0, 4000, "the end of the capture", capture_end);
+            snap_cycles  = int'(value[15:0]);
+            capture_busy = -1;
+            search_start = core_edges;
+            forever begin
+                requested = core_edges;
+                read_register(ADDR_STATUS, value);
+                if (value[0] === 1'b1)
+                    capture_busy = requested;
+                else if (capture_busy >= 0)
+                    break;
+                if (core_edges - search_start > 8000)
+                    fail($sformatf("STATUS reads %08h, waiting for the end of the second capture", value));
+            end
+            capture_end = core_edges;
 
             // The last statistics pass ends snap_cycles after the capture; the
             // request goes in 40 cycles before that, inside the pass.
             wait_edge(capture_end + snap_cycles - 40);
-            requested = core_edges;
-            $display("snapshot of %0d cycles, capture end seen at core edge %0d, mbist_start at %0d", snap_cycles,
-                     capture_end, requested);
-            pulse_mbist_start();
+            pulse_mbist_start(requested);
+            $display("snapshot of %0d cycles, capture end between core edges %0d and %0d, mbist_start on %0d", snap_cycles,
+                     capture_busy + 1, capture_end, requested);
             read_register(ADDR_STATUS, value);
             if (value[2] !== 1'b0 || value[1] !== 1'b1)
                 error($sformatf("STATUS reads %08h during the statistics pass, expected busy and no BIST", value));
             wait_bist(requested, 60000, duration, failed);
-            if (failed)
-                error("BIST failed after a request during a statistics pass");
-            check_bist_status(1'b1, 1'b0, 10'd0);
+            check_bist_status("BIST after a request during a statistics pass", 1'b1, 1'b0, '0);
             read_register(ADDR_COUNT, value);
             if (value[15:0] !== 16'd2 || value[31:16] !== 16'd0)
                 error($sformatf("COUNT reads %08h after BIST, expected the interrupted snapshot complete (2) and no period", value));
+
+            // BIST takes the memories two edges after the pass ends, which is
+            // SNAP_CYCLES after the capture end found above.
+            read_register(ADDR_SNAP_CYCLES, value);
+            earliest = capture_busy + 1 + longint'(value[15:0]) + BIST_GRANT_PASS + BIST_RUN_CYCLES;
+            latest   = capture_end + longint'(value[15:0]) + BIST_GRANT_PASS + BIST_RUN_CYCLES;
+            if (bist_done_edge < earliest || bist_done_edge > latest)
+                error($sformatf("mbist_done rose on edge %0d, expected %0d cycles after the statistics pass, between %0d and %0d",
+                                bist_done_edge, BIST_GRANT_PASS + BIST_RUN_CYCLES, earliest, latest));
+            $display("BIST during a statistics pass: %0d cycles from the start edge, done on edge %0d (%0d to %0d)", duration,
+                     bist_done_edge, earliest, latest);
             read_active_taps();
             if (!seen_taps_equal_new())
                 error("the taps changed across BIST");
@@ -1611,6 +1670,7 @@ module eelpout_iqc_tb;
         static task run_bist();
             logic [31:0] value;
             longint      requested;
+            longint      ignored;
             longint      capture_seen;
             longint      resumed_beats;
             int          clean;
@@ -1621,48 +1681,42 @@ module eelpout_iqc_tb;
             read_expect(ADDR_STATUS, 32'h0, 32'h1F, RESP_OKAY, "STATUS after reset");
 
             // a pass with in_valid low from reset
-            requested = core_edges + 1;
-            pulse_mbist_start();
+            pulse_mbist_start(requested);
             read_register(ADDR_STATUS, value);
             if (value[2] !== 1'b1)
                 error($sformatf("STATUS reads %08h just after mbist_start, expected BIST running", value));
             wait_bist(requested, 60000, clean, failed);
-            if (failed)
-                error("BIST failed on fault-free memories");
-            if (clean < 10240)
-                error($sformatf("BIST took %0d cycles, but March C- on two ports of 512 words needs 10,240", clean));
-            check_bist_status(1'b1, 1'b0, 10'd0);
+            check_bist_status("BIST on fault-free memories", 1'b1, 1'b0, '0);
+            check_bist_length("BIST with the analyzer idle", clean, BIST_GRANT_IDLE + BIST_RUN_CYCLES);
             $display("BIST run: %0d cycles", clean);
 
             // a second request during a run is ignored
-            requested = core_edges + 1;
-            pulse_mbist_start();
+            pulse_mbist_start(requested);
             wait_cycles(3000);
-            pulse_mbist_start();
+            pulse_mbist_start(ignored);
             wait_bist(requested, 60000, duration, failed);
-            if (duration != clean || failed)
-                error($sformatf("a run with a second request took %0d cycles (fail %b), the first %0d", duration, failed, clean));
+            if (failed)
+                error("a run with a second request failed");
+            check_bist_length("BIST with a second request", duration, BIST_GRANT_IDLE + BIST_RUN_CYCLES);
             wait_cycles(3000);
-            check_bist_status(1'b1, 1'b0, 10'd0);
+            check_bist_status("BIST with a second request", 1'b1, 1'b0, '0);
 
             // an injected failure on cap_buf0, set before other writes
             write_register(ADDR_MBIST_CTRL, 32'h1);
             write_register(ADDR_STEP, 32'h4);
             write_register(ADDR_CHAIN_EN, 32'hF);
-            requested = core_edges + 1;
-            pulse_mbist_start();
+            pulse_mbist_start(requested);
             wait_bist(requested, 60000, duration, failed);
-            if (!failed)
-                error("BIST with MBIST_CTRL.INJECT passed");
-            check_bist_status(1'b1, 1'b1, 10'h001);
+            check_bist_status("BIST with MBIST_CTRL.INJECT", 1'b1, 1'b1, 10'h001);
+            check_bist_length("BIST with MBIST_CTRL.INJECT", duration, BIST_GRANT_IDLE + BIST_RUN_CYCLES);
             wait_cycles(300);
-            check_bist_status(1'b1, 1'b1, 10'h001);
+            check_bist_status("300 cycles after BIST with MBIST_CTRL.INJECT", 1'b1, 1'b1, 10'h001);
 
             // a core reset clears the result
             apply_resets(4, 0);
             wait_domains_up();
             wait_cycles(4);
-            check_bist_status(1'b0, 1'b0, 10'd0);
+            check_bist_status("after a core reset", 1'b0, 1'b0, '0);
             read_expect(ADDR_MBIST_CTRL, 32'h1, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_CTRL kept over a core reset");
             write_register(ADDR_MBIST_CTRL, 32'h0);
 
@@ -1676,12 +1730,10 @@ module eelpout_iqc_tb;
             drain_stream();
             wait_cycles(20);
             read_expect(ADDR_STATUS, 32'h1, 32'h1, RESP_OKAY, "capture waiting for beats");
-            requested = core_edges + 1;
-            pulse_mbist_start();
+            pulse_mbist_start(requested);
             wait_bist(requested, 60000, duration, failed);
-            if (failed)
-                error("BIST failed after a request during a capture");
-            check_bist_status(1'b1, 1'b0, 10'd0);
+            check_bist_status("BIST after a request during a capture", 1'b1, 1'b0, '0);
+            check_bist_length("BIST after a request during a capture", duration, BIST_GRANT_CAPTURE + BIST_RUN_CYCLES);
 
             // the abandoned capture is discarded, so a full capture follows
             resumed_beats = accepted_beats;
@@ -1756,6 +1808,8 @@ module eelpout_iqc_tb;
             bit          accepted;
             bit          aborted;
             longint      irr3 [4];
+            longint      irr_before [4][4];
+            longint      irr_after [4][4];
             longint      seen_at;
             int          commits;
             int          periods;
@@ -2012,6 +2066,31 @@ module eelpout_iqc_tb;
             wait_cycles(40);
             read_active_taps();
             learn_taps();
+
+            // Every chain switched off during a capture leaves at once, so
+            // the capture waits for none, and no chain's taps or IRR change.
+            // The update runs unfrozen, so a commit would show in the stream.
+            read_irr(irr_before);
+            taps_may_change = 1'b0;
+            write_ctrl(CTRL_ENABLE);
+            wait_status(32'hF01, 32'hF01, 400, "a capture with all chains", seen_at);
+            write_register(ADDR_CHAIN_EN, 32'h0);
+            read_expect(ADDR_STATUS, 32'h0, 32'hF01, RESP_OKAY, "every chain switched off during a capture");
+            wait_cycles(6000);
+            read_irr(irr_after);
+            for (int c = 0; c < 4; c++)
+                for (int s = 0; s < 4; s++)
+                    if (irr_after[c][s] != irr_before[c][s])
+                        error($sformatf("IRR(%0d,%0d) changed from %0d to %0d after every chain was switched off", c, s,
+                                        irr_before[c][s], irr_after[c][s]));
+            read_active_taps();
+            if (!seen_taps_equal_active())
+                error("the active taps changed after every chain was switched off");
+            write_ctrl(CTRL_FREEZE);
+            write_register(ADDR_CHAIN_EN, 32'hF);
+            write_ctrl(CTRL_ENABLE | CTRL_FREEZE);
+            wait_status(32'hF03, 32'hF03, 400, "a new period with all chains after ENABLE", seen_at);
+            write_ctrl(CTRL_FREEZE);
 
             // A bypassed DC input puts all power in pair 0, which the update
             // leaves out, so Ptot is 0: taps stay and every IRR reads 0. The

@@ -26,6 +26,43 @@ package eelpout_iqc_tb_pkg;
     localparam int MAX_FLIGHT = 9;
     localparam int LATENCY    = 8;
 
+    // MEMORY BIST
+    // March C- is ten operations a word, one a cycle, over 512 words on each
+    // port. Steps 1 and 4 add two and three cycles around the March.
+    localparam int MARCH_OPERATIONS   = 10;
+    localparam int MARCH_WORDS        = 512;
+    localparam int BIST_RUN_CYCLES    = 2 + 2 * MARCH_OPERATIONS * MARCH_WORDS + 3;   // hand-over to mbist_done
+    localparam int BIST_GRANT_IDLE    = 2;                                             // start edge to hand-over
+    localparam int BIST_GRANT_CAPTURE = 4;
+    localparam int BIST_GRANT_PASS    = 2;                                             // end of a pass to hand-over
+    localparam int MEMORIES           = 10;
+
+    // Memory of each MBIST_STATUS bit
+    function automatic string memory_name(int index);
+        case (index)
+            0:       return "cap_buf0";
+            1:       return "cap_buf1";
+            2:       return "cap_buf2";
+            3:       return "cap_buf3";
+            4:       return "fft_bank0";
+            5:       return "fft_bank1";
+            6:       return "acc_re";
+            7:       return "acc_im";
+            8:       return "acc_up";
+            9:       return "acc_lo";
+            default: return "none";
+        endcase
+    endfunction
+
+    function automatic string memory_list(logic [MEMORIES-1:0] map);
+        string names;
+        names = "";
+        for (int i = 0; i < MEMORIES; i++)
+            if (map[i] === 1'b1)
+                names = (names.len() == 0) ? memory_name(i) : {names, ", ", memory_name(i)};
+        return (names.len() == 0) ? "none" : names;
+    endfunction
+
     function automatic logic [11:0] irr_address(int chain, int subband);
         return 12'h040 + 12'(16 * chain + 4 * subband);
     endfunction
