@@ -70,3 +70,66 @@ reason = "the register map is word-aligned and ignores address bits 1:0 and the 
 # they are left out, as a release run of this size does.
 [decks]
 extra_rules = false
+
+# FAULTS
+# A stuck read-data bit in one SRAM each. The BIST run alone must fail on
+# mbist_fail, STATUS[4] and exactly that memory's bit of MBIST_STATUS.
+[[fault]]
+name = "stuck_bit_cap_buf0"
+patch = "tests/faults/sram_cap_buf0.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 001 (cap_buf0)"
+
+[[fault]]
+name = "stuck_bit_cap_buf1"
+patch = "tests/faults/sram_cap_buf1.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 002 (cap_buf1)"
+
+[[fault]]
+name = "stuck_bit_cap_buf2"
+patch = "tests/faults/sram_cap_buf2.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 004 (cap_buf2)"
+
+[[fault]]
+name = "stuck_bit_cap_buf3"
+patch = "tests/faults/sram_cap_buf3.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 008 (cap_buf3)"
+
+[[fault]]
+name = "stuck_bit_fft_bank0"
+patch = "tests/faults/sram_fft_bank0.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 010 (fft_bank0)"
+
+[[fault]]
+name = "stuck_bit_fft_bank1"
+patch = "tests/faults/sram_fft_bank1.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 020 (fft_bank1)"
+
+[[fault]]
+name = "stuck_bit_acc_re"
+patch = "tests/faults/sram_acc_re.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 040 (acc_re)"
+
+[[fault]]
+name = "stuck_bit_acc_im"
+patch = "tests/faults/sram_acc_im.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 080 (acc_im)"
+
+[[fault]]
+name = "stuck_bit_acc_up"
+patch = "tests/faults/sram_acc_up.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 100 (acc_up)"
+
+[[fault]]
+name = "stuck_bit_acc_lo"
+patch = "tests/faults/sram_acc_lo.patch"
+command = "make bench-run BENCH_RUN=bist"
+says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 200 (acc_lo)"
