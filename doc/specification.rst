@@ -378,17 +378,78 @@ The run then:
    backgrounds (all zeros, all ones) and every mask bit set; the 256-word
    memories skip addresses 256 to 511;
 3. runs the same March through port B;
-4. holds the enables low for one cycle, lowers ``BIST_EN``, waits one
-   more cycle, and raises ``mbist_done``, with ``mbist_fail`` high if any
-   read differed from its expected value.
+4. holds the enables low for one cycle, lowers ``BIST_EN``, waits two
+   more cycles, because the last read is compared two edges after the
+   macro takes it, and raises ``mbist_done``, with ``mbist_fail`` high if
+   any read differed from its expected value.
 
-``mbist_done`` and ``mbist_fail`` stay until the next start or a core
-reset. The analyzer then starts a new averaging period, with the taps it
-had. ``MBIST_CTRL.INJECT`` inverts the expected value of every compare of
-``cap_buf0``, so that a run reports a failure of that memory; it tests
-the compare path.
+``mbist_done`` and ``mbist_fail`` fall on the edge that samples the start
+and then stay until the next start or a core reset. Each memory's result
+is its bit of ``MBIST_STATUS`` (Eelpout-IQC interface, Registers), which
+holds from ``mbist_done`` on, and ``mbist_fail`` is high exactly when one
+of the ten bits is set. The analyzer then starts a new averaging period,
+with the taps it had. ``MBIST_CTRL.INJECT`` inverts the expected value of
+every compare of ``cap_buf0``, so that a run reports a failure of that
+memory alone; it tests the compare path.
 
 A start request during a run is ignored.
+
+Run length
+~~~~~~~~~~
+
+Every March operation takes one cycle, and the two operations of an
+element go to one address on consecutive cycles. The six elements hold
+1 + 2 + 2 + 2 + 2 + 1 = 10 operations a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - words
+     - operations a port
+     - cycles of steps 2 and 3
+   * - ``acc_re``, ``acc_im``, ``acc_up``, ``acc_lo``
+     - 512
+     - 5,120
+     - 10,240
+   * - ``cap_buf0`` to ``cap_buf3``, ``fft_bank0``, ``fft_bank1``
+     - 256
+     - 2,560
+     - 10,240, idle for addresses 256 to 511 of each element
+
+One sequencer drives all ten memories. It walks 512 addresses in every
+element, and the 256-word memories sit out the upper half, so each of
+their elements takes as long as in a 512-word memory. Every memory's
+March therefore spans the same 10,240 cycles, and the run is as long as
+that of a 512-word memory.
+
+We count edges from the hand-over, the edge on which ``STATUS[2]``
+rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - step 1
+     - 2
+   * - step 2, port A
+     - 5,120
+   * - step 3, port B
+     - 5,120
+   * - step 4
+     - 3
+   * - hand-over to the rise of ``mbist_done``
+     - 10,245
+
+The hand-over comes on the second edge after the edge that samples the
+start when the analyzer is idle, and on the fourth during a capture,
+because the abandoned capture may still write for one cycle. A request
+that waits for the end of a snapshot or of an update pass is handed over
+on the second edge after that end. A snapshot ends with its last
+statistics pass, on the edge to which ``SNAP_CYCLES`` counts. With the analyzer idle, ``mbist_done`` therefore rises on the
+10,247th edge after the one that samples ``mbist_start`` high (85.4 us),
+and on the 10,249th during a capture.
 
 Resets
 ------
