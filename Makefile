@@ -8,7 +8,7 @@ include mk/power.mk
 include mk/views.mk
 include mk/capture.mk
 
-.PHONY: bench ci signoff own-checks clock-report equiv-final
+.PHONY: bench ci signoff own-checks clock-report equiv-final final-paths
 
 # FUNCTION
 # The testbench, its coverage, its design description and the mutants, as
@@ -30,6 +30,28 @@ clock-report: $(LAYOUT_DIR)/final.odb
 
 equiv-final: $(LAYOUT_DIR)/final_functional.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final_functional.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final
+
+# Worst paths of each mode and corner on the sign-off run's parasitics,
+# with the hold slack between every ordered pair of scan groups.
+PATHS_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+PATHS_MODES = func shift capture
+
+final-paths: $(LAYOUT_DIR)/final.odb
+	@status=0; \
+	for entry in $(PATHS_CORNERS); do \
+		corner=$${entry%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${entry#*:}.spef; \
+		test -f $$spef || { echo "final-paths: no $$spef, run make signoff first"; exit 1; }; \
+		for mode in $(PATHS_MODES); do \
+			rm -f $(LAYOUT_DIR)/reports/paths_$${mode}_$$corner.rpt; \
+			PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$$spef \
+				$(call layout_script_cmd,flow/report_paths.tcl,$(LAYOUT_DIR)/logs/paths_$${mode}_$$corner.run.json) \
+				> $(LAYOUT_DIR)/logs/paths_$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -q "^Startpoint" $(LAYOUT_DIR)/reports/paths_$${mode}_$$corner.rpt 2>/dev/null \
+				|| { echo "final-paths: no paths for $$mode at $$corner"; status=1; }; \
+		done; \
+		grep -A 5 "between scan groups" $(LAYOUT_DIR)/reports/paths_shift_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
 
 OWN_CHECKS = clock-report equiv-final reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views
 
