@@ -59,3 +59,11 @@ layout_cmd = STAGE_SCRIPT=$(1) STAGE_CHECKS='$(layout_checks.$(2))' \
 # PICTURES
 # The router draws no pictures, so OpenROAD renders the placed DEF.
 image_cmd = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# REPORTS
+# A report script on the final database times what sign-off's constrained
+# check already judges, so check_setup's findings pass here as in the
+# stages.
+# $(call layout_report_cmd,SCRIPT,RECORD)
+layout_report_cmd = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit \
+	--no-guess --allow $(LAYOUT_ALLOW) --run-record $(2) $(1)
