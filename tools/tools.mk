@@ -62,8 +62,9 @@ image_cmd = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # REPORTS
 # A report script on the final database times what sign-off's constrained
-# check already judges, so check_setup's findings pass here as in the
-# stages.
+# and slack checks already judge, so it ends on no check of its own, and
+# check_setup's findings pass as in the stages.
 # $(call layout_report_cmd,SCRIPT,RECORD)
-layout_report_cmd = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit \
-	--no-guess --allow $(LAYOUT_ALLOW) --run-record $(2) $(1)
+layout_report_cmd = STAGE_SCRIPT=$(1) STAGE_CHECKS= \
+	laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit \
+	--no-guess --allow $(LAYOUT_ALLOW) --run-record $(2) $(LAYOUT_HOOK)
