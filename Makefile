@@ -44,7 +44,7 @@ final-paths: $(LAYOUT_DIR)/final.odb
 		for mode in $(PATHS_MODES); do \
 			rm -f $(LAYOUT_DIR)/reports/paths_$${mode}_$$corner.rpt; \
 			PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$$spef \
-				$(call layout_script_cmd,flow/report_paths.tcl,$(LAYOUT_DIR)/logs/paths_$${mode}_$$corner.run.json) \
+				$(call layout_report_cmd,flow/report_paths.tcl,$(LAYOUT_DIR)/logs/paths_$${mode}_$$corner.run.json) \
 				> $(LAYOUT_DIR)/logs/paths_$${mode}_$$corner.log 2>&1 || status=1; \
 			grep -q "^Startpoint" $(LAYOUT_DIR)/reports/paths_$${mode}_$$corner.rpt 2>/dev/null \
 				|| { echo "final-paths: no paths for $$mode at $$corner"; status=1; }; \
