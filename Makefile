@@ -70,10 +70,11 @@ own-checks: $(LAYOUT_DIR)/final.gds
 # The whole run, every mode and corner and the decks, on the merged GDS,
 # after the project's own checks. Both must pass.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
+SIGNOFF_ARGS ?=
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); result=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); result=$$?; \
 	echo "own checks exit $$own, sign-off exit $$result"; \
 	test $$own -eq 0 -a $$result -eq 0
 
