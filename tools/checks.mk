@@ -59,5 +59,5 @@ endef
 # Netlists run from X with the kit's cell models and no specify blocks.
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
-# $(call netlist_sim_cmd,ARGUMENTS,TOP)
-netlist_sim_cmd = poppy sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED) $(1) --top $(2)
+# $(call netlist_sim_cmd,ARGUMENTS,TOP[,SEED])
+netlist_sim_cmd = poppy sim -nospecify --threads $(SIM_THREADS) --seed $(or $(3),$(SIM_SEED)) $(1) --top $(2)
