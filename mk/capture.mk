@@ -16,22 +16,24 @@ capture_probes = $(call capture_dump_cmd,$(CAPTURE_DB),$(1)/capture_probes.svh,$
 # SCAN CAPTURE
 # The specification's capture pulse is aligned on all four scan clocks. The
 # staggered run gives each group the pulse at its shift phase, as a tester
-# that keeps the shift waveforms would.
+# that keeps the shift waveforms would. Every seed runs both, and draws its
+# own patterns and port values.
 CAPTURE_MODES = aligned staggered
+CAPTURE_SEEDS ?= 1 2 3 4
 capture_plusargs.aligned = +patterns=$(CAPTURE_PATTERNS)
 capture_plusargs.staggered = +patterns=$(CAPTURE_PATTERNS) +stagger_capture
 
-# $(call capture_run,MODE)
-capture_run = log=$(CAPTURE_DIR)/$(1).log; status_file=$(CAPTURE_DIR)/$(1).status; \
-	$(call scan_capture_cmd,$(CAPTURE_NETLIST),$$status_file,$(CAPTURE_DIR),$(capture_plusargs.$(1))) > $$log 2>&1; status=$$?; \
+# $(call capture_run,MODE,SEED)
+capture_run = log=$(CAPTURE_DIR)/$(1).seed$(2).log; status_file=$(CAPTURE_DIR)/$(1).seed$(2).status; \
+	$(call scan_capture_cmd,$(CAPTURE_NETLIST),$$status_file,$(CAPTURE_DIR),$(capture_plusargs.$(1)),$(2)) > $$log 2>&1; status=$$?; \
 	grep -E '$(sim_message_pattern)' $$log | head -n 20; \
-	grep -E '^FIGURE|^scan capture:' $$log; \
+	echo "seed $(2): $$(grep -E '^scan capture:' $$log)"; \
 	if [ $$status -ne 0 ]; then \
-		echo "scan-capture $(1): exit $$status, log in $$log"; failed=$$((failed + 1)); \
+		echo "scan-capture $(1) seed $(2): exit $$status, log in $$log"; failed=$$((failed + 1)); \
 	elif ! $(call sim_ended_on,$$status_file,finish); then \
-		echo "scan-capture $(1): the bench did not end the run"; failed=$$((failed + 1)); \
+		echo "scan-capture $(1) seed $(2): the bench did not end the run"; failed=$$((failed + 1)); \
 	elif ! grep -q '^scan capture: .* match, $(1) capture$$' $$log; then \
-		echo "scan-capture $(1): no verdict"; failed=$$((failed + 1)); \
+		echo "scan-capture $(1) seed $(2): no verdict"; failed=$$((failed + 1)); \
 	fi;
 
 scan-capture: $(CAPTURE_NETLIST) $(CAPTURE_DB)
@@ -39,8 +41,11 @@ scan-capture: $(CAPTURE_NETLIST) $(CAPTURE_DB)
 	@mkdir -p $(CAPTURE_DIR)
 	@start=$$(date +%s); failed=0; \
 	$(call capture_probes,$(CAPTURE_DIR)); \
-	$(foreach mode,$(CAPTURE_MODES),$(call capture_run,$(mode))) \
-	echo "scan-capture $$(( $$(date +%s) - start )) s, $$failed of $(words $(CAPTURE_MODES)) runs failed"; \
+	$(foreach seed,$(CAPTURE_SEEDS),$(foreach mode,$(CAPTURE_MODES),$(call capture_run,$(mode),$(seed)))) \
+	runs=$$(( $(words $(CAPTURE_MODES)) * $(words $(CAPTURE_SEEDS)) )); \
+	signatures=$$(cat $(CAPTURE_DIR)/aligned.seed*.log | grep '^FIGURE capture_load_signature' | sort -u | wc -l); \
+	echo "scan-capture $$(( $$(date +%s) - start )) s, $$failed of $$runs runs failed, $$signatures distinct load signatures in $(words $(CAPTURE_SEEDS)) seeds"; \
+	if [ $$signatures -ne $(words $(CAPTURE_SEEDS)) ]; then echo "scan-capture: the seeds did not draw distinct patterns"; failed=$$((failed + 1)); fi; \
 	test $$failed -eq 0
 
 # BAD CASES

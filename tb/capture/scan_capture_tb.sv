@@ -114,10 +114,13 @@ module scan_capture_tb;
         end
     endtask
 
+    logic [31:0] load_signature = '0;      // of every bit loaded, to tell seeds apart
+
     task automatic draw_pattern();
         for (int n = 0; n < CHAINS; n++) begin
             for (int j = 0; j < edges; j++) begin
                 load[n][j] = 1'($urandom_range(1));
+                load_signature = {load_signature[30:0], load_signature[31] ^ load[n][j]};
             end
         end
         in_valid = 1'($urandom);
@@ -356,6 +359,7 @@ module scan_capture_tb;
         end
 
         $display("FIGURE capture_patterns %0d", patterns);
+        $display("FIGURE capture_load_signature %08h", load_signature);
         $display("FIGURE capture_fold_checks %0d", fold_checks);
         $display("FIGURE capture_fold_mismatches %0d", fold_mismatches);
         $display("FIGURE capture_fold_flops_seen_both %0d", toggled);
