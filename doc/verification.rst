@@ -578,7 +578,10 @@ Checks on the laid-out design
 -----------------------------
 
 Beside sign-off, ``make own-checks`` runs these on the final layout. The
-figures are from the layout of commit 709bd92 (run *route-3*).
+figures are from the layout of commit 709bd92 (run *route-3*). Those of
+``equiv-final-capture``, ``reset-sim`` and ``scan-capture`` and their
+bad cases are from runs on a copy of that layout's final netlist and
+database, with the check scripts of commit 1ad6fac.
 
 .. list-table::
    :header-rows: 1
@@ -599,33 +602,55 @@ figures are from the layout of commit 709bd92 (run *route-3*).
      - equivalent (exit 0)
      - a netlist with one gate changed ends undecided, which fails (CI
        checks record)
+   * - ``equiv-final-capture``
+     - final netlist against the RTL in capture mode (``test_mode`` = 1,
+       ``scan_en`` = 0); see below for the wrappers
+     - equivalent (exit 0) in 7 s, on 3,431 compare points of the
+       reference, 71 of them outputs and 3,096 SRAM pins
+     - ``equiv-final-capture-case``: the select of
+       ``clock_mux_core_group2`` tied low (first difference at
+       ``fft_bank0`` pin ``A_BIST_CLK``), and the select of the cfg reset
+       bypass tied low (first difference at ``s_axi_bresp[0]``); both
+       not equivalent (exit 1), 34 s for the two; ``equiv-final`` passes
+       on the first copy
    * - ``reset-sim``
      - four-state simulation of the final netlist from all registers
-       unknown: each reset held for its minimum length, then 400 idle
-       cycles, a read of every register and 16 beats with random sink
-       readies; the readies must be low in reset and all twelve control
-       outputs known on every cycle after it, data outputs whenever
-       their valid is high
-     - 12 control outputs known on 838 core cycles, readies low on 21
-       samples
+       unknown, in three runs (see below): both resets together, the
+       core reset alone and the cfg reset alone, each at its minimum
+       length; in every run the readies must be low while the domain is
+       in reset and on the first edge after it, and all twelve control
+       outputs known on every cycle after the first release, data
+       outputs whenever their valid is high
+     - all three pass in 11 s: *both* 12 control outputs known on 828
+       core cycles, readies low on 35 samples; *core* 30 checks of the
+       reset, 136 beats out in order and 17 lost in the resets, 10,707
+       cycles; *cfg* 35 checks, 129 beats in order, 6 of them taken in
+       the reset, 10,663 cycles
      - ``reset-sim-cases``: the reset pin of ``u_mbist.done_q``,
        ``u_output_stage.in_flight[0]`` or ``u_output_stage.ready_q`` tied
-       high; each fails with the output behind it
+       high, each fails *both* with the output behind it; and three
+       copies with one register on the other domain's reset net, which
+       *both* passes: ``u_regs.step_q[0]`` on the core reset fails *core*
+       and *cfg*, bit 0 of ``TAP(1, 2)`` on the cfg reset fails *cfg*,
+       ``u_output_stage.head_valid`` on the cfg reset fails *core* (a beat
+       leaves after the reset); 43 s for all
    * - ``scan-flush-final``
      - random data through all eight chains of the final netlist at
        40 MHz with the 6.25 ns stagger
      - 8 chains shift 1,570 cycles without loss
      - ``scan-flush-cases``: two chain heads crossed
    * - ``scan-capture``
-     - 16 random patterns shifted into all eight chains of the final
-       netlist at 40 MHz, captured once with the specification's aligned
-       pulse and once with staggered pulses, with the idle periods around
-       the capture; every flop must capture its D pin, no captured bit
-       may be unknown, and all 160 SRAM observation flops must hold the
-       fold of their macro's write enable, address, data and ungated
-       enable
-     - 2,560 fold checks and 96,336 chain bits match in both runs, 0
-       unknown
+     - for each of the seeds 1 to 4, 16 random patterns shifted into all
+       eight chains of the final netlist at 40 MHz, captured once with
+       the specification's aligned pulse and once with staggered pulses,
+       with the idle periods around the capture; every flop must capture
+       its D pin, no captured bit may be unknown, and all 160 SRAM
+       observation flops must hold the fold of their macro's write
+       enable, address, data and ungated enable; the target fails if any
+       run fails or two seeds load the same patterns
+     - all eight runs pass in 628 s, each with 2,560 fold checks and
+       96,336 chain bits matching and 0 unknown; four distinct load
+       signatures
      - ``scan-capture-case``: one observation flop's D tied, and one fold
        XOR input cut; each fails on exactly that flop
    * - ``ir-shift``
@@ -639,6 +664,75 @@ figures are from the layout of commit 709bd92 (run *route-3*).
      - all twelve views present and consistent
      - faulty copies made by hand (a pin removed, the slow model named
        fast, a truncated model); not committed
+
+Capture-mode equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL has no clock muxes. The scan stage moves every clock sink (flop,
+clock gate and SRAM) below a mux of its group, which selects the group's
+scan clock in test mode. The reference for capture mode is therefore the RTL
+in a wrapper (``tb/capture/equiv_reference.v``) that drives both
+``clk_core`` and ``clk_cfg`` from one capture clock, which is the
+specification's aligned pulse. The netlist's wrapper
+(``tb/capture/equiv_netlist.v``) drives all four scan clocks from that
+clock and keeps ``clk_core`` and ``clk_cfg`` as clocks of their own, so
+a sink left on a functional clock shows as a difference. The reset
+bypass and the observation clock gates are in the RTL's wrappers and
+compared as they stand. The scan outputs are left out on both sides, as
+in functional mode.
+
+Resets alone
+~~~~~~~~~~~~
+
+The bench keeps a model of each domain's two-stage synchronizer, so it
+knows the edges on which each domain enters and leaves reset. Each alone
+run starts with both resets from time 0, runs BIST to its end, commits
+``TAP(1, 2)`` and ``TAP(3, 0)``, writes every configuration register away
+from its reset value and enables the analyzer. A source then offers beats
+on three cycles in four, with random tags, and every beat must leave once
+and in order, except those inside the block when a core reset takes
+hold. Each reset is held for exactly 4 rising edges of its own clock.
+
+The core reset is given twice:
+
+* A tap read and a tap write, raised with the reset, are accepted at a
+  cfg edge inside it. Both answer SLVERR and the read gives 0.
+* The beats inside the block are lost, and no beat leaves that was not
+  taken after the reset.
+* ``mbist_done`` and ``mbist_fail`` are low after it, every
+  configuration register keeps its value, both taps read 0, and a commit
+  after the reset leaves ``TAP(3, 0)`` at 0, so the shadow taps were
+  cleared and the write in the reset had no effect.
+* With a beat, a tap read and a tap write offered on the release of the
+  second reset, ``in_ready`` is high in the cycle after the first edge
+  after the domain leaves reset, and the read and write are accepted at
+  the first cfg edge after it. Both answer OKAY, the read gives 0, and
+  the write acts at the next commit.
+
+The cfg reset is given once:
+
+* A read and a write response held waiting when it starts are dropped in
+  the reset.
+* Beats are taken during the reset, and all of them leave in order.
+* With a read and a write offered on the release, ``s_axi_arready``,
+  ``s_axi_awready`` and ``s_axi_wready`` are high in the cycle after the
+  first cfg edge after the domain leaves reset. Both answer OKAY, and the
+  read gives ``STEP``'s reset value.
+* Every configuration register reads its reset value, ``STATUS`` shows
+  no capture and the analyzer idle where it showed a capture before the
+  reset, ``mbist_done`` stays high, both taps keep their values, and a
+  tap write and commit after the reset act.
+
+Three more copies, made by hand and not committed, failed too:
+``u_mbist.done_q`` on the cfg reset fails *core* and *cfg*,
+``u_regs.read_ready`` on the core reset fails *core* and *cfg* and
+passes *both*, and ``u_output_stage.ready_q`` on the cfg reset fails all
+three runs.
+
+The window in which the readies must be low now runs from the domain's
+entry into reset to its first edge after the release, where it ended at
+the release of the port before. This is why *both* counts 35 samples
+where it counted 21.
 
 What was not run, and weaknesses
 --------------------------------
@@ -666,21 +760,36 @@ What was not run, and weaknesses
   test mode and the observation flops are inside the block, so the bench
   does not see them. The scan chains are checked on the laid-out netlist
   only.
-* The reset simulation covers both resets together from time 0. A reset
-  of one domain alone, a reset during traffic and random start states
-  are covered by the bench, not by the netlist simulation. Netlist
-  simulations run without delays, so races between branches of the
-  clock tree cannot show there; sign-off's hold checks cover them.
+* The reset simulation starts from unknown registers only, not from
+  random start states, and gives each reset alone at one point of the
+  traffic, not in each cycle of a transfer between the clocks. Both are
+  covered by the bench on the RTL, not on the netlist. Before the core
+  reset the DC estimates, histories, counters, image-rejection estimates
+  and analyzer state are not driven far from their reset values, so
+  their clearing is not seen, and the rule that the core ignores
+  commands from the configuration domain while it is in reset is not
+  checked. A register on the wrong domain's reset can pass a run where
+  another path also clears it: bit 0 of ``TAP(1, 2)`` on the cfg reset
+  passes *core*, because the active taps also load zero in a core reset.
+  Netlist simulations run without delays, so races between branches of
+  the clock tree cannot show there; sign-off's hold checks cover them.
 * The scan capture check loads random read data into the SRAM models
   before each capture, because no memory is read in test mode and the
   models start unknown, so unknown read data is not tested. Its fold
   reference reads the netlist's own macro pins, which is independent of
-  the fold logic but not of the logic ahead of the macros. One seed was
-  run, and the patterns are random, not ATPG patterns.
+  the fold logic but not of the logic ahead of the macros. Four seeds
+  are run, with 16 random patterns each, not ATPG patterns.
 * The shift-mode drop uses average currents at 2p(1-p) toggles per cycle
   for gates, ignores the correlation between neighbouring flops of a
   chain, and is static, so the stagger plays no part.
-* Equivalence of the final netlist is proved in functional mode only.
+* Equivalence of the final netlist is proved in functional and capture
+  mode, not in shift mode, which the scan flush covers. In capture mode
+  ``scan_en`` is held low and the scan outputs are left out, so the
+  observation flops, which feed only the chains, are not compared at all
+  and rest on the scan capture check. The capture wrappers state the
+  capture clocking themselves, one pulse on every sink, and the staggered
+  capture is not compared. The synthesis stages are not read as hints in
+  capture mode, because the wrappers' ports differ from the block's.
   Sign-off's own comparison rests on random cycles for 620 of its 20,750
   compare points.
 * Verilator is two-state, so the checks for unknown values act only in
