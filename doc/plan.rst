@@ -347,13 +347,19 @@ showed to be needed.
   round, until the latest SRAM leads the mean register arrival by at
   least 0.91 ns, and each SRAM branch is padded by the buffer size that
   brings it nearest the window's centre. Routing moves the leads by up
-  to 0.06 ns, so an ECO on the routed database mends a lead that leaves
-  the window.
-* ``clk_cfg`` is padded after its mux to the core tree's mean, and the
-  cfg mux takes its scan clock from the same trunk net as its group's
-  core mux. The tree builder had delayed the scan trunk into the cfg mux
-  to make up for the short cfg tree, which after the padding left the
-  cfg registers 1.06 ns late in shift mode.
+  to 0.1 ns against the placement estimates, and by up to 0.05 ns
+  against global routes, so an ECO on the routed database mends a lead
+  that leaves the window.
+* The cfg tree below its mux is about 0.7 ns shorter than a core group's.
+  Each clock is padded ahead of the cfg mux, where no other clock passes:
+  ``clk_cfg`` on the mux's functional input to the core tree's mean, and
+  the group's scan clock on its test input, in a shift-mode stage of its
+  own, to the mean of the rest of its group. Each round tries every
+  buffer size and keeps the one that comes nearest, so the last step is
+  a fraction of a buffer. The cfg mux takes its scan clock from the same
+  trunk net as its group's core mux. With the ``clk_cfg`` padding after
+  the mux, as first built, the cfg registers came 0.6 ns late in the
+  test modes and ``scan_clk3`` spread over 0.67 ns.
 
 The design is one flat level, so the timing of sign-off, the flow and
 these reports is already flat: there is no block model or budget between
