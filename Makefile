@@ -68,15 +68,17 @@ own-checks: $(LAYOUT_DIR)/final.gds
 
 # SIGN-OFF
 # The whole run, every mode and corner and the decks, on the merged GDS,
-# after the project's own checks. Both must pass.
+# after the project's own checks, and the path reports on its parasitics.
+# All must pass.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
 SIGNOFF_ARGS ?=
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); result=$$?; \
-	echo "own checks exit $$own, sign-off exit $$result"; \
-	test $$own -eq 0 -a $$result -eq 0
+	$(MAKE) --no-print-directory final-paths; paths=$$?; \
+	echo "own checks exit $$own, sign-off exit $$result, final paths exit $$paths"; \
+	test $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases
