@@ -21,7 +21,8 @@ files.
      - top module: clocks, resets, stream source and sink, AXI4-Lite
        master, edge monitors, reference, analyzer polling and the runs
    * - ``tb/eelpout_iqc_tb_pkg.sv``
-     - register addresses, DC removal and corrector arithmetic, hex reader
+     - register addresses, DC removal and corrector arithmetic, hex
+       reader, BIST run length and the memory of each ``MBIST_STATUS`` bit
    * - ``tb/eelpout_iqc_tb.f``
      - file list: kit cell models with their primitives, kit SRAM models
        (``FUNCTIONAL``), RTL, bench
@@ -251,20 +252,24 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
        40 cycles before the end of the second snapshot's last statistics
        pass, placed from the first snapshot's ``SNAP_CYCLES``
      - ``STATUS`` shows the analyzer busy and no BIST while the pass runs;
-       BIST passes; the snapshot counts as complete; taps kept; the
-       analyzer starts again
-     - R4
+       BIST passes; ``mbist_done`` rises 10,247 cycles after the end of
+       the pass, which the bench places ``SNAP_CYCLES`` after a capture
+       end found to within one ``STATUS`` read; the snapshot counts as
+       complete; taps kept; the analyzer starts again
+     - R4; specification, Memory BIST
    * - ``bist``
      - BIST with ``in_valid`` low from reset; a second request during a
        run; ``MBIST_CTRL.INJECT`` followed by other register writes; a
        core reset; a request with the stream stopped during a capture
-     - done and fail low during a run and held after it; at least 10,240
-       cycles (March C- on both ports of 512 words); the second request
-       changes neither the length nor the result; failure seen on
-       ``mbist_fail``, ``STATUS[4]`` and ``MBIST_STATUS`` bit 0 alone;
-       a core reset clears them; the abandoned capture is discarded, so
-       the next one takes 1,024 new beats
-     - R4, S3; interface, Requests that meet
+     - done and fail low from the start edge and held after the run;
+       ``mbist_done`` rises exactly 10,247 cycles after the start edge,
+       and 10,249 after a request during a capture; the second request
+       changes neither the length nor the result; after every run all ten
+       ``MBIST_STATUS`` bits, ``mbist_fail`` and ``STATUS[4:2]`` are
+       compared, so the injected failure must show on bit 0 alone; a core
+       reset clears them; the abandoned capture is discarded, so the next
+       one takes 1,024 new beats
+     - R4, S3; specification, Memory BIST; interface, Requests that meet
    * - ``axi``
      - every register; unmapped addresses (including taps k of T or
        more); address bits 1:0; byte strobes; every configuration
@@ -273,7 +278,8 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
        analyzer on a random stream with ``AVG_LEN``, ``STEP``,
        ``FREEZE``, ``CHAIN_EN`` and ``DC_SHIFT`` changed during
        snapshots, ``CTRL.ENABLE`` cleared during a capture and halfway
-       through a tap update; last a bypassed DC input alone, then one
+       through a tap update, every chain switched off during a capture of
+       an unfrozen period; last a bypassed DC input alone, then one
        mismatched tone on chains 0 and 1 from equal taps, chain 0 with a
        large DC offset added
      - reset values and access types; DECERR reading 0; SLVERR for
@@ -282,8 +288,11 @@ Each run is one ``+test=NAME`` entry. Sign-off adds ``+period_ns=8.333``.
        read returns the old value; ``CTRL.COMMIT`` while not frozen has
        no effect; ``AVG_LEN`` and a chain switched on act at the next
        period; ``FREEZE`` acts on the current one; a masked chain leaves
-       at once, ends the capture waiting for it and keeps its IRR;
-       clearing ``ENABLE`` stops a capture within 200 cycles and an
+       at once, ends the capture waiting for it and keeps its IRR; with
+       every chain switched off ``STATUS[11:8]`` and ``STATUS[0]`` read 0
+       at once, and 6,000 cycles later every IRR and active tap is
+       unchanged and no beat has used other taps; clearing ``ENABLE``
+       stops a capture within 200 cycles and an
        update within the rest of its pass, ends ``COUNT`` and commits
        nothing; a DC input moves no tap and reads IRR 0, and DC added to
        the tone leaves chain 0's taps within 4 LSB of chain 1's, because
@@ -435,10 +444,6 @@ The figures below are from these Verilator runs.
      - 4,800
      - ``workload``
      - at most 9,600 (Snapshot sequence)
-   * - BIST run length
-     - 10,248 cycles
-     - ``bist``
-     - at least 10,240 (Memory BIST, one March step a cycle)
 
 The loop runs stayed within every bound: ``workload`` for its 8 periods
 (8 commits followed), ``stepmax`` for its 10, and ``fullscale`` after its
@@ -459,8 +464,59 @@ caught 28 of 30 times, and 19 of 20 times in control logic, where
 ``resets`` caught the FFT read flag left without reset. Coverage was
 not run then.
 
+Memory BIST length and the chain mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of commit ``e56759f`` times every BIST run from the edge that
+samples ``mbist_start`` high to the edge on which ``mbist_done`` rises.
+Sign-off's lock, design, bench, coverage and mutant checks passed on
+commit ``47c9a1d`` (run *mutants-47c9a1d*, run record on the mutants),
+with ``-j 4``. The bench then took 5.2 s of simulation, against 4.5 s
+before. We also ran all ten runs in the four-state simulator from its X
+start, and ``bist``, ``bist_mid`` and ``axi`` from random start states
+1 and 2. All passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - specification
+   * - BIST, analyzer idle
+     - 10,247 cycles from the start edge
+     - ``bist``
+     - 10,247 (Memory BIST, Run length)
+   * - BIST, request during a capture
+     - 10,249 cycles
+     - ``bist``
+     - 10,249
+   * - BIST, request 40 cycles before the end of a statistics pass
+     - 10,275 cycles; ``mbist_done`` on edge 22,477, inside the bench's
+       window of 22,472 to 22,487
+     - ``bist_mid``
+     - 10,247 after the end of the pass
+
+The ten sign-off faults in ``tests/faults/`` each force one read-data bit
+of one macro in a copy of the bench, on port A at 1 or on port B at 0 by
+turns. Sign-off's faults check ran ``make bench-run BENCH_RUN=bist`` on
+a clean copy, which passed, and on each faulty copy (run
+*faults-47c9a1d*, 79 s). Each faulty run ended on its first BIST with
+``mbist_fail`` 1, ``STATUS[4:2]`` 110 and ``MBIST_STATUS`` holding that
+memory's bit alone, for example ``MBIST_STATUS 010 (fft_bank0)``. All ten
+were caught.
+
 Findings
 --------
+
+The specification gave step 4 of a BIST run as one waiting cycle after
+``BIST_EN`` falls, and did not give the hand-over of the memories at
+all. Derived from that text the run would take 10,244 cycles from the
+hand-over. The RTL takes 10,245, because its collars compare the last
+read two edges after the macro takes it, and it hands over on the second
+edge after the start with the analyzer idle and on the fourth during a
+capture. The RTL is frozen, so the specification now states these
+timings (Memory BIST, Run length), and the bench checks them exactly.
 
 The RTL passes every run. After the last fixes it also passes ``axi``,
 ``workload``, ``fullscale`` and ``resets`` from random start states
@@ -561,6 +617,45 @@ not committed.
    * - ``+watchdog=3000``
      - ``workload``
      - watchdog: run workload passed 3000 core cycles
+
+The checks added with the exact BIST length and the chain mask were seen
+to fail on these copies of the frozen RTL, or of the bench, of commit
+``47c9a1d``, run with ``make bench-run``. The copies are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault or bad input
+     - run
+     - first line
+   * - ``mbist``: no drain cycle before the result
+     - ``bist``
+     - BIST with the analyzer idle: mbist_done rose 10246 cycles after the
+       start edge, expected 10247
+   * - ``analyzer_ctrl``: memories handed over one cycle after an
+       abandoned capture
+     - ``bist``
+     - BIST after a request during a capture: mbist_done rose 10248
+       cycles after the start edge, expected 10249
+   * - ``capture`` and ``analyzer_ctrl``: a capture with no chains left
+       keeps waiting
+     - ``axi``
+     - every chain switched off during a capture: read of 018 gave
+       00000003 OKAY, expected 00000000 (mask 00000f01) OKAY
+   * - ``analyzer_ctrl``: every chain leaving ends the period with an
+       update of the chains it had
+     - ``axi``
+     - chain 0 beat accepted at core edge 60525 (in 0fde6b) left at edge
+       60533 with 08d27f, expected 08e27e (taps of commit 4)
+   * - bench: the hand-over after a pass expected 16 cycles late
+     - ``bist_mid``
+     - mbist_done rose on edge 22477, expected 10263 cycles after the
+       statistics pass, between 22488 and 22503
+   * - a stuck read-data bit in each of the ten SRAMs (sign-off faults)
+     - ``bist``
+     - BIST on fault-free memories: mbist_done 1, mbist_fail 1,
+       STATUS[4:2] 110, MBIST_STATUS 010 (fft_bank0); expected 1, 0, 010,
+       000 (none), with the memory's own bit in each case
 
 Four sign-off mutants that had survived were caught after the bench
 changed. The register isolation check failed on the mutant that clears
@@ -801,29 +896,68 @@ What was not run, and weaknesses
 * No case has power on both sides of a pair, so the loop is not checked
   where the model's note finds the step gain largest.
 * The IRR bounds are lower bounds only, so an estimate that comes out
-  too high passes. Three mutants of sign-off's draw survive. We put each
-  into a copy of the RTL and ran the bench on it (below), and found no
-  port at which two of them show, so we wrote no check for those:
+  too high passes.
+* Three mutants of sign-off's draw survive, the same three before and
+  after the BIST and chain-mask checks (runs *mutants-7affe52* and
+  *mutants-47c9a1d*):
 
   * A stuck term in the leading-one search of the log code, which drops a
-    leading one at bit 33 alone. Every value that the code is taken of
-    stays below 2^32. A snapshot's power over all bins is at most 2^23
-    after the statistics' rounding, because samples have 12 bits, and a
-    period has at most 256 snapshots. Ptot, A, B and the scaled Q are no
-    larger.
+    leading one at bit 33 alone, so it shows only for a value from 2^33
+    to 2^34 - 1. No value that the code is taken of reaches 2^33. Each
+    butterfly stage maps (a, b) to (a + Wb) / 2 and (a - Wb) / 2, which
+    halves the energy of the 512 word parts up to the twiddle's
+    magnitude (at most 1 + 3.7 x 10^-5), and its rounding adds at most
+    half an LSB to each part. A capture of 256 full-scale samples, shifted
+    left by 3, holds at most 2^37 of energy, so after 8 stages the FFT
+    holds at most 5.39 x 10^8 (2^29.004). The powers of bins 1 to 127
+    and 129 to 255 add up to no more, and their rounded values v to at
+    most 5.39 x 10^8 / 64 + 254 / 2 = 8.42 x 10^6 a snapshot. A period
+    has at most 256 snapshots, so Ptot, and A of any subband, stay below
+    2.16 x 10^9 (2^31.01). B takes at most 1.5 times the larger
+    correlation part, and the magnitude of U L is at most half of
+    the sum of the two bin powers, so B
+    stays below 1.62 x 10^9. Q is a 32-bit register. The margin to 2^33
+    is a factor of four, so no test can show this mutant.
   * The address-range flag of the ``fft_bank0`` BIST collar stuck at 0.
     BIST then skips ``fft_bank0``, which shows only when that memory is
-    faulty, and ``MBIST_CTRL.INJECT`` reaches ``cap_buf0`` alone.
+    faulty: its old contents are always written by the first FFT stage
+    before they are read. The sign-off fault on ``fft_bank0`` shows that
+    a stuck bit there fails the BIST run on that memory's bit, but the
+    mutant check runs the bench on fault-free models, and sign-off's
+    bench may neither reach inside the design nor override its
+    parameters, so the bench cannot plant that fault itself. The only
+    port-level way to make every BIST read fail is ``test_mode`` high
+    during a run, which the specification gives no outcome for and which
+    stops the core clocks in the laid-out netlist, where the group clock
+    muxes select the scan clocks.
   * The capture-done flag seen as set in the capture's end condition.
-    It only restarts the snapshot cycle counter during a capture.
-    ``SNAP_CYCLES`` takes the counter at the end of a snapshot, and every
-    snapshot's FFT follows a capture that ran to its end and restarted
-    the counter as the RTL does, so ``SNAP_CYCLES`` is the same. Switching
-    every chain off during a capture takes the other branch, so it cannot
-    show this mutant. That case is not checked yet.
+    It restarts the snapshot cycle counter in every cycle of a capture
+    that is not being abandoned. The counter is read only at the end of a
+    snapshot, and every snapshot's FFT follows the edge that ends its
+    capture, where the RTL restarts the counter too, so the mutant
+    changes no output. Every chain switched off during a capture, now in
+    ``axi``, takes the abandoning branch and cannot show it either. A
+    model check of ``analyzer_ctrl`` against a copy with the mutant
+    (SymbiYosys, ABC's PDR engine, every input free and a reset in the
+    first cycle) proved all outputs equal in 11 s. A copy that also
+    restarted the counter during statistics passes failed it at step 8.
+    The miter is not kept in the repository.
 
-  On the copies with the log-code and capture-done mutants every run
-  passed.
+* The ``bist_mid`` check of the BIST length has a window of 15 cycles,
+  because the end of the capture, and so the end of the statistics pass,
+  is found only between two ``STATUS`` reads. A hand-over after a pass
+  that is late or early by less than that passes there. The length
+  itself is checked to the cycle in ``bist``.
+* The specification gives no outcome for a capture whose chains have all
+  been switched off beyond the chains leaving at once: whether it counts
+  as a snapshot in ``COUNT``, whether the period ends and commits,
+  whether ``STATUS[1]`` stays high, and when the analyzer starts again
+  without a write of ``ENABLE``. The bench checks none of these, and
+  clears and sets ``ENABLE`` to restart. A copy of the RTL that runs a
+  frozen update of the old chains when all of them leave passed
+  ``axi``, because that update recomputes the same IRR values from
+  unchanged accumulators, so the IRR comparison of this case was not
+  seen to fail.
 * The core reset in an FFT pass shows an FFT flag left without reset
   only while the next capture ends before the FFT stages left running
   after the reset. On the copy of the RTL of commit ``e9a9796`` with that
