@@ -31,9 +31,9 @@ Parameters
      - conjugate taps per chain (T below)
 
 The direct-path delay is D = floor((T - 1) / 2), which is 1 for T = 3 and
-T = 4. The first synthesis set the default: 48,576 logic cells at T = 3 (run *synth3*),
-the count nearest the planned 32,000 (see the run record on the block's
-size).
+T = 4. The first synthesis set the default to T = 3, the setting nearest
+the specification's estimate of 32,000 instances. The block has 48,476
+logic cells at T = 3 (the implementation plan, Size).
 
 Number formats
 --------------
@@ -293,7 +293,8 @@ C(m) = round(16384 cos(2 pi m / 256)) and Sn(m) = round(16384 sin(2 pi m
 and Sn(m) = -Wi(m), and C(m + 128) = -C(m), Sn(m + 128) = -Sn(m).
 
 A chain whose Ptot is below 2^16 keeps its taps. Otherwise Q is at least
-2^16, so the shift q - 15 is never negative, and |G(k)| is at most Q.
+2^16, so the shift q - 15 is never negative, and the magnitude of G(k)
+is at most Q.
 A signal of about -18 dBFS reaches Ptot = 2^16 in one snapshot, and each
 doubling of the averaging length lowers that level by 3 dB. The working
 taps are reset to zero, and a software tap write sets the working tap to
