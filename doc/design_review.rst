@@ -54,7 +54,9 @@ Plan review
      - BIST takes the memories only at a snapshot boundary (a capture is
        abandoned), with every enable low one cycle around each
        ``BIST_EN`` edge, keeps the taps and starts a new period after.
-     - bench ``bist_mid``
+     - bench ``bist_mid`` (done within the window that the ``STATUS``
+       reads allow) and ``bist`` (``mbist_done`` on its exact cycle, all
+       ten ``MBIST_STATUS`` bits)
    * - R5
      - In shift mode, functional paths between groups had 6.25 ns less
        0.75 ns and missed by 1.3 to 2.8 ns, because the scan flop's D
@@ -64,9 +66,11 @@ Plan review
        one scan period (a 25 ns maximum delay) in place of the stagger,
        with its reason; hold stays timed. A plain setup false path would
        leave them with no bound, which sign-off refuses.
-     - shift-mode timing in sign-off (run *signoff-3*, setup and hold
-       met at every corner); ``make scan-flush-final``, the chain flush of
-       the final netlist at 40 MHz with the stagger
+     - shift-mode timing in sign-off (run *signoff-6*, setup and hold
+       met at every corner), with the hold slack between every ordered
+       pair of groups from ``make final-paths`` (run record on sign-off);
+       ``make scan-flush-final``, the chain flush of the final netlist at
+       40 MHz with the stagger
    * - R6
      - A reset of one domain alone made false events, changed registers
        between the other domain's edges, or let AXI write core state in
@@ -76,16 +80,19 @@ Plan review
        sees the other's reset state, ignores its commands during it and
        realigns toggles on release; core-owned registers answer SLVERR
        while the core is in reset.
-     - bench ``resets``
+     - bench ``resets``; ``make reset-sim`` on the final netlist, each
+       reset alone at its minimum length with the other domain running,
+       and both together
    * - R7
      - SRAM ``DIN`` and ``BM`` need about 1.0 ns of hold at the slow
        corner; a branch 0.6 ns early left -0.2 ns on hundreds of pins.
      - serious
      - The SRAM clock branch is 0.9 to 1.0 ns early, with a slew limit at
        the SRAM clock pins.
-     - ``make clock-report`` on the routed layout (every SRAM lead in
-       0.90 to 1.00 ns, hold cells under 8% of cell area, run record on
-       the clock trees); hold at every corner in sign-off
+     - ``make clock-report`` on the routed layout (run *route-5*: every
+       SRAM lead in 0.919 to 0.979 ns after one ECO edit, hold cells 0.19%
+       of cell area, run record on the clock trees); hold at every corner
+       in sign-off (*signoff-6*)
    * - R8
      - ``rst_cfg_n`` was timed against ``clk_core``.
      - minor
@@ -98,7 +105,7 @@ Plan review
      - ``clk_core`` enters beside the scan clocks at the south centre;
        the group muxes sit at the regions' inner corners.
      - floorplan check (pin sides); capture-mode hold and port skew in
-       sign-off (run *signoff-3*)
+       sign-off (run *signoff-6*, port skew 0.108 ns at most)
    * - R10
      - A capture waited for ever on a silent chain.
      - minor
@@ -130,8 +137,8 @@ Plan review
      - minor
      - A trial tree at the placed stage and a strong Metal5 trunk.
      - trial tree run at the placed stage; insertion delay of every
-       clock on the routed layout (``make clock-report``, at most 2.46 ns
-       functional and 2.83 ns shift)
+       clock on the routed layout (``make clock-report``, run *route-5*:
+       at most 2.46 ns functional and 2.26 ns shift)
 
 Second review
 -------------
@@ -159,14 +166,15 @@ Second review
      - serious
      - A chain switched on joins at the next period; one switched off
        leaves at once and is left out of the update.
-     - bench ``axi`` (mask changes mid-period)
+     - bench ``axi`` (mask changes mid-period, every chain switched off
+       during a capture)
    * - S3
      - With no input traffic a capture never ended, so BIST never
        started.
      - serious
      - ``mbist_start`` abandons a capture in progress.
      - bench ``bist`` (``in_valid`` low from reset, stream stopped
-       mid-capture)
+       mid-capture, ``mbist_done`` on its exact cycle in both)
    * - S4
      - No gap was specified between the last staggered shift edge and
        the capture pulse, so group-3 paths had 6.25 ns.
@@ -175,7 +183,7 @@ Second review
        before and after the capture pulse.
      - specification (Test modes); capture-mode timing in sign-off; the
        scan capture simulation of the final netlist (``make
-       scan-capture``) applies the sequence
+       scan-capture``, seeds 1 to 4) applies the sequence
    * - S5
      - Logic between the last flop and the SRAM inputs (the accumulator
        adders) was seen by neither scan nor BIST.
@@ -183,8 +191,8 @@ Second review
      - The SRAM wrappers fold every functional macro input into eight
        observation flops per port, clocked only in test modes.
      - scan capture simulation of the final netlist (``make
-       scan-capture``), which compares every observation flop with the
-       fold of the SRAM inputs
+       scan-capture``, seeds 1 to 4, aligned and staggered), which
+       compares every observation flop with the fold of the SRAM inputs
    * - S6
      - One stalled output cycle blocked the input for about eight
        cycles, halving throughput at one stall in 16.

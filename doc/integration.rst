@@ -15,8 +15,9 @@ Clocks
   ports to each other as well as to the block's neighbours.
 * Each clock has an insertion delay of at most 3.0 ns at the slow corner
   from its port to the registers. On the signed-off layout the mean is
-  2.41 ns for ``clk_core``, 2.38 ns for ``clk_cfg`` and 1.94 to 2.22 ns
-  for the scan clocks (slow corner, run record on the clock trees); the
+  2.33 ns for ``clk_core``, 2.32 ns for ``clk_cfg`` and 1.94 to 2.15 ns
+  for the scan clocks (slow corner, run *route-5* in the run record on
+  the clock trees); the
   timing views carry each corner's figures.
 * ``scan_clk0`` to ``scan_clk3`` come from the chip's test controller,
   40 MHz, each 6.25 ns behind the previous one in shift mode, all aligned
