@@ -423,6 +423,12 @@ tool layer.
      - pass
      - pass
 
+The table is from the bench of ``40cdd9c``. The bench of ``12b6749``, with
+the exact BIST length, all ten ``MBIST_STATUS`` bits and the chain-off
+case, passed every run in sign-off's bench check of run *signoff-6* (18
+of 18 items) and in the four-state simulator from X. Its runs were not
+timed one by one, nor run from random starts in full.
+
 The figures below are from these Verilator runs.
 
 .. list-table::

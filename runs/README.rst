@@ -159,6 +159,63 @@ then at the fast corner, over all three modes).
      - 53.0%
      - Whole sign-off runs (SIGNOFF PASS)
 
+   * - *lead-trial*
+     - c4b4dbc with an SRAM lead stage on global routes
+     - routed, ECO, GDS
+     - +0.636 (global route)
+     - 0
+     - +0.057 (global route)
+     - 
+     - 0
+     - 903,415
+     - 
+     - Clock trees (did not land: six leads still left the window)
+   * - *pad-trial*
+     - working tree after c4b4dbc, cfg pads legalized at the end
+     - routed, ECO, GDS
+     - +0.756 (global route)
+     - 0
+     - +0.089 (global route)
+     - 
+     - 0
+     - 899,933
+     - 
+     - Clock trees (cfg minus core 0.101 ns, over its limit)
+   * - *route-5*
+     - e56d45c
+     - routed, ECO, GDS
+     - +0.532 (global route)
+     - 0
+     - +0.078 (global route)
+     - none (115 markers over the reduced capacity, detailed routing
+       clean)
+     - 0
+     - 899,953
+     - 53.0%
+     - Clock trees
+   * - *signoff-5*
+     - layout of e56d45c, clone of 3ff95bc
+     - whole sign-off of *route-5*
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *signoff-6*
+     - 69c90e1, layout of e56d45c
+     - ``make signoff`` on *route-5*
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.
 The worst setup path of *placed3b* runs inside the corrector, from a

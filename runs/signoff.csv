@@ -2,16 +2,16 @@ name,figure,value
 eelpout_iqc,bench_input_stall_cycles,0
 eelpout_iqc,bench_latency_cycles,8
 eelpout_iqc,bench_snapshot_cycles,4800
-eelpout_iqc,cell_area_um2,901947
+eelpout_iqc,cell_area_um2,899953
 eelpout_iqc,core_area_um2,3.92737e+06
 eelpout_iqc,die_area_um2,4.1675e+06
 eelpout_iqc,excepted_endpoints,17371
 eelpout_iqc,exceptions,14
-eelpout_iqc,hold_slack_ns,0.057619
+eelpout_iqc,hold_slack_ns,0.022443
 eelpout_iqc,max_delays_ns,49.999
 eelpout_iqc,period_ns,8.333
-eelpout_iqc,power_mw,50.0298
-eelpout_iqc,setup_slack_ns,0.43475
+eelpout_iqc,power_mw,49.9527
+eelpout_iqc,setup_slack_ns,0.40998
 eelpout_iqc,synth_cells,50023
 eelpout_iqc,timed_endpoints,45563
-eelpout_iqc,wire_length_um,3.60681e+06
+eelpout_iqc,wire_length_um,3.60908e+06

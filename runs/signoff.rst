@@ -210,3 +210,263 @@ found every main figure equal to ``runs/signoff.csv``.
 
 The clone has no locked limits beside it, so the lock check had nothing
 to compare; in the working checkout it passes (*signoff-3*).
+
+*signoff-5*: cfg padding ahead of the mux, SIGNOFF PASS
+-------------------------------------------------------
+
+Layout of commit e56d45c (run *route-5*, ``make gds`` at 8 layout
+threads), signed off in a clone of commit 3ff95bc, which adds the ten
+planted SRAM faults and the exact BIST length to the bench. The clone had
+no locked limits beside it, so the lock check had nothing to compare.
+
+::
+
+    PASS  slack        57 of 57 items passed, 241 s
+    PASS  clocks       36 of 36 items passed, 365 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 100 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+*signoff-6*: ``make signoff`` on the closing layout
+---------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the working checkout at commit
+69c90e1, on the layout of *route-5* (no stage was redone): the twelve own
+checks on the final layout, the whole sign-off run with the locked
+limits beside it, and the path reports on its parasitics. Every figure
+equals that of *signoff-5*, and ``runs/signoff.csv`` now holds this run's
+figures.
+
+::
+
+    own checks: 12 passed, 0 failed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        57 of 57 items passed, 144 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 105 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eelpout_iqc: 30 passed; not applicable: frozen, rebuilt, levels, record
+    own checks exit 0, sign-off exit 0, final paths exit 0
+
+The own checks took 12 minutes and the sign-off run 13, on 15 cores. The
+goals check holds the die at 4,167,500 um2, inside the outline goal of
+4,160,000 to 4,170,000 um2. The faults check planted a stuck read-data
+bit in each SRAM in turn, and the BIST run failed on that memory's
+``MBIST_STATUS`` bit alone each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - *signoff-3*
+     - *signoff-6*
+   * - cell area, no fill (um2), utilization
+     - 901,947, 53.0%
+     - 899,953, 53.0%
+   * - worst setup slack (ns), func slow
+     - +0.435
+     - +0.410
+   * - worst hold slack (ns), func fast
+     - +0.058
+     - +0.022
+   * - worst hold slack (ns), shift and capture fast
+     - +0.071
+     - +0.073
+   * - shift and capture setup (ns), slow
+     - +4.921
+     - +5.243
+   * - port skew, worst (ns)
+     - 0.494 (``scan_clk3``)
+     - 0.108 (``scan_clk3``)
+   * - clock latency, latest mean (ns)
+     - 2.471
+     - 2.347 (``clk_core``)
+   * - power, workload (mW)
+     - 50.03
+     - 49.95
+   * - static drop (mV)
+     - 3.60 (0.30%)
+     - 3.46 (0.29%), limit 1.6%
+   * - wire length (m), vias
+     - 3.61, 456,440
+     - 3.61, 455,027
+   * - router and DRC markers
+     - 0, 0
+     - 0, 0
+
+Final paths
+-----------
+
+From ``make final-paths`` on the parasitics of *signoff-6*, and sign-off's
+own reports of the same run (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt`` in its output folder). Slacks in ns.
+
+Worst setup paths, func mode, slow corner:
+
+::
+
+    Startpoint: rst_core_n (input port clocked by clk_core)
+    Endpoint: u_rst_core.u_test_mux/A1 (internal path endpoint)
+    Path Group: path delay
+                              3.3000    5.7696 v input external delay
+         1   19.8675    0.0461    0.0245    5.7941 v rst_core_n (in)
+         1    8.3566    0.0413    0.1267    5.9207 v load_slew11119/X (sg13g2_buf_2)
+         ... 16 more buffers, 0.10 to 0.15 ns each ...
+                        0.0365    0.0003    7.9230 v u_rst_core.u_test_mux/A1 (sg13g2_mux2_1)
+                              8.3330    8.3330   max_delay
+                                        0.4100   slack (MET)
+
+    Startpoint: u_corrector.stage3_window[37]$_DFF_P_
+    Endpoint: u_corrector.g_product[1].cross_q[22]$_DFF_P_
+    Path Group: clk_core
+         5   16.5058    0.1114    0.4017    2.8614 v u_corrector.stage3_window[37]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                                            9.4778   data arrival time
+                                            0.5319   slack (MET)
+
+    Startpoint: u_tap_update.op_b0[1]$_DFF_P_
+    Endpoint: u_tap_update.product0[34]$_DFF_P_
+    Path Group: clk_core
+         5   21.7629    0.1623    0.4272    2.8737 ^ u_tap_update.op_b0[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                                            9.4952   data arrival time
+                                            0.5750   slack (MET)
+
+* ``rst_core_n`` to the reset bypass mux: the bound is one core period
+  from the port, and the input delay of 3.3 ns counts from the tree's
+  latency, so 2.56 ns are left for 1.2 mm of wire from the south pin at
+  x = 1,220 um to the mux at (1,085, 1,194) um, which repair filled with
+  17 small buffers (2.1 ns). Next: rebuild that net as two or three
+  ``buf_16`` repeaters about 400 um apart, as the SRAM clock branches
+  are, which should take about 0.6 ns.
+* The corrector's conjugate product and the tap update's product are
+  multiplier arrays between two registers, 6.6 ns of logic. Next: a
+  larger setup margin for repair on these two register groups, then a
+  placement region that keeps each array's cells together. A further
+  pipeline stage would be an RTL change.
+
+Worst hold path of each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - slack
+     - path
+   * - func, fast
+     - +0.022
+     - ``u_mbist.data_q`` to ``acc_im.u_macro/A_BIST_DIN[0]``
+   * - func, slow
+     - +0.216
+     - the same path
+   * - shift, fast
+     - +0.073
+     - ``acc_re.u_port_b.obs_q[2]`` to ``u_rst_core.meta_n/SCD`` (chain
+       neighbours)
+   * - shift, slow
+     - +0.307
+     - ``...g_shadow_tap[0].value[21]`` to ``...g_active[2].value[21]``
+       in the corrector's taps
+   * - capture, fast and slow
+     - +0.073, +0.307
+     - the same paths as in shift mode
+
+::
+
+    Startpoint: u_mbist.data_q$_DFFE_PN0P_
+    Endpoint: acc_im.u_macro (rising edge-triggered flip-flop clocked by clk_core)
+                        0.0165    0.0008    0.9339 ^ u_mbist.data_q$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+         2   11.5370    0.0364    0.0599    1.4311 ^ rebuffer12617/X (sg13g2_buf_1)
+                        0.0486    0.0007    1.4318 ^ acc_im.u_macro/A_BIST_DIN[0] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+                        0.0239    0.0005    1.0583 ^ acc_im.u_macro/A_BIST_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+                                  0.0500    1.1083   clock uncertainty
+                                  0.3638    1.4094   library hold time
+                                            0.0224   slack (MET)
+
+    Startpoint: acc_re.u_port_b.obs_q[2]$_DFF_P_
+    Endpoint: u_rst_core.meta_n$_DFF_P_
+         1   22.8866    0.0586    0.1595   13.5197 v acc_re.u_port_b.obs_q[2]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                        0.0586    0.0018   13.5215 v u_rst_core.meta_n$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+                        0.0208    0.0004   13.5507 ^ u_rst_core.meta_n$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0500   13.6007   clock uncertainty
+                                            0.0729   slack (MET)
+
+* The BIST clock pins of the SRAMs hang on the register tree, not on
+  the early SRAM branch, and the macro asks 0.36 ns of hold at the fast
+  corner on its BIST data pins. The flow's hold margin of 0.05 ns left
+  0.078 ns at global route and 0.022 ns after extraction. Next: a hold
+  margin of 0.1 ns on the macros' input pins alone, in the repair after
+  the tree and at global route.
+* The shift-mode path is a scan hop with no cell between the flops.
+  Next: the same 0.1 ns margin on the scan inputs in the shift scenes,
+  which costs one delay cell for each such hop.
+* The slow-corner hold paths have 0.2 ns or more, and nothing would be
+  tried for them.
+
+Hold between scan groups, shift mode, row launching and column
+capturing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fast corner
+     - ``scan_clk0``
+     - ``scan_clk1``
+     - ``scan_clk2``
+     - ``scan_clk3``
+   * - ``scan_clk0``
+     - 0.102
+     - 18.877
+     - 12.691
+     - 6.508
+   * - ``scan_clk1``
+     - 6.398
+     - 0.098
+     - 19.371
+     - 12.673
+   * - ``scan_clk2``
+     - 12.674
+     - 6.413
+     - 0.073
+     - 18.995
+   * - ``scan_clk3``
+     - 18.970
+     - 12.778
+     - 6.471
+     - 0.097
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - ``scan_clk0``
+     - ``scan_clk1``
+     - ``scan_clk2``
+     - ``scan_clk3``
+   * - ``scan_clk0``
+     - 0.321
+     - 19.143
+     - 13.142
+     - 7.038
+   * - ``scan_clk1``
+     - 6.677
+     - 0.307
+     - 20.626
+     - 12.988
+   * - ``scan_clk2``
+     - 13.019
+     - 6.685
+     - 0.346
+     - 19.514
+   * - ``scan_clk3``
+     - 19.350
+     - 13.347
+     - 6.908
+     - 0.311
+
+Between groups the nearest capture edge is a quarter period (6.25 ns) or
+more from the launch, so each slack there is the stagger less the clock
+skew between the groups, and no path between groups binds. Nothing would
+be tried there. Were the tester's stagger to shrink below a nanosecond,
+the groups' mean arrivals (1.94 to 2.16 ns) would be evened first. Inside a group the worst is the scan hop of
+``scan_clk2`` (0.073 ns at the fast corner), the same path as the worst
+shift hold above.
