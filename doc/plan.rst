@@ -20,8 +20,8 @@ above the estimate, so the RTL default is 3, the smallest accepted
 setting (run record on the block's size). As built at that setting, the
 block has 48,476 logic cells after synthesis, counted as sign-off's size
 check counts them (buffers, ties and macros aside), which is 52% over the
-estimate. The routed layout holds 59,954 standard cells, fillers aside,
-and the ten macros.
+estimate. The routed layout holds 59,791 standard cells, fillers aside,
+and the ten macros (run *route-5*).
 
 The synthesized cells by unit (run *unit-size-1*, ``make unit-size``):
 
@@ -111,9 +111,8 @@ save about 3,500 cells by estimate within the snapshot budget. That is
 area recovery, and it stays open.
 
 The layout adds the scan and clock cells and the repair. The figures
-below come from the final netlist of the routed layout of commit a9cace2,
-the layout of sign-off run *signoff-4* (run *unit-size-1*). The clock and
-hold counts will move when the clock trees are padded again.
+below come from the final netlist of the closing layout, commit e56d45c
+(run *route-5*, signed off in *signoff-6*), counted by ``make unit-size``.
 
 .. list-table::
    :header-rows: 1
@@ -130,35 +129,36 @@ hold counts will move when the clock trees are padded again.
    * - group and SRAM clock multiplexers
      - 15
      - 299
-   * - clock tree buffers and SRAM clock branches
-     - 2,261
-     - 41,385
+   * - clock tree buffers, SRAM clock branches and clock pads
+     - 2,262
+     - 41,263
    * - hold buffers and delay cells
-     - 453
-     - 4,598
+     - 224
+     - 2,090
    * - repair buffers and inverters
-     - 7,913
-     - 59,128
+     - 8,011
+     - 59,863
    * - port buffers
-     - 144
-     - 1,181
+     - 151
+     - 1,277
    * - scan output buffers
      - 6
      - 54
    * - gates remapped by repair
-     - 104
-     - 1,055
+     - 71
+     - 724
    * - tie cells, mostly at SRAM pins
      - 1,581 (10 after synthesis)
      - 11,474
    * - synthesized cells removed or replaced
-     - 1,528 buffers and 1,008 other cells
+     - 1,528 buffers and 944 other cells
      - 
 
 No lockup latch is needed, because no scan chain crosses a group. The
-50,023 standard cells of synthesis, less the 2,536 removed and plus the
-12,467 added cells and extra ties, give the 59,954 of the layout, with a
-cell area of 901,722 um2.
+50,023 standard cells of synthesis, less the 2,472 removed and plus the
+12,240 added cells and extra ties, give the 59,791 of the layout, with a
+cell area of 899,728 um2. The layout of commit a9cace2 (*signoff-4*),
+with the cfg padding after its mux, had 59,954 cells and 453 hold cells.
 
 Outline
 -------
@@ -432,7 +432,7 @@ the width.
 
 We expected 60 to 90 mW at full load, that is 50 to 75 mA, or 4 to 6 mA
 a tap. The workload measures 50.0 mW at the typical corner (run
-*signoff-3*), about 42 mA or 7 mA a tap, with a static drop of 3.6 mV. The drop limit of 2% at 1.25 times full-load power is 1.6% of 1.2 V
+*signoff-6*), about 42 mA or 7 mA a tap, with a static drop of 3.5 mV. The drop limit of 2% at 1.25 times full-load power is 1.6% of 1.2 V
 (19 mV) at the measured full-load power, which is what sign-off runs.
 The shift-mode drop, with every chain shifting random data at 40 MHz, is
 measured by our own script against 2%. The chip's own grid adds its drop

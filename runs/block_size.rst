@@ -159,9 +159,11 @@ Not done or not checked:
 * The grouping into modules after optimization across the borders is the
   synthesis tool's own. Only the master counts and the register names
   were compared with the flat netlist, not each gate.
-* The layout counts are from the a9cace2 layout. The clock trees are to
-  be padded again, so the clock, hold and repair counts will move, and a
-  new cell name from that work would stop the layout count until it is
-  classed.
+* The layout counts above are from the a9cace2 layout. On the closing
+  layout of commit e56d45c (run *route-5*), with the cfg pads ahead of
+  the cfg mux, the same script (run *unit-size-2*) classed every cell,
+  including the new pad names, and gave 59,791 standard cells: 2,262
+  clock tree cells, 224 hold cells and 8,011 repair buffers. The
+  implementation plan, Size, gives that breakdown.
 * Sharing the statistics multipliers, about 3,500 cells by estimate, is
   area recovery and stays open.
