@@ -683,6 +683,11 @@ figures are from the layout of commit 709bd92 (run *route-3*). Those of
 ``equiv-final-capture``, ``reset-sim`` and ``scan-capture`` and their
 bad cases are from runs on a copy of that layout's final netlist and
 database, with the check scripts of commit 1ad6fac.
+On the closing layout of commit e56d45c (run *route-5*), ``make
+signoff`` (run *signoff-6*) ran all twelve own checks, with the capture
+check at seeds 1 to 4, and every one passed, the bad cases failing as
+required. The figures of that run are in the run records on the clock
+trees and on sign-off.
 
 .. list-table::
    :header-rows: 1
