@@ -201,6 +201,11 @@ but on the new outline a TopMetal1 strap runs under each north tap and
 kept the grid whole, so both place stages passed. The case now also cuts
 the straps under the taps, and both stages stop on PSM-0069 again.
 
+Run *ci-4b2b850*: the same command on a fresh clone of commit 4b2b850,
+with the new shift-mode clock stage, the exact BIST checks and the ten
+SRAM faults in the configuration, ended with "ci: 10 passed, 0 failed" in
+5 minutes 5 seconds.
+
 Open
 ----
 
