@@ -2,7 +2,7 @@ POWER_DIR ?= build/power
 IR_DB ?= $(LAYOUT_DIR)/final.odb
 IR_CASE_DIR ?= $(POWER_DIR)/ir_cases
 
-.PHONY: ir-shift ir-shift-case
+.PHONY: ir-shift ir-shift-case ir-shift-map
 
 # SHIFT-MODE IR DROP
 # Exit 1 is a drop over the limit. Any other failure is a step that could
@@ -18,6 +18,17 @@ ir-shift: $(IR_DB)
 	echo "ir-shift $$(( $$(date +%s) - start )) s, exit $$status, log in $(POWER_DIR)/ir_shift.log"; \
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
 	grep -q '^verdict  *PASS ' $(POWER_DIR)/ir_shift.rpt || { echo "ir-shift: no PASS verdict"; exit 1; }
+
+# SHIFT-MODE DROP MAP
+# Drawn from the pin voltages of the last ir-shift run, whose report must
+# give the same worst drops. runs/ir_shift_map.png is a copy of its output.
+IR_MAP_VIEWS ?= $(LAYOUT_DIR)/views
+
+ir-shift-map:
+	@rm -f $(POWER_DIR)/ir_shift_map.png
+	python3 flow/ir_map.py --vdd $(POWER_DIR)/ir_shift_zero_delay_VDD.csv --vss $(POWER_DIR)/ir_shift_zero_delay_VSS.csv \
+		--report $(POWER_DIR)/ir_shift.rpt --lef $(IR_MAP_VIEWS)/$(DESIGN_TOP).lef --macro $(DESIGN_TOP) \
+		--pins $(IR_MAP_VIEWS)/$(DESIGN_TOP)_pins.csv --output $(POWER_DIR)/ir_shift_map.png
 
 # BAD CASES
 # Each case edits a copy of the database. With one VDD tap left the check
