@@ -1,73 +1,894 @@
 Eelpout-IQC integration notes
 =============================
 
-These notes are for the chip team that places ``eelpout_iqc`` in the
-transceiver. The block is one hardened macro with its own clock trees,
-power grid taps and scan chains.
+``eelpout_iqc`` is the IQ-mismatch correction front end of the
+transceiver's receive path. It is handed to the chip as one hardened
+macro in IHP SG13G2, 2,500 x 1,667 um, with about 60,000 standard cells,
+ten two-port SRAMs, clock trees below the clock ports, a power
+grid on Metal1, Metal5 and TopMetal1, eight scan chains in four shift
+groups and a memory BIST. Its signals stay on Metal1 to Metal5, and
+TopMetal2 belongs to the chip. The function, the registers and the
+behaviour at each port are given in the Eelpout-IQC specification and the
+Eelpout-IQC interface. The floorplan, the clock trees and the grid are
+derived in the Eelpout-IQC implementation plan.
+
+Pins
+----
+
+The pins sit on the die edge, grouped by interface. The decimator stream
+enters on the west edge and the corrected stream leaves on the east edge.
+The AXI4-Lite port, ``clk_cfg`` and ``rst_cfg_n`` are on the north edge.
+``clk_core``, ``rst_core_n``, the four scan clocks and the test and BIST
+ports are at the centre of the south edge. Signal pins are on Metal2 to
+Metal4. The pin-order view lists each pin shape with its edge, layer
+and centre, and each of the other views is read back against it.
 
 Clocks
 ------
 
-* ``clk_core`` (120 MHz) and ``clk_cfg`` (60 MHz) must come from one
-  source, with every rising edge of ``clk_cfg`` on a rising edge of
-  ``clk_core``. Paths between them are timed inside the block as
-  synchronous paths of one core period, so the chip must balance the two
-  ports to each other as well as to the block's neighbours.
-* Each clock has an insertion delay of at most 3.0 ns at the slow corner
-  from its port to the registers. On the signed-off layout the mean is
-  2.33 ns for ``clk_core``, 2.32 ns for ``clk_cfg`` and 1.94 to 2.15 ns
-  for the scan clocks (slow corner, run *route-5* in the run record on
-  the clock trees); the
-  timing views carry each corner's figures.
-* ``scan_clk0`` to ``scan_clk3`` come from the chip's test controller,
-  40 MHz, each 6.25 ns behind the previous one in shift mode, all aligned
-  for the capture pulse. Leave at least one idle 25 ns period with
-  ``scan_en`` settled between the last shift edge of ``scan_clk3`` and
-  the capture pulse, and again before shifting resumes.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - period
+     - modes
+     - rising edges at the port
+   * - ``clk_core``
+     - south
+     - 8.333 ns (120 MHz)
+     - functional
+     - 0
+   * - ``clk_cfg``
+     - north
+     - 16.666 ns (60 MHz)
+     - functional
+     - on every second rising edge of ``clk_core``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - south
+     - 25 ns (40 MHz), high for the first 12.5 ns
+     - shift and capture
+     - at 6.25 g ns for ``scan_clkg`` in shift, all at 0 in capture
+
+``clk_cfg`` is ``clk_core`` divided by two outside the block, and each of
+its rising edges must coincide at the block's ports with a rising edge of
+``clk_core``. Paths between the two domains are timed inside the block as
+synchronous paths of one core period, with both clocks rising at their
+ports at the same instant. An offset between the two port edges is
+therefore not covered by the block's timing and comes straight off the
+slack of the paths between the domains. In the final path reports of
+*signoff-6* the worst hold slack of the ``clk_core`` group is 0.023 ns
+at the fast corner and that of the ``clk_cfg`` group is 0.097 ns, and the
+worst setup slacks of the two groups are 0.544 ns and 1.644 ns at the
+slow corner. On these figures a ``clk_cfg`` edge that comes up to
+0.023 ns early or 0.097 ns late at its port breaks no check between the
+domains. The paths between the domains were not reported separately,
+so a larger offset has no figure behind it, and the chip must balance
+the two ports as sinks of one tree.
+
+Inside the block the two trees are padded to each other. The mean
+``clk_cfg`` arrival is 0.005 ns ahead of the mean ``clk_core`` arrival at
+the slow corner (Hand-off results), against a limit of 0.1 ns. The chip
+should therefore deliver both port edges at the same time. The Liberty
+models carry the minimum and maximum clock tree path of each clock port
+for the chip's clock tree builder to balance against.
+
+In functional mode the scan clocks are deselected, and the chip should
+hold them low so that their trunks do not toggle. In shift and capture
+``clk_core`` and ``clk_cfg`` must be held low, because the scan clocks
+then drive all registers, the configuration registers and the SRAM
+clock pins included, through the group clock multiplexers. The scan
+clocks are described under Scan test.
+
+Every clock has an insertion delay of at most 3.0 ns at the slow corner
+from its port to its registers, so that the chip can balance the block
+against its neighbours. The measured figures are in Hand-off results.
 
 Resets
 ------
 
-Both resets are asynchronous, active low, and synchronized inside the
-block. Hold each low for at least 4 cycles of its own clock. In test
-modes the ports drive the resets directly, so the tester controls them.
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low, and the
+chip may assert and release them at any time. In functional mode each
+passes a two-stage synchronizer clocked by its domain's clock, which
+asserts and releases the domain's reset on that clock. The clock must
+therefore run while its reset is low. Each reset must be held low for at
+least 4 cycles of its clock (33.3 ns for ``rst_core_n`` and 66.7 ns
+for ``rst_cfg_n``). The specification, section Resets, gives what each
+reset clears.
 
-Ports and timing
-----------------
+The path from each reset port to the first stage of its synchronizer is
+bounded to one period of its clock, so that the minimum length reaches
+the synchronizer whole. The Liberty models express the bound as a setup
+arc on each reset port.
 
-Every port is budgeted against the clock of its interface and the mean
-clock arrival at the block's registers: 3.3 ns of input delay from the
-decimator, 3.75 ns of output delay to the channel filter, 9.2 ns in and
-out on AXI4-Lite, and 10 ns on every port in shift and capture. The
-block assumes a ``sg13g2_buf_4`` driving each input and 20 fF on each
-output. The pin order and edges are in the pin-order view of the
-hand-off, following the implementation plan's pin table.
+With ``test_mode`` high each reset port drives its domain's reset
+directly, through the bypass multiplexer of the synchronizer. The tester
+then changes a reset only between scan clock pulses. An asserted reset
+holds the resettable flops of its domain, which sit in the chains, so
+both resets stay high while a pattern is shifted.
 
-Power
------
+Port budgets
+------------
 
-The block has six supply taps per net on TopMetal1 at the north and
-south die edges (see the implementation plan's power grid section). The
-chip feeds them through TopMetal2, which the block leaves free. The
-block's static drop stays within 1.6% at full-load power and 2% in scan
-shift, as its share of the chip's budget.
+Each port is budgeted against the clock of its interface. The budget
+counts from the mean clock arrival at the registers of that clock, not
+from the clock port. Seen from the chip, each budget therefore moves by
+the block's insertion delay, which the Liberty arcs include. The block
+was signed off with an ``sg13g2_buf_4`` driving each input and 20 fF on
+each output.
 
-Test
-----
+.. list-table:: Functional mode
+   :header-rows: 1
 
-* Functional mode: ``test_mode`` = 0, ``scan_en`` = 0.
-* Scan: eight chains in four groups; chains 2g and 2g + 1 shift on
-  ``scan_clkg``. Chain lengths are in the scan report of the hand-off.
-* Memory BIST runs in functional mode on ``clk_core`` from a rising edge
-  of ``mbist_start``, with or without input traffic, and reports on
-  ``mbist_done`` and ``mbist_fail``.
+   * - interface
+     - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - decimator stream
+     - ``in_valid``, ``in_data``, ``in_chain`` in, ``in_ready`` out
+     - ``clk_core``
+     - 3.3 / 0 ns
+     - 3.75 / 0 ns
+   * - channel filter stream
+     - ``out_valid``, ``out_data``, ``out_chain`` out, ``out_ready`` in
+     - ``clk_core``
+     - 3.3 / 0 ns
+     - 3.75 / 0 ns
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``clk_cfg``
+     - 9.2 / 0 ns
+     - 9.2 / 0 ns
+   * - memory BIST
+     - ``mbist_start`` in, ``mbist_done``, ``mbist_fail`` out
+     - ``clk_core``
+     - 3.3 / 0 ns
+     - 3.75 / 0 ns
+   * - resets
+     - ``rst_core_n``, ``rst_cfg_n``
+     - ``clk_core``
+     - 3.3 / 0 ns, with at most 8.333 ns (``rst_core_n``) or 16.666 ns
+       (``rst_cfg_n``) from the port to the synchronizer, no hold check
+     - 
+   * - scan ports, idle in this mode
+     - ``test_mode``, ``scan_en``, ``scan_clk*``, ``scan_in`` in,
+       ``scan_out`` out
+     - ``clk_core``
+     - 3.3 / 0 ns
+     - 3.75 / 0 ns
+
+In shift and capture each port but the six clock ports is budgeted at
+10 ns in and out (minimum 0) against the scan clock of its group, and
+each reset port has at most 25 ns from the port to any register, with no
+hold check. The scan stage assigns each port to the group that holds
+most of the flops it reaches. The hand-off SDC files carry the resolved
+groups, which on the *route-5* layout are:
+
+.. list-table:: Scan groups of the ports in shift and capture (*route-5*)
+   :header-rows: 1
+
+   * - group and clock
+     - inputs
+     - outputs
+   * - 0, ``scan_clk0``
+     - ``rst_core_n``, ``test_mode``, ``scan_in[1:0]``
+     - ``scan_out[1:0]``
+   * - 1, ``scan_clk1``
+     - ``in_valid``, ``in_data``, ``in_chain``, ``s_axi_awaddr[1:0]``,
+       ``s_axi_awprot``, ``scan_in[3:2]``
+     - ``in_ready``, ``scan_out[3:2]``
+   * - 2, ``scan_clk2``
+     - ``mbist_start``, ``scan_in[5:4]``
+     - ``mbist_done``, ``mbist_fail``, ``scan_out[5:4]``
+   * - 3, ``scan_clk3``
+     - ``out_ready``, ``rst_cfg_n``, ``scan_en``, the other AXI inputs,
+       ``scan_in[7:6]``
+     - ``out_valid``, ``out_data``, ``out_chain``, the AXI outputs,
+       ``scan_out[7:6]``
+
+Supply taps
+-----------
+
+The block's supply pins are six TopMetal1 squares per net, three on the
+north edge and three on the south edge, each VSS tap 40 um east of its
+VDD tap. TopMetal1 bars inside the 40 um north and south insets spread
+each tap's current over its third of the width, and the TopMetal1 straps
+of the core grid run north to south between them. The table is taken from
+the pin-order view and the abstract of the *route-5* layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - edge
+     - centre x (um)
+     - centre y (um)
+     - layer
+     - size (um)
+   * - VDD
+     - north
+     - 377.000
+     - 1,652.000
+     - TopMetal1
+     - 30 x 30
+   * - VDD
+     - north
+     - 1,210.000
+     - 1,652.000
+     - TopMetal1
+     - 30 x 30
+   * - VDD
+     - north
+     - 2,043.000
+     - 1,652.000
+     - TopMetal1
+     - 30 x 30
+   * - VDD
+     - south
+     - 377.000
+     - 15.000
+     - TopMetal1
+     - 30 x 30
+   * - VDD
+     - south
+     - 1,210.000
+     - 15.000
+     - TopMetal1
+     - 30 x 30
+   * - VDD
+     - south
+     - 2,043.000
+     - 15.000
+     - TopMetal1
+     - 30 x 30
+   * - VSS
+     - north
+     - 417.000
+     - 1,652.000
+     - TopMetal1
+     - 30 x 30
+   * - VSS
+     - north
+     - 1,250.000
+     - 1,652.000
+     - TopMetal1
+     - 30 x 30
+   * - VSS
+     - north
+     - 2,083.000
+     - 1,652.000
+     - TopMetal1
+     - 30 x 30
+   * - VSS
+     - south
+     - 417.000
+     - 15.000
+     - TopMetal1
+     - 30 x 30
+   * - VSS
+     - south
+     - 1,250.000
+     - 15.000
+     - TopMetal1
+     - 30 x 30
+   * - VSS
+     - south
+     - 2,083.000
+     - 15.000
+     - TopMetal1
+     - 30 x 30
+
+Each tap touches the die edge. The chip feeds the taps from TopMetal2.
+The abstract blocks Metal1 to TopMetal1 over the whole die, and the block
+has no shape on TopMetal2, so the chip may route on TopMetal2 anywhere
+over the block. It must keep the TopMetal2 over each tap for the feed of
+that tap's net, and it must drop no TopVia2 over the block except onto
+the twelve taps, because the block's grid and edge bars occupy TopMetal1
+over the whole die.
+
+Our drop limit is 2% of 1.2 V (24 mV) per rail, from the taps to the
+cells with ideal supplies at the taps, both at 1.25 times full-load power
+and in scan shift. This is the block's share of the chip's drop budget.
+The chip's drop down to the taps adds to it. At the full-load power
+of *signoff-6* (49.95 mW at the typical corner) each net carries about
+42 mA, which is 7 mA a tap on average, and 52 mA at 1.25 times that
+power. The split of the current between the taps was not measured.
+
+Scan test
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk_core``, ``clk_cfg``
+     - scan clocks
+   * - functional
+     - 0
+     - 0
+     - running
+     - held low
+   * - shift
+     - 1
+     - 1
+     - held low
+     - 40 MHz, staggered by 6.25 ns in group order
+   * - capture
+     - 1
+     - 0
+     - held low
+     - one pulse on all four at once
+
+In shift ``scan_clk1`` rises 6.25 ns after ``scan_clk0``, ``scan_clk2``
+6.25 ns after ``scan_clk1`` and ``scan_clk3`` 6.25 ns after
+``scan_clk2``, each with a 25 ns period and high for 12.5 ns. Capture
+uses one pulse, aligned on all four clocks. Between the last shift edge
+of ``scan_clk3`` and the capture pulse, and again between the capture
+pulse and the next shift edge, the tester leaves at least one idle 25 ns
+period with ``scan_en`` settled at its new value. ``test_mode`` switches
+the clock of each register through plain multiplexers, so it may change
+only while all six clock ports are low.
+
+The block has eight chains in four groups. Chains 2g and 2g + 1 belong
+to group g and shift on ``scan_clkg``, and chain c runs from
+``scan_in[c]`` to ``scan_out[c]``. No chain crosses a group, so the
+chains have no lockup latches. A load or an unload takes 753 shift
+cycles, and the 752-flop chains take one pad bit. The scan chain
+description view gives each chain's flops in order from its scan input,
+with the inversion parity of each.
+
+.. list-table:: Scan chains of the *route-5* layout
+   :header-rows: 1
+
+   * - chain
+     - group
+     - shift clock
+     - scan input
+     - scan output
+     - flops
+   * - 0
+     - 0
+     - ``scan_clk0``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 752
+   * - 1
+     - 0
+     - ``scan_clk0``
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 753
+   * - 2
+     - 1
+     - ``scan_clk1``
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 752
+   * - 3
+     - 1
+     - ``scan_clk1``
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 753
+   * - 4
+     - 2
+     - ``scan_clk2``
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 752
+   * - 5
+     - 2
+     - ``scan_clk2``
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 753
+   * - 6
+     - 3
+     - ``scan_clk3``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 753
+   * - 7
+     - 3
+     - ``scan_clk3``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 753
+
+The 6,021 flops split 1,505, 1,505, 1,505 and 1,506 over groups 0 to 3,
+and the 101 configuration registers are in group 3. The SRAMs are not
+in the chains. Their functional inputs are XOR-folded into observation
+flops, which are clocked only in the test modes, and their memory
+enables are held low while ``test_mode`` is high.
+
+Memory BIST
+-----------
+
+The BIST runs in functional mode on ``clk_core`` and tests all ten
+SRAMs through both ports. A rising edge of ``mbist_start``, sampled on
+``clk_core``, requests a run, so the chip drives ``mbist_start`` from the
+``clk_core`` domain. The run needs no input traffic, and the corrector
+keeps streaming with its taps while it runs. ``mbist_done`` and
+``mbist_fail`` fall on the edge that samples the start. ``mbist_done``
+then rises when the run ends, with ``mbist_fail`` high if any read
+differed from its expected value, and both hold until the next start or
+a core reset. A start during a run is ignored. Each memory's result is
+its bit of ``MBIST_STATUS``.
+
+The analyzer hands the memories over when it is idle or at a snapshot
+boundary. A capture in progress is abandoned, and an FFT, statistics or
+update pass in progress finishes first. From the hand-over the run takes
+10,245 ``clk_core`` edges to the rise of ``mbist_done``, which gives the
+following counts from the edge that samples ``mbist_start`` high (the
+specification, section Memory BIST, Run length).
+
+.. list-table::
+   :header-rows: 1
+
+   * - analyzer state at the start
+     - ``mbist_done`` rises on edge
+     - time at 120 MHz
+   * - idle
+     - 10,247
+     - 85.4 us
+   * - capturing
+     - 10,249
+     - 85.4 us
+   * - in the FFT and statistics passes of a snapshot, or in an update
+       pass
+     - 10,245 after the hand-over, the second edge after the end of the
+       snapshot or the update pass
+     - 85.4 us after the hand-over
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for each corner, the final
-netlist, SPEF, the SDC of every mode and the pin order from the routed
-database. The block measures 2,500 x 1,667 um. Each Liberty model is
-written in a session with only its own corner loaded, and from the
-constraints without their driving cells. The platform's extraction rules
-are nominal only, so both SPEF files hold the same parasitics.
+``make handoff``, which is the same target as ``make views``, builds the
+views from the routed database into ``build/layout/views/``. Each view is
+read back in a fresh run and checked against the pin order, and a view
+that is missing, empty or at odds with the pin order fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed in ``handoff/``
+   * - GDS
+     - ``eelpout_iqc.gds``
+     - no
+   * - LEF abstract
+     - ``eelpout_iqc.lef``
+     - yes
+   * - pin order
+     - ``eelpout_iqc_pins.csv``
+     - yes
+   * - Liberty, slow corner (1.08 V, 125 C)
+     - ``eelpout_iqc_slow_1p08V_125C.lib``
+     - yes
+   * - Liberty, fast corner (1.32 V, -40 C)
+     - ``eelpout_iqc_fast_1p32V_m40C.lib``
+     - yes
+   * - final netlist, without and with supply connections
+     - ``eelpout_iqc.v``, ``eelpout_iqc.pg.v``
+     - no
+   * - SPEF, slow and fast corner
+     - ``eelpout_iqc_slow_1p08V_125C.spef``,
+       ``eelpout_iqc_fast_1p32V_m40C.spef``
+     - no
+   * - SDC of each mode, scan groups of the ports resolved
+     - ``eelpout_iqc_func.sdc``, ``eelpout_iqc_shift.sdc``,
+       ``eelpout_iqc_capture.sdc``
+     - yes
+   * - scan chain description
+     - ``eelpout_iqc_scan_chains.txt``
+     - yes
+
+The logical netlist leaves out the filler cells, and the netlist with
+supplies keeps every cell for LVS. The scan chain description gives, for
+each chain, its group, shift clock, scan input and output ports, length
+and flops in order from the scan input, with the inversion parity of
+each flop. The SDC files are the block's constraints with all
+procedures resolved, and their port budgets refer to internal register
+clock pins, so they serve to time the block on the hand-off netlist and SPEF.
+The chip times the block through the Liberty models.
+
+The small text views are committed in ``handoff/``, and each says that
+``make handoff`` generated it. ``make handoff-update`` copies the built
+views there, and sign-off holds the committed copies equal to the ones
+just built. The GDS, the netlists and the SPEF files are built and never
+committed.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model is written for its corner from the routed database and that
+corner's parasitics, in a session with only that corner's libraries
+loaded, from the constraints without their driving cells. The written
+arcs are:
+
+* setup and hold of every timed input against ``clk_core`` or
+  ``clk_cfg``
+* clock-to-output of each output
+* minimum and maximum clock tree path (insertion delay) of ``clk_core``,
+  ``clk_cfg`` and ``scan_clk0`` to ``scan_clk3``
+* minimum pulse width and minimum period of each clock
+* setup and hold of each ``scan_in`` bit against its shift clock, and
+  clock-to-output of each ``scan_out`` bit from it, taken from the shift
+  and capture modes
+* a setup arc on ``rst_core_n`` and ``rst_cfg_n`` from their
+  maximum-delay bound
+* pin capacitances, maximum transition and maximum capacitance
+* the block's leakage (``cell_leakage_power``)
+
+Not written:
+
+* ``test_mode`` and ``scan_en``, which case analysis holds constant in
+  each mode, so that no path from them is timed. The idle periods of the
+  scan protocol cover their changes.
+* The unread AXI address bits 1:0 and the protection inputs.
+* Internal power tables.
+* The functional-mode arcs of the scan ports.
+
+All arcs are referenced to the block's clock ports, so each setup, hold
+and clock-to-output value includes the block's insertion delay. The
+clock tree path arcs are for the chip's clock tree builder to balance
+against.
+
+Not checked at block level
+--------------------------
+
+These checks were not run on the block, or cannot be complete there, and
+must be made at chip level.
+
+* Metal density. The block's GDS holds no metal fill, and the sign-off
+  DRC run did not check density. The chip's fill and density check must
+  cover the block's area.
+* The kit's extra DRC rules. Sign-off leaves them out of a release of
+  over 10,000 cells, and they were not run on this block.
+* Corner-specific extraction. The kit's extraction rules are nominal
+  only. Sign-off scales wire capacitance by 1.12 for the slow (max RC)
+  corner and 0.88 for the fast (min RC) corner, and the hand-off SPEF
+  files follow that scaling. Chip timing that needs true corner
+  parasitics must extract the block again with corner rules.
+* Antennas on nets that cross the block edge. The block's antenna check
+  passed (*signoff-6*, no net breaks a rule) for its nets up to the pins.
+  A net that continues in the chip gathers more metal there, so the chip
+  must check these nets. The abstract carries the partial metal area of
+  each signal pin, with the gate area of each input and the diffusion
+  area of each output. The ten unread AXI inputs carry none, because no
+  gate hangs on them. These values were written with the abstract and
+  were not compared with the layout at block level.
+* SRAM internals. The ten macros are black boxes in the block's DRC and
+  LVS, which checked them only at their edges and against the kit's GDS
+  files of the macros.
+* Settling of ``scan_en`` and ``test_mode``. Both are constant in each
+  mode, so their delay across the block was not timed. It can be timed
+  on the hand-off netlist and SPEF against the 25 ns idle period.
+* Dynamic drop. Only the static drop was solved. The block has no
+  decoupling cells, because the kit's decap cells break a Metal1 rule,
+  so the chip's decoupling must also serve the block.
+
+Hand-off results
+----------------
+
+The figures below come from the *route-5* layout (commit e56d45c), its
+sign-off run *signoff-6* and the final path reports that ``make
+final-paths`` wrote on the parasitics of *signoff-6*. The run records on
+sign-off and on the clock trees hold the reports they come from.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Both workloads are judged against 2% of 1.2 V (24 mV) per rail, at the
+typical corner with ideal supplies at the six taps of each net. The
+shift-mode drop comes from ``make ir-shift`` in the own checks of
+*signoff-6*, with every chain shifting random data at 40 MHz. The
+full-load drop comes from the sign-off run *signoff-6*, with the activity
+of the testbench's workload run (all chains streaming, with the analyzer
+and tap update running). The static solve is linear in the current, so
+the drop at 1.25 times full-load power is the full-load drop times 1.25,
+scaled and not solved again.
+
+.. list-table:: Static drop per rail, *signoff-6* on the *route-5* layout
+   :header-rows: 1
+
+   * - workload
+     - power
+     - rail
+     - worst drop
+     - of 1.2 V
+     - worst location (um)
+   * - scan shift, random data at 40 MHz
+     - 31.68 mW
+     - VDD
+     - 2.91 mV
+     - 0.24%
+     - ``input7874`` (876.9, 1,617.7)
+   * - scan shift, random data at 40 MHz
+     - 31.68 mW
+     - VSS
+     - 3.07 mV
+     - 0.26%
+     - ``clkbuf_0_clk_core_group0`` (1,053.4, 1,092.8)
+   * - full load
+     - 49.95 mW
+     - VDD
+     - 3.46 mV
+     - 0.29%
+     - ``clkbuf_2_0__f_clk_core_group1`` (871.92, 1,065.45)
+   * - full load
+     - 49.95 mW
+     - VSS
+     - 3.39 mV
+     - 0.28%
+     - ``_060228_`` (1,068.04, 1,092.27)
+   * - 1.25 times full load
+     - 62.44 mW
+     - VDD
+     - 4.32 mV
+     - 0.36%
+     - as at full load
+   * - 1.25 times full load
+     - 62.44 mW
+     - VSS
+     - 4.24 mV
+     - 0.35%
+     - as at full load
+
+Sign-off itself judges the full-load drop against 1.6% at the measured
+power, which is the same limit. The drop map of the shift case, with
+both rails, is the picture below (run record Shift-mode IR drop map).
+
+.. image:: ../runs/ir_shift_map.png
+   :width: 640
+
+The shift figure rests on average currents, with 0.5 toggles per flop
+and 2p(1 - p) per gate output each 25 ns cycle and the SRAM enables low.
+It ignores the correlation between neighbouring flops of a chain and the
+stagger. The same report gives a second estimate from transition density
+propagated through the logic, 121.29 mW with 17.89 mV on VDD and 16.89
+mV on VSS, which the check does not judge. It is still below 24 mV, but
+the chip's supply should be sized for scan shift with that power in
+mind. The full-load power comes from a simulation without cell delays,
+so glitch power is left out.
+
+Hold
+~~~~
+
+.. list-table:: Worst hold slack per mode and corner, *signoff-6*
+   :header-rows: 1
+
+   * - mode, corner
+     - final path reports (ns)
+     - sign-off (ns)
+     - worst path
+   * - functional, fast
+     - 0.023
+     - 0.022
+     - ``u_mbist.data_q`` to ``acc_im.u_macro/A_BIST_DIN[0]``
+   * - functional, slow
+     - 0.216
+     - 0.216
+     - the same path
+   * - shift, fast
+     - 0.073
+     - 0.073
+     - ``acc_re.u_port_b.obs_q[2]`` to ``u_rst_core.meta_n`` (scan hop)
+   * - shift, slow
+     - 0.307
+     - 0.307
+     - ``u_corrector.u_taps.g_shadow_chain[2].g_shadow_tap[0].value[21]``
+       to ``u_corrector.u_taps.g_active[2].value[21]``
+   * - capture, fast
+     - 0.073
+     - 0.073
+     - the same path as in shift, fast
+   * - capture, slow
+     - 0.307
+     - 0.307
+     - the same path as in shift, slow
+
+The worst hold slack between scan groups in shift mode, from the final
+path reports of *signoff-6* (row launches, column captures, ns):
+
+.. list-table:: Fast corner (1.32 V, -40 C)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - launch
+     - ``scan_clk0``
+     - ``scan_clk1``
+     - ``scan_clk2``
+     - ``scan_clk3``
+   * - ``scan_clk0``
+     - 0.102
+     - 18.877
+     - 12.691
+     - 6.508
+   * - ``scan_clk1``
+     - 6.398
+     - 0.098
+     - 19.371
+     - 12.673
+   * - ``scan_clk2``
+     - 12.674
+     - 6.413
+     - 0.073
+     - 18.995
+   * - ``scan_clk3``
+     - 18.970
+     - 12.778
+     - 6.471
+     - 0.097
+
+.. list-table:: Slow corner (1.08 V, 125 C)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - launch
+     - ``scan_clk0``
+     - ``scan_clk1``
+     - ``scan_clk2``
+     - ``scan_clk3``
+   * - ``scan_clk0``
+     - 0.321
+     - 19.143
+     - 13.142
+     - 7.038
+   * - ``scan_clk1``
+     - 6.677
+     - 0.307
+     - 20.626
+     - 12.988
+   * - ``scan_clk2``
+     - 13.019
+     - 6.685
+     - 0.346
+     - 19.514
+   * - ``scan_clk3``
+     - 19.350
+     - 13.347
+     - 6.908
+     - 0.311
+
+Between groups the nearest capture edge lies a quarter period (6.25 ns)
+or more from the launch, so no path between groups comes near a hold
+miss. The smallest of those slacks (6.398 ns at the fast corner) would
+shrink by as much as the stagger, should the chip's test controller use
+a smaller one.
+
+Setup
+~~~~~
+
+.. list-table:: Worst setup slack per mode at the slow corner, *signoff-6*
+   :header-rows: 1
+
+   * - mode
+     - final path reports (ns)
+     - sign-off (ns)
+     - worst path
+   * - functional
+     - 0.425
+     - 0.410
+     - ``rst_core_n`` to ``u_rst_core.u_test_mux/A1``, against the
+       8.333 ns bound of the reset
+   * - functional, between registers
+     - 0.544
+     - 
+     - ``u_corrector.stage3_window[37]`` to
+       ``u_corrector.g_product[1].cross_q[22]``
+   * - shift
+     - 5.254
+     - 5.243
+     - ``rst_core_n`` to the reset pin of ``u_output_stage.in_flight[3]``
+       (recovery)
+   * - capture
+     - 5.254
+     - 5.243
+     - the same path as in shift
+
+The final path reports and sign-off differ by up to 0.015 ns on the same
+paths. The cause was not traced, and the sign-off figure is the one that
+is judged.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay from each clock port to its registers at the slow corner,
+from ``make clock-report`` in the own checks of *signoff-6* on the
+*route-5* layout, with nominal extraction (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - mean
+     - earliest
+     - latest
+     - spread
+   * - ``clk_core``
+     - 5,760
+     - 2.327
+     - 2.226
+     - 2.456
+     - 0.230
+   * - ``clk_cfg``
+     - 101
+     - 2.323
+     - 2.302
+     - 2.337
+     - 0.035
+   * - ``scan_clk0``
+     - 1,505
+     - 2.078
+     - 1.988
+     - 2.164
+     - 0.176
+   * - ``scan_clk1``
+     - 1,505
+     - 1.944
+     - 1.887
+     - 2.038
+     - 0.151
+   * - ``scan_clk2``
+     - 1,505
+     - 2.026
+     - 1.931
+     - 2.161
+     - 0.230
+   * - ``scan_clk3``
+     - 1,506
+     - 2.145
+     - 2.080
+     - 2.263
+     - 0.183
+
+The ``clk_cfg`` mean minus the ``clk_core`` mean is -0.005 ns. The SRAM
+clock pins are not counted, because they are taken 0.919 to 0.979 ns
+ahead of the register mean by design. Capture mode shares the shift
+trees and was not reported separately.
+
+Sign-off reports the mean clock arrival at each corner on its
+scaled parasitics (*signoff-6*, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 2.347
+     - 1.498
+     - 1.014
+   * - ``clk_cfg``
+     - 2.289
+     - 1.443
+     - 0.981
+   * - ``scan_clk0``
+     - 2.135
+     - 1.361
+     - 0.926
+   * - ``scan_clk1``
+     - 1.970
+     - 1.263
+     - 0.870
+   * - ``scan_clk2``
+     - 2.072
+     - 1.331
+     - 0.915
+   * - ``scan_clk3``
+     - 2.163
+     - 1.379
+     - 0.945
+
+These means differ from the clock report by up to 0.06 ns at the slow
+corner, and give ``clk_cfg`` 0.057 ns ahead of ``clk_core`` there. Both
+figures are within the 0.1 ns limit between the two trees. We have not
+traced the difference between the two measurements.
