@@ -29,6 +29,9 @@ proc read_slow_libraries {} {
 set pins_file $views_dir/${top}_pins.csv
 set stream [open $pins_file]
 set header [gets $stream]
+while {[string match {#*} $header]} {
+    set header [gets $stream]
+}
 if {$header ne "name,direction,use,side,layer,x_um,y_um"} {
     fault "$pins_file starts with '$header'"
 }
@@ -119,7 +122,7 @@ switch -- $check {
         read_slow_libraries
         read_verilog $views_dir/$top.v
         link_design $top
-        set static_inputs {test_mode scan_en scan_in* scan_clk*}
+        set static_inputs {test_mode scan_en}
         set unloaded {}
         foreach port [all_inputs] {
             if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
@@ -154,14 +157,41 @@ switch -- $check {
 
         set roles [dict create]
         set timed [dict create]
+        set related [dict create]
         set clocks {}
         foreach arc_set [$cell timing_arc_sets] {
             set role [$arc_set role]
             dict incr roles $role
-            dict set timed [[$arc_set to] name] 1
-            if {$role eq "max clock tree path"} {
-                lappend clocks [[$arc_set to] name]
+            set to [[$arc_set to] name]
+            dict set timed $to 1
+            if {[$arc_set from] ne "NULL"} {
+                dict lappend related $to [[$arc_set from] name]
             }
+            if {$role eq "max clock tree path"} {
+                lappend clocks $to
+            }
+        }
+
+        # Every clock port needs its insertion delay, and each scan port its
+        # arcs against the shift clock of its group.
+        foreach port [dict keys $signals] {
+            if {[regexp {^(clk_core|clk_cfg|scan_clk\d+)$} $port] && $port ni $clocks} {
+                fault "the model has no clock tree path for $port"
+            }
+            if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> kind chain]} {
+                set shift_clock scan_clk[expr {$chain / 2}]
+                set sources [expr {[dict exists $related $port] ? [lsort -unique [dict get $related $port]] : {}}]
+                if {$sources ne [list $shift_clock]} {
+                    fault "$port has arcs against [expr {[llength $sources] ? $sources : {no clock}}], not $shift_clock alone"
+                }
+            }
+        }
+        set stream [open $views_dir/${top}_$corner.lib]
+        set model_text [read $stream]
+        close $stream
+        if {![regexp {cell_leakage_power\s*:\s*([0-9.eE+-]+)\s*;} $model_text -> leakage] || $leakage <= 0.0} {
+            fault "the model gives no leakage"
+            set leakage 0.0
         }
         set untimed {}
         set exempt 0
@@ -219,8 +249,8 @@ switch -- $check {
         dict for {role count} $roles {
             lappend summary "$count $role"
         }
-        finish [format "%s: %d pins, %d inputs untimed by design (%d drive nothing), clocks %s, clock tree up to %.3f ns, clock-to-output up to %.3f ns, arcs: %s" \
-            $corner [dict size $model_pins] $exempt [llength $unloaded] [join $clocks {, }] $tree $output [join $summary {, }]]
+        finish [format "%s: %d pins, %d inputs untimed by design (%d drive nothing), clocks %s, clock tree up to %.3f ns, clock-to-output up to %.3f ns, leakage %.4f mW, arcs: %s" \
+            $corner [dict size $model_pins] $exempt [llength $unloaded] [join [lsort $clocks] {, }] $tree $output [expr {$leakage * 1e-9}] [join $summary {, }]]
     }
 
     netlist {
@@ -309,6 +339,103 @@ switch -- $check {
             fault "$mode constraints create no clock"
         }
         finish "$mode: clocks [join $clocks {, }]"
+    }
+
+    chains {
+        # SCAN CHAIN DESCRIPTION
+        # The description must name real ports and every scan flop of the
+        # netlist exactly once, with chains balanced within 5%.
+        read_slow_libraries
+        read_verilog $views_dir/$top.v
+        link_design $top
+        set scan_flops [dict create]
+        foreach cell [get_cells *] {
+            if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+                dict set scan_flops [string map {\\ {}} [get_full_name $cell]] 0
+            }
+        }
+        set file $views_dir/${top}_scan_chains.txt
+        set stream [open $file]
+        set chains [dict create]
+        set declared {}
+        set chain ""
+        set field ""
+        set number 0
+        while {[gets $stream line] >= 0} {
+            incr number
+            if {[string match {#*} $line] || [string trim $line] eq ""} {
+                continue
+            }
+            if {[regexp {^(chains|cells)\s+(\d+)$} $line -> key value]} {
+                dict set declared $key $value
+            } elseif {[regexp {^chain (\d+)$} $line -> chain]} {
+                dict set chains $chain [dict create cells {}]
+            } elseif {$chain ne "" && [regexp {^  (group|shift_clock|scan_in|scan_out|length|out_inverted)\s+(\S+)$} $line -> key value]} {
+                dict set chains $chain $key $value
+            } elseif {$chain ne "" && $line eq "  cells"} {
+            } elseif {$chain ne "" && [regexp {^\s+(\d+) ([01]) (\S+)\s+(\S+)$} $line -> position parity master name]} {
+                set cells [dict get $chains $chain cells]
+                if {$position != [llength $cells] + 1} {
+                    fault "$file line $number: position $position out of order"
+                }
+                dict set chains $chain cells [lappend cells $name]
+                if {![dict exists $scan_flops $name]} {
+                    fault "$file line $number: $name is no scan flop of the netlist"
+                } elseif {[dict get $scan_flops $name]} {
+                    fault "$file line $number: $name is on a chain twice"
+                } else {
+                    dict set scan_flops $name 1
+                }
+            } else {
+                fault "$file line $number: unreadable '$line'"
+            }
+        }
+        close $stream
+
+        set lengths {}
+        dict for {chain fields} $chains {
+            foreach key {group shift_clock scan_in scan_out length out_inverted} {
+                if {![dict exists $fields $key]} {
+                    fault "chain $chain has no $key"
+                    dict set fields $key ""
+                }
+            }
+            set length [llength [dict get $fields cells]]
+            lappend lengths $length
+            if {[dict get $fields length] ne $length} {
+                fault "chain $chain gives length [dict get $fields length] and lists $length cells"
+            }
+            foreach {key direction} {scan_in input scan_out output shift_clock input} {
+                set port [dict get $fields $key]
+                if {![dict exists $signals $port] || [dict get $signals $port] ne $direction} {
+                    fault "chain $chain: $key '$port' is no $direction port of the pin order"
+                }
+            }
+            if {[dict get $fields shift_clock] ne "scan_clk[dict get $fields group]"} {
+                fault "chain $chain: group [dict get $fields group] shifts on [dict get $fields shift_clock]"
+            }
+        }
+        set missing [dict keys [dict filter $scan_flops value 0]]
+        if {[llength $missing] > 0} {
+            fault "[llength $missing] scan flops of the netlist are on no chain, the first [lindex $missing 0]"
+        }
+        if {[dict size $chains] == 0} {
+            fault "$file describes no chain"
+            finish ""
+        }
+        if {![dict exists $declared chains] || [dict get $declared chains] != [dict size $chains]} {
+            fault "$file declares [expr {[dict exists $declared chains] ? [dict get $declared chains] : {no}}] chains and describes [dict size $chains]"
+        }
+        set total [tcl::mathop::+ {*}$lengths]
+        if {![dict exists $declared cells] || [dict get $declared cells] != $total} {
+            fault "$file declares [expr {[dict exists $declared cells] ? [dict get $declared cells] : {no}}] cells and lists $total"
+        }
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        if {$longest > 1.05 * $shortest} {
+            fault "chains range from $shortest to $longest cells, over 5% apart"
+        }
+        finish "[dict size $chains] chains, $total of [dict size $scan_flops] scan flops, $shortest to $longest cells"
     }
 
     default {

@@ -5,9 +5,8 @@ set views_dir $::env(VIEWS_DIR)
 read_db $::env(VIEWS_DB)
 
 # EXTRACTION
-# The platform's rules hold a single model, the one that sign-off uses at
-# every corner, so the corners' files carry the same extraction.
+# The platform's rules hold a single nominal model. Each corner's file is
+# scaled from it afterwards, as sign-off scales its maximum and minimum RC.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $::env(VIEWS_CORNERS) {
-    write_spef $views_dir/${top}_$corner.spef
-}
+file mkdir $views_dir/parts
+write_spef $views_dir/parts/${top}_nominal.spef
