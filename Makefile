@@ -53,7 +53,7 @@ final-paths: $(LAYOUT_DIR)/final.odb
 	done; \
 	exit $$status
 
-OWN_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case
+OWN_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map
 
 own-checks: $(LAYOUT_DIR)/final.gds
 	@passed=0; failed=0; failures=""; \

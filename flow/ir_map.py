@@ -77,7 +77,8 @@ def read_die(lef_path, macro):
 def read_taps(pins_path, layer):
     taps = {net: [] for net in SUPPLY_VOLTS}
     with open_text(pins_path) as pins:
-        reader = csv.DictReader(pins)
+        # The pin order view opens with its generated-file comment.
+        reader = csv.DictReader(line for line in pins if not line.startswith("#"))
         for field in ("name", "layer", "x_um", "y_um"):
             if field not in (reader.fieldnames or []):
                 fail(f"{pins_path}: no column {field}")
