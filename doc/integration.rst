@@ -57,7 +57,7 @@ synchronous paths of one core period, with both clocks rising at their
 ports at the same instant. An offset between the two port edges is
 therefore not covered by the block's timing and comes straight off the
 slack of the paths between the domains. In the final path reports of
-*signoff-6* the worst hold slack of the ``clk_core`` group is 0.023 ns
+*release-1.0* the worst hold slack of the ``clk_core`` group is 0.023 ns
 at the fast corner and that of the ``clk_cfg`` group is 0.097 ns, and the
 worst setup slacks of the two groups are 0.544 ns and 1.644 ns at the
 slow corner. On these figures a ``clk_cfg`` edge that comes up to
@@ -163,9 +163,9 @@ In shift and capture each port but the six clock ports is budgeted at
 each reset port has at most 25 ns from the port to any register, with no
 hold check. The scan stage assigns each port to the group that holds
 most of the flops it reaches. The hand-off SDC files carry the resolved
-groups, which on the *route-5* layout are:
+groups, which on the release layout are:
 
-.. list-table:: Scan groups of the ports in shift and capture (*route-5*)
+.. list-table:: Scan groups of the ports in shift and capture (*release-1.0*)
    :header-rows: 1
 
    * - group and clock
@@ -195,7 +195,7 @@ north edge and three on the south edge, each VSS tap 40 um east of its
 VDD tap. TopMetal1 bars inside the 40 um north and south insets spread
 each tap's current over its third of the width, and the TopMetal1 straps
 of the core grid run north to south between them. The table is taken from
-the pin-order view and the abstract of the *route-5* layout.
+the pin-order view and the abstract of the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ Our drop limit is 2% of 1.2 V (24 mV) per rail, from the taps to the
 cells with ideal supplies at the taps, both at 1.25 times full-load power
 and in scan shift. This is the block's share of the chip's drop budget.
 The chip's drop down to the taps adds to it. At the full-load power
-of *signoff-6* (49.95 mW at the typical corner) each net carries about
+of *release-1.0* (49.95 mW at the typical corner) each net carries about
 42 mA, which is 7 mA a tap on average, and 52 mA at 1.25 times that
 power. The split of the current between the taps was not measured.
 
@@ -340,7 +340,7 @@ cycles, and the 752-flop chains take one pad bit. The scan chain
 description view gives each chain's flops in order from its scan input,
 with the inversion parity of each.
 
-.. list-table:: Scan chains of the *route-5* layout
+.. list-table:: Scan chains of the release layout
    :header-rows: 1
 
    * - chain
@@ -507,8 +507,10 @@ Liberty models
 
 Each model is written for its corner from the routed database and that
 corner's parasitics, in a session with only that corner's libraries
-loaded, from the constraints without their driving cells. The written
-arcs are:
+loaded, from the constraints without their driving cells. One such
+session is run for each mode, and the functional model takes the scan
+clock arcs of the two test modes, so the chip finds every mode's arcs in
+one file a corner. The written arcs are:
 
 * setup and hold of every timed input against ``clk_core`` or
   ``clk_cfg``
@@ -518,11 +520,21 @@ arcs are:
 * minimum pulse width and minimum period of each clock
 * setup and hold of each ``scan_in`` bit against its shift clock, and
   clock-to-output of each ``scan_out`` bit from it, taken from the shift
-  and capture modes
+  mode
+* setup, hold and clock-to-output of every other port against the scan
+  clock of its group, taken from the capture mode
 * a setup arc on ``rst_core_n`` and ``rst_cfg_n`` from their
   maximum-delay bound
 * pin capacitances, maximum transition and maximum capacitance
-* the block's leakage (``cell_leakage_power``)
+* the block's footprint as its area, and its leakage
+  (``cell_leakage_power``), from the corner's libraries with the SRAMs
+
+On the release layout (*release-1.0*) the models give a leakage of
+0.0654 mW at the slow corner and 0.0325 mW at the fast corner, and a
+latest clock tree path of 2.334 ns and 0.964 ns at the smallest input
+slew. Each model carries 198 setup, 190 hold and 300 clock-to-output
+arcs, and a clock tree path, pulse width and period on each of the six
+clock ports.
 
 Not written:
 
@@ -534,7 +546,8 @@ Not written:
 * The functional-mode arcs of the scan ports.
 
 All arcs are referenced to the block's clock ports, so each setup, hold
-and clock-to-output value includes the block's insertion delay. The
+and clock-to-output value includes the block's insertion delay. Where an
+arc appears twice, the group with an ``sdf_cond`` holds the early times. The
 clock tree path arcs are for the chip's clock tree builder to balance
 against.
 
@@ -555,7 +568,7 @@ must be made at chip level.
   files follow that scaling. Chip timing that needs true corner
   parasitics must extract the block again with corner rules.
 * Antennas on nets that cross the block edge. The block's antenna check
-  passed (*signoff-6*, no net breaks a rule) for its nets up to the pins.
+  passed (*release-1.0*, no net breaks a rule) for its nets up to the pins.
   A net that continues in the chip gathers more metal there, so the chip
   must check these nets. The abstract carries the partial metal area of
   each signal pin, with the gate area of each input and the diffusion
@@ -575,10 +588,24 @@ must be made at chip level.
 Hand-off results
 ----------------
 
-The figures below come from the *route-5* layout (commit e56d45c), its
-sign-off run *signoff-6* and the final path reports that ``make
-final-paths`` wrote on the parasitics of *signoff-6*. The run records on
-sign-off and on the clock trees hold the reports they come from.
+The figures below come from the release run *release-1.0*: ``make
+signoff`` from a clean clone of commit ea14149, which rebuilt the layout
+from synthesis, ran the own checks, the whole sign-off run and the final
+path reports on its parasitics. Its layout is identical to that of run
+*route-5* (the same DEF and database, byte for byte), so the figures
+equal those of the earlier sign-off run *signoff-6* on it. The run records on sign-off and on the clock
+trees hold the reports they come from.
+
+Some figures are estimates, because they rest on a model of the SRAMs
+that is not the full memory:
+
+* The static drop treats each SRAM as its supply pins drawing the
+  current of its Liberty model. The grid inside the macros is not part
+  of the solve.
+* Timing at the fast corner uses the kit's SRAM models at 1.32 V and
+  -55 C, the nearest corner that the kit ships, beside standard cells at
+  -40 C. The worst functional hold path ends on an SRAM pin.
+* DRC and LVS treat the SRAMs as black boxes.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -586,14 +613,14 @@ Static IR drop
 Both workloads are judged against 2% of 1.2 V (24 mV) per rail, at the
 typical corner with ideal supplies at the six taps of each net. The
 shift-mode drop comes from ``make ir-shift`` in the own checks of
-*signoff-6*, with every chain shifting random data at 40 MHz. The
-full-load drop comes from the sign-off run *signoff-6*, with the activity
+*release-1.0*, with every chain shifting random data at 40 MHz. The
+full-load drop comes from the sign-off run of *release-1.0*, with the activity
 of the testbench's workload run (all chains streaming, with the analyzer
 and tap update running). The static solve is linear in the current, so
 the drop at 1.25 times full-load power is the full-load drop times 1.25,
 scaled and not solved again.
 
-.. list-table:: Static drop per rail, *signoff-6* on the *route-5* layout
+.. list-table:: Static drop per rail, *release-1.0* (estimates, SRAMs as currents at their pins)
    :header-rows: 1
 
    * - workload
@@ -642,6 +669,7 @@ scaled and not solved again.
 Sign-off itself judges the full-load drop against 1.6% at the measured
 power, which is the same limit. The drop map of the shift case, with
 both rails, is the picture below (run record Shift-mode IR drop map).
+The map that *release-1.0* drew is the same file as the committed one.
 
 .. image:: ../runs/ir_shift_map.png
    :width: 640
@@ -659,7 +687,7 @@ so glitch power is left out.
 Hold
 ~~~~
 
-.. list-table:: Worst hold slack per mode and corner, *signoff-6*
+.. list-table:: Worst hold slack per mode and corner, *release-1.0*
    :header-rows: 1
 
    * - mode, corner
@@ -693,7 +721,7 @@ Hold
      - the same path as in shift, slow
 
 The worst hold slack between scan groups in shift mode, from the final
-path reports of *signoff-6* (row launches, column captures, ns):
+path reports of *release-1.0* (row launches, column captures, ns):
 
 .. list-table:: Fast corner (1.32 V, -40 C)
    :header-rows: 1
@@ -764,7 +792,7 @@ a smaller one.
 Setup
 ~~~~~
 
-.. list-table:: Worst setup slack per mode at the slow corner, *signoff-6*
+.. list-table:: Worst setup slack per mode at the slow corner, *release-1.0*
    :header-rows: 1
 
    * - mode
@@ -799,8 +827,8 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 Insertion delay from each clock port to its registers at the slow corner,
-from ``make clock-report`` in the own checks of *signoff-6* on the
-*route-5* layout, with nominal extraction (ns):
+from ``make clock-report`` in the own checks of *release-1.0*, with
+nominal extraction (ns):
 
 .. list-table::
    :header-rows: 1
@@ -849,12 +877,12 @@ from ``make clock-report`` in the own checks of *signoff-6* on the
      - 0.183
 
 The ``clk_cfg`` mean minus the ``clk_core`` mean is -0.005 ns. The SRAM
-clock pins are not counted, because they are taken 0.919 to 0.979 ns
+clock pins are not counted, because they are taken 0.919 to 0.980 ns
 ahead of the register mean by design. Capture mode shares the shift
 trees and was not reported separately.
 
 Sign-off reports the mean clock arrival at each corner on its
-scaled parasitics (*signoff-6*, ns):
+scaled parasitics (*release-1.0*, ns):
 
 .. list-table::
    :header-rows: 1
