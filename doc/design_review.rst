@@ -66,7 +66,7 @@ Plan review
        one scan period (a 25 ns maximum delay) in place of the stagger,
        with its reason; hold stays timed. A plain setup false path would
        leave them with no bound, which sign-off refuses.
-     - shift-mode timing in sign-off (run *signoff-6*, setup and hold
+     - shift-mode timing in sign-off (run *release-1.0*, setup and hold
        met at every corner), with the hold slack between every ordered
        pair of groups from ``make final-paths`` (run record on sign-off);
        ``make scan-flush-final``, the chain flush of the final netlist at
@@ -89,10 +89,10 @@ Plan review
      - serious
      - The SRAM clock branch is 0.9 to 1.0 ns early, with a slew limit at
        the SRAM clock pins.
-     - ``make clock-report`` on the routed layout (run *route-5*: every
-       SRAM lead in 0.919 to 0.979 ns after one ECO edit, hold cells 0.19%
+     - ``make clock-report`` on the routed layout (run *release-1.0*: every
+       SRAM lead in 0.919 to 0.980 ns after one ECO edit, hold cells 0.19%
        of cell area, run record on the clock trees); hold at every corner
-       in sign-off (*signoff-6*)
+       in sign-off (*release-1.0*)
    * - R8
      - ``rst_cfg_n`` was timed against ``clk_core``.
      - minor
@@ -105,7 +105,7 @@ Plan review
      - ``clk_core`` enters beside the scan clocks at the south centre;
        the group muxes sit at the regions' inner corners.
      - floorplan check (pin sides); capture-mode hold and port skew in
-       sign-off (run *signoff-6*, port skew 0.108 ns at most)
+       sign-off (run *release-1.0*, port skew 0.108 ns at most)
    * - R10
      - A capture waited for ever on a silent chain.
      - minor
@@ -137,7 +137,7 @@ Plan review
      - minor
      - A trial tree at the placed stage and a strong Metal5 trunk.
      - trial tree run at the placed stage; insertion delay of every
-       clock on the routed layout (``make clock-report``, run *route-5*:
+       clock on the routed layout (``make clock-report``, run *release-1.0*:
        at most 2.46 ns functional and 2.26 ns shift)
 
 Second review

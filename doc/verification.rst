@@ -762,14 +762,22 @@ trees and on sign-off.
    * - ``ir-shift``
      - static drop in shift mode, every flop toggling at half the 40 MHz
        rate, fed only at the six TopMetal1 taps a net, typical corner
-     - 31.8 mW, VDD 2.98 mV, VSS 3.10 mV, limit 24 mV
+     - 31.68 mW, VDD 2.91 mV, VSS 3.07 mV, limit 24 mV (*release-1.0*);
+       ``ir-shift-map`` draws both rails
      - ``ir-shift-case``: one VDD tap left (32.4 mV, fails), no VDD tap
        or a toggling SRAM enable (stops)
    * - ``views``
-     - every hand-off view written and read back against the pin order
-     - all twelve views present and consistent
-     - faulty copies made by hand (a pin removed, the slow model named
-       fast, a truncated model); not committed
+     - every hand-off view written and read back against the pin order:
+       the abstract, both timing models (every clock's tree path, the
+       scan ports' arcs against their group's clock, the leakage), both
+       netlists with each corner's SPEF, each mode's SDC, and the scan
+       chain description against the netlist's scan flops
+     - all thirteen views present and consistent, 8 chains holding all
+       6,021 scan flops (*release-1.0*)
+     - ``views-case``: a chain description that lost one flop, and a
+       timing model without its scan arcs and leakage; both fail. Earlier
+       faulty copies made by hand (a pin removed, the slow model named
+       fast, a truncated model) were not committed
 
 Capture-mode equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,6 +215,28 @@ then at the fast corner, over all three modes).
      - 899,953
      - 53.0%
      - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.0*
+     - ea14149, clean clone
+     - ``make signoff`` from synthesis, layout identical to *route-5*
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS, 32.8 minutes)
+   * - *release-1.0-bars*
+     - ea14149, same clone and layout
+     - ``signoff run --release``
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

@@ -295,6 +295,104 @@ bit in each SRAM in turn, and the BIST run failed on that memory's
      - 0, 0
      - 0, 0
 
+*release-1.0*: ``make signoff`` from a clean clone of the release
+---------------------------------------------------------------------
+
+A fresh clone of commit ea14149 beside the locked limits, with an empty
+build folder, ran ``make signoff SIGNOFF_OUT=build/signoff/release-1.0``
+at 8 layout threads: synthesis, the flow to the merged GDS, the fourteen
+own checks on the final layout (the hand-off views and their bad cases
+and the shift-mode drop map among them), the whole sign-off run and the
+final path reports. ``make views`` afterwards had nothing to rebuild and
+read every view back. The layout is identical to that of *route-5* (the
+same final DEF and database, by checksum), and every figure equals that
+of *signoff-6*, so the record check passed against ``runs/signoff.csv``
+unchanged. The committed views in ``handoff/`` equalled the built ones.
+
+::
+
+    own checks: 14 passed, 0 failed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  slack        57 of 57 items passed, 189 s
+    PASS  drc          3 of 3 items passed, 796 s
+    PASS  faults       10 of 10 items passed, 55 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    own checks exit 0, sign-off exit 0, final paths exit 0
+    exit 0 after 1966 s
+
+.. list-table:: Time taken, 15 cores
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - synthesis
+     - 0.1
+   * - layout to the merged GDS
+     - 3.2
+   * - own checks
+     - 14.9
+   * - sign-off run
+     - 14.2
+   * - final path reports
+     - 1.3
+   * - whole ``make signoff``
+     - 32.8
+
+.. list-table:: Main figures against the README's
+   :header-rows: 1
+
+   * - figure
+     - README (*signoff-6*)
+     - *release-1.0*
+   * - setup (ns), func / shift and capture, slow
+     - +0.410 / +5.243
+     - +0.410 / +5.243
+   * - hold (ns), func / shift and capture, fast
+     - +0.022 / +0.073
+     - +0.022 / +0.073
+   * - insertion delay, latest (ns)
+     - 2.456 (``clk_core``)
+     - 2.456 (``clk_core``)
+   * - power, workload (mW)
+     - 49.95
+     - 49.95
+   * - static drop, workload / shift (mV)
+     - 3.46 / 3.07
+     - 3.46 / 3.07
+   * - cell area (um2), utilization
+     - 899,953, 53.0%
+     - 899,953, 53.0%
+   * - DRC, LVS, antenna, router markers
+     - none
+     - none
+
+The run printed the same notes as *signoff-6*. Among them: the kit's
+extra DRC rules and density were not run, the SRAMs are black boxes in
+DRC and LVS, the extraction rules are nominal only, and 719 of 20,750
+compare points of the RTL check rest on 20,000 random cycles rather
+than a proof. The own check ``equiv-final`` proves the whole final
+netlist equal to the RTL in functional mode.
+
+*release-1.0-bars*: the release bars
+------------------------------------
+
+``signoff run signoff/eelpout_iqc.toml --release`` in the same clone, on
+the same layout, after ``make signoff``. Nothing was open, and the run
+passed every bar.
+
+::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 830 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  faults       10 of 10 items passed, 54 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    exit 0 after 894 s
+
 Final paths
 -----------
 
