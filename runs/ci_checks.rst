@@ -206,6 +206,10 @@ with the new shift-mode clock stage, the exact BIST checks and the ten
 SRAM faults in the configuration, ended with "ci: 10 passed, 0 failed" in
 5 minutes 5 seconds.
 
+Run *ci-5ac4a11*: the same command on a fresh clone of commit 5ac4a11,
+which holds release 1.0 (commit ea14149) and the records of its release
+run, ended with "ci: 10 passed, 0 failed" in 5 minutes 41 seconds.
+
 Open
 ----
 
