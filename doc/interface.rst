@@ -209,6 +209,21 @@ Requests that meet
        passes finish first
    * - ``mbist_start`` during a BIST run
      - ignored
+   * - clear of ``CLIP`` flag c and a clip of chain c on the same core
+       edge (release 1.1)
+     - the flag is set after the edge
+   * - read of ``CLIP`` accepted on the edge that accepts a write to it
+       (release 1.1)
+     - the read returns the flags from before the write; the clear acts
+       on the next core edge, and a read accepted on any later
+       configuration edge sees it
+   * - write of ``CLIP`` and a configuration reset (release 1.1)
+     - a clear accepted before the edge on which the configuration reset
+       asserts is taken whole; one accepted on that edge is abandoned and
+       clears nothing
+   * - write of ``CLIP`` with ``wstrb[0]`` low, or with bits [31:4]
+       (release 1.1)
+     - those bits have no effect, and the write answers OKAY
    * - configuration write during a snapshot
      - ``STEP``, ``FREEZE`` and ``DC_*`` act from the next cycle;
        ``AVG_LEN`` and ``CHAIN_EN`` are taken at the start of the next
@@ -234,8 +249,9 @@ core reset (core).
      - ``ID``
      - RO
      - cfg
-     - 0xE1C0_010T
-     - [31:16] 0xE1C0, [15:8] version 1, [7:0] ``CONJ_TAPS``
+     - 0xE1C0_0V0T
+     - [31:16] 0xE1C0, [15:8] version V (1 in release 1.0, 2 in
+       release 1.1), [7:0] ``CONJ_TAPS``
    * - 0x004
      - ``CTRL``
      - RW
@@ -302,6 +318,16 @@ core reset (core).
      - 0
      - [15:0] cycles from the end of the last capture to the end of its
        last statistics pass
+   * - 0x02C
+     - ``CLIP``
+     - RW1C
+     - core
+     - 0
+     - [3:0] flag of chain c, set when a sample of chain c saturated at
+       corrector stage 7 since the flag was last cleared or the core
+       reset; writing 1 to bit c with ``wstrb[0]`` high clears flag c
+       and leaves the others. [31:4] read 0. Release 1.1 only: in
+       release 1.0 this address answers DECERR
    * - 0x040 + 16c + 4s
      - ``IRR(c, s)``
      - RO

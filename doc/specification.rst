@@ -156,6 +156,43 @@ bank, written by the tap update or by software. A commit copies every
 chain's shadow bank into its active bank on one edge. After a core reset
 every tap is zero, so y[n] = d[n-D].
 
+Output clip flags
+-----------------
+
+Release 1.1 adds a sticky clip flag for each chain, so that software can
+see a chain whose corrected output saturates (a diverging tap set, or a
+decimator level that runs high). Release 1.0 has no flags. Everything
+else in this document holds for both releases.
+
+Flag c is set on the edge that loads a saturated sample of chain c into
+the corrector's stage 7, which is edge k + 6 for a beat accepted on edge
+k. A sample is saturated when the rounded sum of I or of Q lies outside
+the 12-bit range, so that sat12 changes it. Only valid beats set a flag.
+A bubble in the pipeline sets none, whatever its stage 6 sum holds. A
+beat at the largest magnitude that still fits (2047 or -2048) sets
+nothing.
+
+Software reads the flags in ``CLIP`` and clears flag c by writing 1 to
+bit c with ``wstrb[0]`` high (the interface description, Registers). A
+clear whose write is accepted on ``clk_cfg`` edge E takes effect on the
+``clk_core`` edge that follows E, half a configuration cycle later. A
+read accepted on E returns the flags from before that edge, and a read
+accepted on a later configuration edge returns them cleared. If a clip
+of chain c and the clear of flag c fall on the same core edge, the flag
+is set after that edge, so no clip is lost.
+
+The clear travels to the core as a command of its own, a toggle with a
+4-bit mask, both registers of the configuration domain. It never shares
+the toggle that carries tap writes and ``COMMIT``.
+
+A core reset clears every flag. A configuration reset leaves the flags
+as they are. Because a configuration reset asserts on a configuration
+edge, which comes at least one core edge after the edge that accepted a
+clear, a clear accepted before the configuration reset is always taken
+whole. A write accepted on the very edge on which the configuration
+reset asserts is abandoned with its response, like any other transfer,
+and clears nothing.
+
 Snapshot analyzer
 -----------------
 
@@ -482,6 +519,11 @@ period. Streaming continues with the current taps.
 On release each domain realigns its command toggles to the other's state,
 so no command is lost or repeated across a reset.
 
+In release 1.1, a core reset alone also clears the clip flags, and
+``CLIP`` then reads 0 and ignores writes, answering SLVERR, like every
+core-owned register. A configuration reset alone keeps the flags, and
+the clear command follows the rules above.
+
 Test modes
 ----------
 
@@ -516,10 +558,14 @@ XOR-folded into observation flip-flops that are clocked only while
 ``test_mode`` is high, so that scan observes the logic ahead of the macro
 pins.
 
-RTL freeze
-----------
+RTL freeze and releases
+-----------------------
 
 The RTL is frozen at commit e62a124, the RTL that the first whole
-sign-off passed on. A later change to ``rtl/`` needs a reason from a
-report, a review finding or a failing test, and its commit names that
-reason.
+sign-off passed on. Release 1.0 is built from it, and ``rtl/`` stays at
+release 1.0.
+
+Release 1.1 is a functional ECO on the routed database of release 1.0.
+Its RTL is release 1.0 with the patch in ``eco/`` applied to a copy, and
+the level ``eelpout_iqc_clip`` is signed off from that copy. The patch
+adds the clip flags, the ``CLIP`` register, and version 2 in ``ID``.
