@@ -7,6 +7,7 @@ include mk/sim.mk
 include mk/power.mk
 include mk/views.mk
 include mk/capture.mk
+include mk/eco.mk
 
 .PHONY: bench ci signoff own-checks clock-report equiv-final final-paths
 
