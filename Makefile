@@ -8,6 +8,8 @@ include mk/power.mk
 include mk/views.mk
 include mk/capture.mk
 include mk/eco.mk
+include mk/eco_bench.mk
+include mk/eco_checks.mk
 
 .PHONY: bench ci signoff own-checks clock-report equiv-final final-paths
 

@@ -1,0 +1,1 @@
+# RELEASE 1.1 BENCH
