@@ -13,12 +13,14 @@ include tools/checks.mk
 .PHONY: equiv equiv-capture equiv-final-capture equiv-final-capture-case early check-floorplan check-floorplan-cases place-cases scan-flush scan-flush-cases model-test
 
 # PLACED NETLIST
+ifneq ($(FLOW_RULES),off)
 $(LAYOUT_DIR)/6_netlist.inputs: $(LAYOUT_DIR)/6_placed.odb
 $(LAYOUT_DIR)/6_netlist.inputs: stamp_files = flow/write_netlist.tcl $(LAYOUT_DIR)/6_placed.odb
 $(LAYOUT_DIR)/6_netlist.inputs: stamp_words = $(LAYOUT_VERSION)
 
 $(LAYOUT_DIR)/6_placed.v $(LAYOUT_DIR)/6_placed_functional.v &: $(LAYOUT_DIR)/6_netlist.inputs
 	$(call run_stage,flow/write_netlist.tcl,6_netlist)
+endif
 
 # EQUIVALENCE
 # The last netlist of the CI flow, after the scan stage and detailed

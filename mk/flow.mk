@@ -65,6 +65,12 @@ define run_stage
 	fi
 endef
 
+# STAGE RULES
+# With FLOW_RULES=off no synthesis or layout stage has a rule, so a check
+# that LAYOUT_DIR or SYNTH_DIR points at another level's folders reads the
+# files there and never rebuilds them through this flow.
+ifneq ($(FLOW_RULES),off)
+
 # SYNTHESIS
 $(SYNTH_DIR)/synth.inputs: stamp_files = $(SYNTH_SCRIPT) $(FLOW_SETTINGS) $(FLOW_SDC) design.json $(sort $(RTL_SOURCES))
 $(SYNTH_DIR)/synth.inputs: stamp_words = $(SYNTH_VERSION) $(DESIGN_TOP) CONJ_TAPS=$(CONJ_TAPS) $(RTL_LIBRARY_DIRS)
@@ -77,6 +83,8 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.inputs
 	else \
 		status=$$?; tail -n 25 $(SYNTH_DIR)/synth.log; exit $$status; \
 	fi
+
+endif
 
 # SIZE BY UNIT
 # A second synthesis keeps the module borders and counts the flat
@@ -91,6 +99,8 @@ unit-size: $(SYNTH_DIR)/$(DESIGN_TOP).v $(UNIT_SIZE_NETLIST)
 	@$(unit_size_cmd) > $(UNIT_SIZE_DIR)/unit_size.log 2>&1 || { tail -n 20 $(UNIT_SIZE_DIR)/unit_size.log; exit 1; }
 	@$(layout_cells_cmd) > $(UNIT_SIZE_DIR)/layout_cells.log 2>&1 || { tail -n 20 $(UNIT_SIZE_DIR)/layout_cells.log; exit 1; }
 	@cat $(UNIT_SIZE_DIR)/unit_size.rpt $(UNIT_SIZE_DIR)/layout_cells.rpt
+
+ifneq ($(FLOW_RULES),off)
 
 # FLOORPLAN
 $(LAYOUT_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -237,6 +247,8 @@ $(LAYOUT_DIR)/final.inputs: stamp_words = $(LAYOUT_VERSION)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_functional.v &: $(LAYOUT_DIR)/final.inputs
 	$(call run_stage,flow/final.tcl,final)
 
+endif
+
 # The cells' drawn layouts replace their abstracts, by KLayout.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -244,6 +256,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(MACRO_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(MACRO_NAMES),$(KIT_SRAM_DIR)/gds/$(name).gds)
+
+ifneq ($(FLOW_RULES),off)
 
 $(LAYOUT_DIR)/gds.inputs: $(LAYOUT_DIR)/final.def
 $(LAYOUT_DIR)/gds.inputs: stamp_files = flow/gds_merge.py $(LAYOUT_DIR)/final.def
@@ -272,3 +286,5 @@ $(LAYOUT_DIR)/final_image.inputs: stamp_words = $(IMAGE_VERSION) $(FINAL_IMAGE_F
 $(FINAL_IMAGE_FILE): $(LAYOUT_DIR)/final_image.inputs
 	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
 	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ $(image_cmd) flow/image.tcl > $(LAYOUT_DIR)/logs/final_image.log 2>&1 || { tail -n 25 $(LAYOUT_DIR)/logs/final_image.log; exit 1; }
+
+endif
