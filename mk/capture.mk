@@ -1,6 +1,7 @@
 CAPTURE_NETLIST ?= $(LAYOUT_DIR)/final.v
 CAPTURE_DB ?= $(LAYOUT_DIR)/final.odb
 CAPTURE_CHAINS ?= $(LAYOUT_DIR)/scan_chains.f
+CAPTURE_LIST ?= tb/capture/scan_capture.f
 CAPTURE_DIR ?= $(CHECKS_DIR)/capture
 CAPTURE_PATTERNS ?= 16
 

@@ -38,10 +38,11 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN_TOP).v
 # capture pulse, and the netlist's wrapper gives it to all four scan
 # clocks. The netlist is named on the command line and has no rule here.
 EQUIV_CAPTURE_TOP = eelpout_iqc_capture
-EQUIV_CAPTURE_REFERENCE = tb/capture/equiv_reference.v
+EQUIV_CAPTURE_REFERENCE ?= tb/capture/equiv_reference.v
+EQUIV_CAPTURE_WRAPPER ?= tb/capture/equiv_netlist.v
 
 equiv-capture: EQUIV_MODE = capture
-equiv-capture: EQUIV_WRAPPER = tb/capture/equiv_netlist.v
+equiv-capture: EQUIV_WRAPPER = $(EQUIV_CAPTURE_WRAPPER)
 equiv-capture:
 	$(call equiv_run,$(EQUIV_NETLIST))
 

@@ -1,5 +1,7 @@
 RESET_SIM_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_FLUSH_NETLIST ?= $(LAYOUT_DIR)/final.v
+RESET_SIM_LIST ?= tb/reset/reset_sim.f
+SCAN_FLUSH_LIST ?= tb/scan/scan_flush.f
 
 include tools/sim.mk
 
