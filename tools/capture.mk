@@ -6,4 +6,4 @@ capture_dump_cmd = CAPTURE_DB=$(1) CAPTURE_PROBES=$(2) $(call layout_script_cmd,
 
 # $(call scan_capture_cmd,NETLIST,STATUS,PROBE_FOLDER,PLUSARGS[,SEED])
 scan_capture_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) +incdir+$(3) \
-	-f tb/capture/scan_capture.f -f $(CAPTURE_CHAINS) $(1) $(4),scan_capture_tb,$(5))
+	-f $(CAPTURE_LIST) -f $(CAPTURE_CHAINS) $(1) $(4),scan_capture_tb,$(5))

@@ -14,10 +14,10 @@ sim_message_pattern = ^(ERROR|FATAL):
 # Registers start unknown only while no -initreg or --x-initial option is
 # given, so the reset bench runs on netlist_sim_cmd as it stands.
 # $(call reset_sim_cmd,NETLIST,STATUS[,PLUSARGS])
-reset_sim_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f tb/reset/reset_sim.f $(1) $(3),reset_sim_tb)
+reset_sim_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f $(RESET_SIM_LIST) $(1) $(3),reset_sim_tb)
 
 # $(call scan_flush_cmd,NETLIST,STATUS)
-scan_flush_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f tb/scan/scan_flush.f -f $(LAYOUT_DIR)/scan_chains.f $(1),scan_flush_tb)
+scan_flush_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f $(SCAN_FLUSH_LIST) -f $(LAYOUT_DIR)/scan_chains.f $(1),scan_flush_tb)
 
 # RTL BENCH RUNS
 # One run of the top-level testbench on the RTL, with the kit's SRAM models.
