@@ -5,7 +5,7 @@ VIEWS_GDS_SOURCE ?= $(LAYOUT_DIR)/final.gds
 VIEWS_DIR ?= $(LAYOUT_DIR)/views
 VIEWS_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 VIEWS_MODES ?= func shift capture
-HANDOFF_DIR ?= handoff
+HANDOFF_DIR ?= handoff/1.0
 
 # Sign-off takes the maximum and minimum RC as the nominal extraction with
 # its capacitance scaled by these factors, and the corners' files follow it.
@@ -30,7 +30,9 @@ VIEWS_CHAINS = $(VIEW)_scan_chains.txt
 VIEWS_FILES = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_PINS) $(VIEWS_NETLISTS) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_CHAINS)
 
 # The small text views are committed under $(HANDOFF_DIR), and sign-off
-# holds them equal to the ones built here.
+# holds them equal to the ones built here. Release 1.0 keeps its views in
+# handoff/1.0, and the current release, the ECO level, in handoff/
+# (make eco-handoff-update).
 VIEWS_TEXT = $(VIEWS_PINS) $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_CHAINS)
 VIEWS_PARTS = $(VIEWS_DIR)/parts
 

@@ -72,39 +72,40 @@ reason = "the register map is word-aligned and ignores address bits 1:0 and the 
 extra_rules = false
 
 # HAND-OFF VIEWS
-# make handoff-update copies the small text views here from the routed
-# database's views, and each must equal the one just built.
+# make handoff-update copies the small text views of release 1.0 to
+# handoff/1.0 from the routed database's views, and each must equal the one
+# just built. handoff/ holds those of the current release.
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_pins.csv"
+committed = "handoff/1.0/eelpout_iqc_pins.csv"
 built = "build/layout/views/eelpout_iqc_pins.csv"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc.lef"
+committed = "handoff/1.0/eelpout_iqc.lef"
 built = "build/layout/views/eelpout_iqc.lef"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_slow_1p08V_125C.lib"
+committed = "handoff/1.0/eelpout_iqc_slow_1p08V_125C.lib"
 built = "build/layout/views/eelpout_iqc_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_fast_1p32V_m40C.lib"
+committed = "handoff/1.0/eelpout_iqc_fast_1p32V_m40C.lib"
 built = "build/layout/views/eelpout_iqc_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_func.sdc"
+committed = "handoff/1.0/eelpout_iqc_func.sdc"
 built = "build/layout/views/eelpout_iqc_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_shift.sdc"
+committed = "handoff/1.0/eelpout_iqc_shift.sdc"
 built = "build/layout/views/eelpout_iqc_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_capture.sdc"
+committed = "handoff/1.0/eelpout_iqc_capture.sdc"
 built = "build/layout/views/eelpout_iqc_capture.sdc"
 
 [[rebuilt]]
-committed = "handoff/eelpout_iqc_scan_chains.txt"
+committed = "handoff/1.0/eelpout_iqc_scan_chains.txt"
 built = "build/layout/views/eelpout_iqc_scan_chains.txt"
 
 # FAULTS
