@@ -42,6 +42,8 @@ layout_checks.9_grt := placement
 layout_checks.10_route := placement routed route_violations antennas
 layout_checks.11_eco := placement routed route_violations antennas
 layout_checks.final :=
+layout_checks.12_clip_netlist := placement
+layout_checks.13_clip_route := placement routed route_violations antennas
 
 # check_setup's findings (STA-9760 to STA-9769) pass the no-guess rule,
 # because the stage scripts judge them and excuse only stopped clocks.
