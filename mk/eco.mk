@@ -36,3 +36,56 @@ ECO_RTL_DIRS = $(addprefix $(ECO_SRC)/,$(RTL_DIRS))
 eco-synth: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
 		RTL_FILES="$(ECO_RTL_FILES)" RTL_DIRS="$(ECO_RTL_DIRS)"
+
+# ECO LAYOUT
+# The ECO stages start from the final database of release 1.0 and run in a
+# make of their own, with LAYOUT_DIR on the ECO folder and the release 1.0
+# stage rules off, so nothing there is rebuilt by the 1.0 flow.
+ECO_START_DB = build/layout/final.odb
+ECO_IMAGE_FILE = runs/eelpout_iqc_clip.png
+eco_make = $(MAKE) --no-print-directory FLOW_RULES=off ECO_STAGES=on LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	SYNTH_DIR=$(ECO_SYNTH_DIR) FINAL_IMAGE_FILE=$(ECO_IMAGE_FILE)
+
+.PHONY: eco-layout eco-gds eco-image
+
+eco-layout: $(ECO_START_DB)
+	@$(eco_make) $(ECO_LAYOUT_DIR)/final.def
+
+eco-gds: $(ECO_START_DB)
+	@$(eco_make) $(ECO_LAYOUT_DIR)/final.gds
+
+eco-image: $(ECO_START_DB)
+	@$(eco_make) $(ECO_IMAGE_FILE)
+
+ifeq ($(ECO_STAGES),on)
+export ECO_START_DB
+
+# NETLIST CHANGE, PLACEMENT, CLOCK LEAVES AND SCAN STITCH
+# The scan groups of the ports are those of release 1.0, since the ECO
+# adds no port.
+$(LAYOUT_DIR)/12_clip_netlist.inputs: stamp_files = eco/clip_netlist.tcl flow/scan_walk.tcl $(FLOW_SETTINGS) $(ECO_START_DB)
+$(LAYOUT_DIR)/12_clip_netlist.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/12_clip_netlist.odb $(LAYOUT_DIR)/scan_chains.f $(LAYOUT_DIR)/reports/eco_touched_nets.txt &: $(LAYOUT_DIR)/12_clip_netlist.inputs
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@cp $(dir $(ECO_START_DB))scan_groups.sdc $(LAYOUT_DIR)/scan_groups.sdc
+	$(call run_stage,eco/clip_netlist.tcl,12_clip_netlist)
+	@cat $(LAYOUT_DIR)/reports/12_clip_netlist.rpt
+
+# ROUTE AND REPAIR OF THE TOUCHED NETS
+$(LAYOUT_DIR)/13_clip_route.inputs: $(LAYOUT_DIR)/12_clip_netlist.odb
+$(LAYOUT_DIR)/13_clip_route.inputs: stamp_files = eco/clip_route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc) $(LAYOUT_DIR)/12_clip_netlist.odb
+$(LAYOUT_DIR)/13_clip_route.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/13_clip_route.odb: $(LAYOUT_DIR)/13_clip_route.inputs
+	$(call run_stage,eco/clip_route.tcl,13_clip_route)
+	@cat $(LAYOUT_DIR)/reports/13_clip_route.rpt
+
+# FINAL VIEWS
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_DIR)/13_clip_route.odb
+$(LAYOUT_DIR)/final.inputs: stamp_files = eco/clip_final.tcl $(LAYOUT_DIR)/13_clip_route.odb
+$(LAYOUT_DIR)/final.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_functional.v &: $(LAYOUT_DIR)/final.inputs
+	$(call run_stage,eco/clip_final.tcl,final)
+endif

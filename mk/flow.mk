@@ -257,7 +257,8 @@ MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(MACRO_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(MACRO_NAMES),$(KIT_SRAM_DIR)/gds/$(name).gds)
 
-ifneq ($(FLOW_RULES),off)
+# The ECO level's own stages (ECO_STAGES=on) end in the same merge.
+ifneq ($(FLOW_RULES)$(ECO_STAGES),off)
 
 $(LAYOUT_DIR)/gds.inputs: $(LAYOUT_DIR)/final.def
 $(LAYOUT_DIR)/gds.inputs: stamp_files = flow/gds_merge.py $(LAYOUT_DIR)/final.def
