@@ -93,9 +93,10 @@ proc add_cell {name master pins} {
     return $inst
 }
 
-# A gate named eco_clip_NAME drives a new net of the same name.
+# A gate named eco_clip_NAME drives a new net eco_clip_NAME_out. Cell and
+# net names differ, since a netlist reader takes them from one space.
 proc gate {name master pins} {
-    set net [new_net eco_clip_$name]
+    set net [new_net eco_clip_${name}_out]
     set output [expr {[string match *mux2* $master] || [regexp {_(and|or|a21o|xor|buf)} $master] ? "X" : "Y"}]
     add_cell eco_clip_$name $master [concat $pins [list $output $net]]
     return $net
@@ -108,7 +109,7 @@ proc intercept {inst pin name} {
     set old [$iterm getNet]
     $iterm disconnect
     touch $old
-    set net [new_net $name]
+    set net [new_net ${name}_out]
     $iterm connect $net
     return $old
 }
@@ -526,7 +527,7 @@ proc join_leaf {inst leaves} {
             continue
         }
         incr ::new_leaf_count
-        set leaf_net [new_net eco_clip_clock_leaf_$::new_leaf_count]
+        set leaf_net [new_net eco_clip_clock_leaf_${::new_leaf_count}_out]
         set input_pin [[[input_iterm $leaf_driver] getMTerm] getName]
         set output_pin [[[output_iterm $leaf_driver] getMTerm] getName]
         set buffer [add_cell eco_clip_clock_leaf_$::new_leaf_count [[$leaf_driver getMaster] getName] \
