@@ -90,7 +90,9 @@
       "+test=bist",
       "+test=axi",
       "+test=resets",
-      "+test=test"
+      "+test=test",
+      "+test=clip",
+      "+test=clip_resets"
     ]
   },
   "spec": "doc/specification.rst",
