@@ -86,15 +86,17 @@ equiv-final-capture-case: $(LAYOUT_DIR)/final_functional.v
 # EARLY SIGN-OFF
 # The shift and capture constraints read the scan stage's port groups from
 # LAYOUT_DIR, so the placed DEF is the one to judge.
-early: $(LAYOUT_DIR)/6_placed.def
-	@mkdir -p $(dir $(EARLY_DIR))
-	@start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LAYOUT_DIR)/6_placed.def --out $(EARLY_DIR) \
-		> $(EARLY_DIR).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|N/A|ERROR) |^SIGNOFF ' $(EARLY_DIR).log; \
-	echo "early $$(( $$(date +%s) - start )) s, exit $$status, log in $(EARLY_DIR).log"; \
+# $(call early_run,CONFIG,DESIGN,FOLDER)
+early_run = mkdir -p $(dir $(3)); \
+	start=$$(date +%s); \
+	signoff run $(1) -j $(SIGNOFF_CORES) --early $(2) --out $(3) > $(3).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|N/A|ERROR) |^SIGNOFF ' $(3).log; \
+	echo "early $$(( $$(date +%s) - start )) s, exit $$status, log in $(3).log"; \
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
-	grep -q '^SIGNOFF PARTIAL ' $(EARLY_DIR).log || { echo "early: no SIGNOFF PARTIAL verdict"; exit 1; }
+	grep -q '^SIGNOFF PARTIAL ' $(3).log || { echo "early: no SIGNOFF PARTIAL verdict"; exit 1; }
+
+early: $(LAYOUT_DIR)/6_placed.def
+	@$(call early_run,$(SIGNOFF_CONFIG),$(LAYOUT_DIR)/6_placed.def,$(EARLY_DIR))
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(LAYOUT_DIR)/6_placed.def

@@ -21,14 +21,16 @@ ir-shift: $(IR_DB)
 
 # SHIFT-MODE DROP MAP
 # Drawn from the pin voltages of the last ir-shift run, whose report must
-# give the same worst drops. runs/ir_shift_map.png is a copy of its output.
+# give the same worst drops. runs/ir_shift_map.png is a copy of the release
+# 1.0 map, and runs/ir_shift_map_clip.png of the ECO level's.
 IR_MAP_VIEWS ?= $(LAYOUT_DIR)/views
+IR_MAP_IMAGE ?= $(POWER_DIR)/ir_shift_map.png
 
 ir-shift-map:
-	@rm -f $(POWER_DIR)/ir_shift_map.png
+	@rm -f $(IR_MAP_IMAGE)
 	python3 flow/ir_map.py --vdd $(POWER_DIR)/ir_shift_zero_delay_VDD.csv --vss $(POWER_DIR)/ir_shift_zero_delay_VSS.csv \
 		--report $(POWER_DIR)/ir_shift.rpt --lef $(IR_MAP_VIEWS)/$(DESIGN_TOP).lef --macro $(DESIGN_TOP) \
-		--pins $(IR_MAP_VIEWS)/$(DESIGN_TOP)_pins.csv --output $(POWER_DIR)/ir_shift_map.png
+		--pins $(IR_MAP_VIEWS)/$(DESIGN_TOP)_pins.csv --output $(IR_MAP_IMAGE)
 
 # BAD CASES
 # Each case edits a copy of the database. With one VDD tap left the check
