@@ -89,3 +89,28 @@ $(LAYOUT_DIR)/final.inputs: stamp_words = $(LAYOUT_VERSION)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_functional.v &: $(LAYOUT_DIR)/final.inputs
 	$(call run_stage,eco/clip_final.tcl,final)
 endif
+
+# ECO CELL MAP
+# Where the new cells went: logic red, registers blue, clock buffers green.
+ECO_MAP_FILE = runs/eco_clip_cells.png
+ECO_NEW_CELLS = ^eco_clip_
+ECO_NEW_REGISTERS = clip_flag_q|clear_seen|clear_toggle_q|clear_mask_q
+ECO_NEW_CLOCK = ^eco_clip_clock_leaf
+ECO_ADDED_CELLS = $(shell sed -n 's/^cells added: //p' $(ECO_LAYOUT_DIR)/reports/12_clip_netlist.rpt 2>/dev/null)
+
+.PHONY: eco-map
+eco-map: eco-layout
+	@python3 eco/clip_map.py --def $(ECO_LAYOUT_DIR)/final.def \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach name,$(MACRO_NAMES),--lef $(KIT_SRAM_DIR)/lef/$(name).lef) \
+		--new '$(ECO_NEW_CELLS)' --flops '$(ECO_NEW_REGISTERS)' --clock '$(ECO_NEW_CLOCK)' \
+		--expect $(or $(ECO_ADDED_CELLS),unknown) $(ECO_MAP_FILE)
+
+# NEW LOGIC SIZE
+# The patched RTL's synthesis against release 1.0's, buffers and ties aside:
+# the ECO may add at most twice this many cells (the ECO level's goal).
+.PHONY: eco-count
+eco-count: $(SYNTH_DIR)/$(DESIGN_TOP).v eco-synth
+	@base=$$(sed -n 's/^logic_cells *//p' $(SYNTH_DIR)/cell_count.rpt); \
+	patched=$$(sed -n 's/^logic_cells *//p' $(ECO_SYNTH_DIR)/cell_count.rpt); \
+	test -n "$$base" -a -n "$$patched" || { echo "eco-count: no logic_cells line in a cell count"; exit 1; }; \
+	echo "new logic: $$((patched - base)) cells ($$patched patched, $$base release 1.0), so at most $$((2 * (patched - base))) added"
