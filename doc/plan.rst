@@ -437,3 +437,46 @@ a tap. The workload measures 50.0 mW at the typical corner (run
 The shift-mode drop, with every chain shifting random data at 40 MHz, is
 measured by our own script against 2%. The chip's own grid adds its drop
 to ours, so these figures are the block's share of the chip budget.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the clip flags (Eelpout-IQC specification, Output clip
+flags) to the routed database of release 1.0 without moving or removing
+any of its cells. The RTL change is a patch that make applies to a copy
+of the RTL, and the same change is made in the database by a script
+(``eco/clip_netlist.tcl``) that finds what it connects to by query: the
+registers by their RTL names, the AXI inputs behind their port buffers,
+and the reset and scan enable trees by tracing from their roots.
+
+The new logic falls into three parts, each placed beside its fanin.
+
+* Core side, next to the stage 6 sum registers: the saturation test of
+  bits 16 to 11 of both sums, the chain decode, the four flags and the
+  clear command's seen flop, which compares the configuration-side
+  toggle on every core edge.
+* Configuration side, next to the register file: the write decode of
+  word 11 (0x02C), the clear toggle and mask, and the write response.
+* Read side: the read decode of words 11 and 0, which overrides the read
+  data bits 3:0, 8 and 9 and the read response at the D pins of the
+  release 1.0 registers. Release 1.0 loads zero, DECERR and version 1
+  there, so each override is a single gate in front of the old D net.
+
+Each new cell starts at the mean of its nets' pins, with the start cells
+fixed, and is legalized on free sites while every start cell is locked.
+Each new flop joins the nearest ungated leaf of its own clock that has
+fewer than eight sinks within 60 um of its driver, as the tree builder's
+clusters do. Where no such leaf exists, a new leaf buffer of the same
+size goes on the leaf's parent net, which must also have a free load.
+Reset and scan enable pins join the nearest net of their tree with a
+free load. Each flop then enters the chain of its leaf's scan group,
+just ahead of the nearest flop of that group, which keeps the chains
+within 1% of each other.
+
+Only the nets that the script created or reconnected lose their wires
+and are routed again, globally and then in detail. Timing of the paths
+through the new cells is checked in all six scenes after the global
+route, and repair runs only if one misses, with every start cell and
+untouched net held. The size goal of the ECO level allows twice the cells
+that synthesis gives the new logic. The figures of each step are in the
+run record of the clip flag ECO.
