@@ -1,0 +1,12 @@
+diff -ruN a/rtl/control/regs.v b/rtl/control/regs.v
+--- a/rtl/control/regs.v
++++ b/rtl/control/regs.v
+@@ -145,7 +145,7 @@
+     assign write_okay        = write_ctrl | write_step | write_avg_len | write_chain_en | write_dc_shift | write_inject | write_tap
+                              | (write_clip & ~core_in_reset);
+     assign write_resp        = write_okay ? RESP_OKAY
+-                             : (write_read_only | write_tap_word | write_clip) ? RESP_SLVERR
++                             : (write_read_only | write_tap_word) ? RESP_SLVERR
+                              : RESP_DECERR;
+ 
+     // WRITE RESPONSE
