@@ -11,7 +11,7 @@ include mk/eco.mk
 include mk/eco_bench.mk
 include mk/eco_checks.mk
 
-.PHONY: bench ci signoff own-checks clock-report equiv-final final-paths
+.PHONY: bench ci signoff signoff-block signoff-clip own-checks clock-report equiv-final final-paths
 
 # FUNCTION
 # The testbench, its coverage, its design description and the mutants, as
@@ -35,15 +35,19 @@ equiv-final: $(LAYOUT_DIR)/final_functional.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final_functional.v EQUIV_DIR=$(CHECKS_DIR)/equiv_final
 
 # Worst paths of each mode and corner on the sign-off run's parasitics,
-# with the hold slack between every ordered pair of scan groups.
+# with the hold slack between every ordered pair of scan groups, and the
+# worst setup and hold slack each way between clk_core and clk_cfg, which
+# reports/paths_core_cfg.rpt gathers for both corners.
 PATHS_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 PATHS_MODES = func shift capture
 
 final-paths: $(LAYOUT_DIR)/final.odb
 	@status=0; \
+	rm -f $(LAYOUT_DIR)/reports/paths_core_cfg.rpt; \
 	for entry in $(PATHS_CORNERS); do \
 		corner=$${entry%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${entry#*:}.spef; \
 		test -f $$spef || { echo "final-paths: no $$spef, run make signoff first"; exit 1; }; \
+		rm -f $(LAYOUT_DIR)/reports/paths_core_cfg_$$corner.rpt; \
 		for mode in $(PATHS_MODES); do \
 			rm -f $(LAYOUT_DIR)/reports/paths_$${mode}_$$corner.rpt; \
 			PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$$spef \
@@ -53,6 +57,11 @@ final-paths: $(LAYOUT_DIR)/final.odb
 				|| { echo "final-paths: no paths for $$mode at $$corner"; status=1; }; \
 		done; \
 		grep -A 5 "between scan groups" $(LAYOUT_DIR)/reports/paths_shift_$$corner.rpt || status=1; \
+		if grep -q "^Startpoint" $(LAYOUT_DIR)/reports/paths_core_cfg_$$corner.rpt 2>/dev/null; then \
+			head -n 4 $(LAYOUT_DIR)/reports/paths_core_cfg_$$corner.rpt | tee -a $(LAYOUT_DIR)/reports/paths_core_cfg.rpt; \
+		else \
+			echo "final-paths: no paths between clk_core and clk_cfg at $$corner"; status=1; \
+		fi; \
 	done; \
 	exit $$status
 
@@ -70,21 +79,50 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The whole run, every mode and corner and the decks, on the merged GDS,
-# after the project's own checks, and the path reports on its parasitics.
-# All must pass.
+# Release 1.0 and then the ECO level: both layouts built, the own checks
+# on each, the whole sign-off run of each level into its own folder, one
+# after the other, and the path reports on each run's parasitics. All must
+# pass. The ECO level has no figures in runs/signoff.csv until a whole run
+# of it records them, so that run takes --record.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(ECO_CONFIG))),' runs/signoff.csv),,--record)
+
+signoff_block_run = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+signoff_clip_run = signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
+	@$(MAKE) --no-print-directory eco-gds; eco_layout=$$?; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks; eco_own=$$?; \
+	$(signoff_block_run); block=$$?; \
+	$(signoff_clip_run); clip=$$?; \
+	$(MAKE) --no-print-directory final-paths; paths=$$?; \
+	$(MAKE) --no-print-directory eco-final-paths; eco_paths=$$?; \
+	echo "ECO layout exit $$eco_layout, own checks exit $$own and $$eco_own, sign-off exit $$block and $$clip, final paths exit $$paths and $$eco_paths (release 1.0 and ECO)"; \
+	test $$eco_layout -eq 0 -a $$own -eq 0 -a $$eco_own -eq 0 -a $$block -eq 0 -a $$clip -eq 0 -a $$paths -eq 0 -a $$eco_paths -eq 0
+
+# One level alone.
+signoff-block: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); result=$$?; \
+	$(signoff_block_run); result=$$?; \
 	$(MAKE) --no-print-directory final-paths; paths=$$?; \
 	echo "own checks exit $$own, sign-off exit $$result, final paths exit $$paths"; \
 	test $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0
 
+signoff-clip:
+	@$(MAKE) --no-print-directory eco-gds; eco_layout=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks; own=$$?; \
+	$(signoff_clip_run); result=$$?; \
+	$(MAKE) --no-print-directory eco-final-paths; paths=$$?; \
+	echo "ECO layout exit $$eco_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths"; \
+	test $$eco_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0
+
 # CONTINUOUS INTEGRATION
-CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases
+# The ECO level adds its bench, coverage and mutants on the patched RTL and
+# its early run on the patched RTL's synthesis. CI builds no ECO layout.
+CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
+	eco-bench eco-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
