@@ -27,6 +27,13 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The clip logic synthesizes to 57 cells (make eco-count: 48,543 logic
+# cells patched against 48,486 for release 1.0). The ECO may add twice
+# that, to leave room for clock leaves, scan and repair buffers.
+[[goal]]
+figure = "cells_added"
+max = 114
+
 # MODES
 [[mode]]
 name = "func"
@@ -55,6 +62,9 @@ stage = "layout"
 reason = "scan chains and the group clock muxes are inserted after global placement; functional mode holds test_mode and scan_en low"
 
 # RESETS
+# The clear command leaves clk_cfg as a toggle and a mask held for at least
+# three configuration cycles, and the flags return as read data. clk_core
+# and clk_cfg are related clocks, so these paths are timed, not listed here.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -86,6 +96,42 @@ reason = "the register map is word-aligned and ignores address bits 1:0 and the 
 # they are left out, as a release run of this size does.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# make eco-handoff-update copies the small text views of the ECO layout to
+# handoff/, and each must equal the one just built.
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_pins.csv"
+built = "build/eco/layout/views/eelpout_iqc_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc.lef"
+built = "build/eco/layout/views/eelpout_iqc.lef"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_slow_1p08V_125C.lib"
+built = "build/eco/layout/views/eelpout_iqc_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_fast_1p32V_m40C.lib"
+built = "build/eco/layout/views/eelpout_iqc_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_func.sdc"
+built = "build/eco/layout/views/eelpout_iqc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_shift.sdc"
+built = "build/eco/layout/views/eelpout_iqc_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_capture.sdc"
+built = "build/eco/layout/views/eelpout_iqc_capture.sdc"
+
+[[rebuilt]]
+committed = "handoff/eelpout_iqc_scan_chains.txt"
+built = "build/eco/layout/views/eelpout_iqc_scan_chains.txt"
 
 # FAULTS
 # A stuck read-data bit in one SRAM each. The BIST run alone must fail on
