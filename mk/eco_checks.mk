@@ -23,10 +23,16 @@ eco_check_vars = FLOW_RULES=off LAYOUT_DIR=$(ECO_CHECK_LAYOUT) SYNTH_DIR=$(ECO_S
 	IR_MAP_IMAGE=$(ECO_POWER_DIR)/ir_shift_map_clip.png SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
 ECO_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture reset-sim scan-flush-final scan-capture ir-shift views ir-shift-map
-ECO_OWN_CHECKS = $(addprefix eco-,$(ECO_REPEATED_CHECKS)) eco-fanout eco-fanout-case
+ECO_OWN_CHECKS = $(addprefix eco-,$(ECO_REPEATED_CHECKS)) eco-reset-sim-case eco-fanout eco-fanout-case
 ECO_TARGETS = $(addprefix eco-,$(ECO_REPEATED_CHECKS) final-paths handoff-update)
 
-.PHONY: eco-own-checks eco-check-inputs eco-fanout eco-fanout-case eco-early $(ECO_TARGETS)
+.PHONY: eco-own-checks eco-check-inputs eco-reset-sim-case eco-fanout eco-fanout-case eco-early $(ECO_TARGETS)
+
+# The reset bench of release 1.1 expects ID version 2 and reads CLIP in
+# each run: 0 after both resets, flags set by the stream before each reset
+# alone, cleared by the core reset and kept by the cfg reset. eco-src
+# applies its patch after the others.
+ECO_PATCHES += eco/reset_sim.patch
 
 # INPUTS
 # The ECO layout writes these, and the checks read them.
@@ -63,6 +69,40 @@ eco-own-checks: eco-check-inputs
 	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
 	echo "eco own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# CLIP FLAGS ON THE WRONG RESET
+# The flag of chain 0 on the cfg reset net, in a copy of the ECO netlist,
+# must fail both runs of a reset alone: the core reset leaves it set and
+# the cfg reset clears it. The ECO's new registers are the layout's own,
+# so this case runs at this level.
+ECO_RESET_CASE_DIR = $(ECO_CHECKS_DIR)/reset_cases
+eco_reset_case_sign.core = first: CLIP reads [0-9a-f]{8} after the core reset, expected 0$$
+eco_reset_case_sign.cfg = first: CLIP reads [0-9a-f]{8} after the cfg reset, expected the flags [0-9a-f]{8} kept$$
+
+# $(call eco_reset_case_run,RUN)
+eco_reset_case_run = log=$(ECO_RESET_CASE_DIR)/clip_on_cfg.$(1).log; status_file=$(ECO_RESET_CASE_DIR)/clip_on_cfg.$(1).status; \
+	$(call reset_sim_cmd,$$netlist,$$status_file,+alone=$(1)) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && $(call sim_ended_on,$$status_file,fatal) \
+		&& grep -qE '^FATAL:.* reset sim, $(1) reset alone: .*$(eco_reset_case_sign.$(1))' $$log; then \
+		echo "OK   clip_on_cfg $(1): exit 1, $$(grep -oE 'CLIP reads .*' $$log | tail -n 1)"; \
+	else \
+		echo "MISS clip_on_cfg $(1): exit $$status, see $$log"; misses=$$((misses + 1)); \
+	fi;
+
+eco-reset-sim-case: RESET_SIM_LIST = $(ECO_LISTS)/reset_sim.f
+eco-reset-sim-case: eco-check-inputs
+	@rm -rf $(ECO_RESET_CASE_DIR)
+	@mkdir -p $(ECO_RESET_CASE_DIR)
+	@misses=0; netlist=$(ECO_RESET_CASE_DIR)/clip_on_cfg.v; \
+	if python3 $(ECO_SRC)/tb/reset/move_reset.py $(ECO_CHECK_LAYOUT)/final.v 'u_corrector.clip_flag_q[0]' u_regs.enable_q $$netlist \
+		> $(ECO_RESET_CASE_DIR)/clip_on_cfg.case.log 2>&1; then \
+		$(call eco_reset_case_run,core) \
+		$(call eco_reset_case_run,cfg) \
+	else \
+		echo "MISS clip_on_cfg: the case was not built, see $(ECO_RESET_CASE_DIR)/clip_on_cfg.case.log"; misses=$$((misses + 1)); \
+	fi; \
+	if [ $$misses -ne 0 ]; then echo "eco-reset-sim-case: $$misses runs did not fail"; exit 1; fi; \
+	echo "eco-reset-sim-case: both runs of a reset alone fail with a clip flag on the cfg reset"
 
 # FANOUT OF THE TOUCHED NETS
 # Every net that the ECO made or reconnected, against the kit's Liberty
