@@ -22,6 +22,14 @@ eco_check_vars = FLOW_RULES=off LAYOUT_DIR=$(ECO_CHECK_LAYOUT) SYNTH_DIR=$(ECO_S
 	EQUIV_CAPTURE_REFERENCE=$(ECO_SRC)/tb/capture/equiv_reference.v EQUIV_CAPTURE_WRAPPER=$(ECO_SRC)/tb/capture/equiv_netlist.v \
 	IR_MAP_IMAGE=$(ECO_POWER_DIR)/ir_shift_map_clip.png SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
+# A make pointed at the ECO layout with the stage rules on would rebuild it
+# through the release 1.0 flow, so it stops here instead.
+ifeq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT_DIR)))
+ifneq ($(FLOW_RULES),off)
+$(error LAYOUT_DIR is the ECO layout: run make eco-CHECK, or set FLOW_RULES=off)
+endif
+endif
+
 ECO_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture reset-sim scan-flush-final scan-capture ir-shift views ir-shift-map
 ECO_OWN_CHECKS = $(addprefix eco-,$(ECO_REPEATED_CHECKS)) eco-reset-sim-case eco-fanout eco-fanout-case
 ECO_TARGETS = $(addprefix eco-,$(ECO_REPEATED_CHECKS) final-paths handoff-update)
