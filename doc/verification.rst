@@ -988,3 +988,345 @@ What was not run, and weaknesses
   The four-state simulator has not run the new case.
 * Sign-off's gate-level check was not run, since there is no netlist
   yet. The random-start findings above will fail it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a sticky clip flag per chain in ``CLIP`` (Eelpout-IQC
+specification, Output clip flags). Its bench and model are
+``eco/bench.patch``, which ``make eco-src`` applies after the RTL patch to
+copies under ``build/eco/src``, so ``tb/`` and ``model/`` stay at release
+1.0. We wrote the bench from the specification and the interface
+description. The RTL patch was read only after the tests were in place, to
+write the targeted mutants below.
+
+Flag model
+~~~~~~~~~~
+
+The edge monitor keeps a model of the four flags and judges every read of
+``CLIP`` in every run:
+
+* When a beat is checked against its tap set, the bench works out whether
+  its rounded sum of I or Q lies outside 12 bits. Such a beat sets its
+  flag on core edge k + 6, where k is the edge that accepted it.
+* A write of ``CLIP`` with ``wstrb[0]`` high accepted on cfg edge E clears
+  the masked flags on core edge E + 1, and a set on that edge wins. One
+  accepted on the edge on which the cfg reset asserts clears nothing.
+* A read accepted on edge E must answer OKAY with the flags from before E.
+  With the core in reset it must answer SLVERR and 0, and so must a write.
+* A core reset clears every flag.
+
+A beat's tap set is known only when it leaves, so the monitor queues sets,
+clears, reads and resets by edge and replays them in edge order once every
+beat that can set a flag up to that edge has been checked. A read within
+two edges after the core reset takes hold, or on the edge of its release,
+is not judged. A flag that a beat lost in a core reset may have set, or
+one whose beat matches two tap sets that differ in clipping, is left
+unjudged until the next clear or reset. The poller reads ``CLIP`` after
+every ``COUNT`` read, and every run reads it once at its end.
+
+The release 1.0 runs changed only where release 1.1 changes the register
+map: ``ID`` must read version 2, 0x02C left the unmapped addresses of
+``axi``, ``CLIP`` joined the core registers whose reset value is checked,
+and ``resets`` reads and writes ``CLIP`` during its long core reset.
+
+The model gets ``clipped`` and ``clip_flag_trace``, which gives ``CLIP``
+after every core edge of a stream of beats, clears and resets. Three
+tests in ``model/test_model.py`` hold it to the saturation of
+``correct``, to the thresholds below and to the edge rules
+(``make eco-model-test``, 30 tests passed).
+
+New runs
+~~~~~~~~
+
+Chain c gets tap D = (g, 0) and every other tap 0, so its I output is
+d[n-D] (1 + g / 2^15) and its Q output d[n-D] (1 - g / 2^15). With
+``DC_BYPASS`` set, g = 16 makes 2047 and -2048 the first values that
+clip, g = -16 does the same on Q, and g = 8 takes -2048 to -2048.5, which
+rounds to -2048 and must not clip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks beside the flag model
+   * - ``clip``
+     - full-scale beats with zero taps; for each chain, rail and sign the
+       largest value that fits and the first that clips; the rounding case
+       at g = 8; clips and clears of chains in turn; a clear through
+       address 0x02E; the value read written back after another chain
+       clipped; writes with ``wstrb[0]`` low, of ones to bits [31:4] and of
+       zeros; full-word writes of ones to ``CTRL``, ``STEP``, ``AVG_LEN``,
+       ``CHAIN_EN``, ``MBIST_CTRL``, ``ID``, ``STATUS`` and 0x030; a read
+       and a clear accepted on one edge; 120 bubbles tagged with a chain
+       whose last sample clips, with full-scale data on the bus and a
+       clear among them; clips with bubbles between the slots; a beat
+       moved one cycle at a time across a clear of its flag, twelve
+       offsets on chains 0 and 3; 60 rounds of random streams, taps,
+       masks, strobes and reads; tap writes ending in F, ``COMMIT``, a
+       clear and a second ``COMMIT``; and the clear storm below
+     - every expected value above; the sweep must put a clip and a clear
+       of one flag on one edge and see both outcomes; the taps after the
+       clear and the second commit equal those written
+   * - ``clip_resets``
+     - a core reset, a cfg reset (after a clear of flag 0 and a new clip of
+       chain 0), a second cfg reset and both resets, each with ``CLIP`` as
+       the first access in the first cycle after the release; a read and
+       two writes of ``CLIP`` in a 150-cycle core reset and a write right
+       after it; a clear of 5 with a cfg reset and then a core reset
+       starting 0 to 7 cycles after the request, the master keeping the
+       request up until the domain is in reset; each reset alone in a
+       random stream with clipping taps, a random sink and background
+       reads and clears of ``CLIP``
+     - 0 after a core reset, flags kept over a cfg reset, the first clear
+       after a cfg reset taken; SLVERR and 0 in the core reset; a clear
+       answered OKAY before a cfg reset must act, one never accepted must
+       not; the cfg sweep must take a clear on the cfg edge before the
+       reset asserts and drop one on the edge where it asserts
+   * - ``workload``
+     - unchanged
+     - ``latency_cycles``, ``input_stall_cycles`` and ``snapshot_cycles``
+       as in release 1.0
+
+The tap update writes its shadow taps on edges that the bench cannot see,
+and a clear decoded as a tap write would replace one of them. The clear
+storm therefore runs one averaging period (``AVG_LEN`` 0, ``STEP`` 0,
+random input with correlated I and Q) from a core reset four times. The first pass
+has no clears and gives the reference taps. In the other three a process
+holds a write of F to ``CLIP`` on the bus, so the block takes a clear
+every third cfg edge, and each pass starts it one cfg cycle later. The
+bench checks that the clears of the three passes together fall on every
+second core edge, the edges on which a clear can act, from the first
+clears of the passes to past the commit, and that every pass commits the
+reference taps. A tap write is the last command before the passes, so a
+clear taken as a command repeats it.
+
+Results
+~~~~~~~
+
+All figures are from the bench of commit ``634ca39`` on the patched RTL
+(``CONJ_TAPS`` = 3). The table is from Verilator 5.046 with the options
+of the release 1.0 table, run by hand in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - CPU s
+     - saturated beats
+     - ``CLIP`` reads judged
+     - clears taken
+   * - ``workload``
+     - 1.08
+     - 0
+     - 1,831
+     - 0
+   * - ``stalls``
+     - 0.02
+     - 437
+     - 1
+     - 0
+   * - ``bursts``
+     - 0.14
+     - 676
+     - 1
+     - 0
+   * - ``stepmax``
+     - 0.90
+     - 0
+     - 2,285
+     - 0
+   * - ``fullscale``
+     - 4.35
+     - 0
+     - 10,945
+     - 0
+   * - ``bist_mid``
+     - 0.29
+     - 13
+     - 794
+     - 0
+   * - ``bist``
+     - 0.44
+     - 0
+     - 456
+     - 0
+   * - ``axi``
+     - 0.83
+     - 10,183
+     - 2,048
+     - 0
+   * - ``resets``
+     - 0.47
+     - 47
+     - 531
+     - 0
+   * - ``test``
+     - 0.04
+     - 19
+     - 2
+     - 0
+   * - ``clip``
+     - 0.42
+     - 980
+     - 157
+     - 4,190
+   * - ``clip_resets``
+     - 0.07
+     - 270
+     - 91 (1 more not judged)
+     - 64
+
+In ``clip`` the storm took 4,053 clears in three passes, on every second
+edge from 71 to 8,167 after the release, with the period ending at edge
+8,105. In ``clip_resets`` the cfg sweep took two clears on the cfg edge
+before the reset asserted and dropped two on its edge.
+
+Sign-off's lock, design, bench, coverage and mutant checks of the ECO
+level passed on commit ``634ca39`` (``make eco-bench``, run
+*clip-bench*, 3.3 minutes with ``-j 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 runs and 8 other items pass, 5.4 s of simulation; latency 8
+       cycles, 0 input stall cycles, 4,800 snapshot cycles
+   * - coverage
+     - 99.1% of lines (1,250 of 1,261) and 98.7% of branches (623 of
+       631); none of the lines missed is in the clip logic
+   * - mutants
+     - 28 of 30 caught, 1 set aside, and 19 of 20 in control logic; the
+       one mutant drawn in the new logic, ``u_regs.read_clip`` inverted,
+       was caught by ``stalls``
+
+The three survivors are those of release 1.0 (What was not run, and
+weaknesses): the leading-one term at bit 33 of the log code, the
+``fft_bank0`` collar's range flag and the capture-done flag. The mutant
+set aside holds ``fft_bank1``'s write enable while idle.
+
+The release 1.0 bench still passes: the same five checks on
+``signoff/eelpout_iqc.toml`` (run *bench-release-1.0*, ``-j 3``) gave
+the 10 runs in 5.1 s of simulation, 99.1% of lines, 98.7% of branches,
+and 28 of 30 and 19 of 20 mutants caught. ``make eco-bench-run
+BENCH_RUN=bist``, the command of the ECO level's SRAM faults, passes in
+the team's four-state simulator. On a clean export of the repository with
+the ``fft_bank0`` fault applied to ``tb/``, it ended with ``MBIST_STATUS
+010 (fft_bank0)`` as the fault requires, the bench patch applying 3 lines
+further down.
+
+Targeted mutants
+~~~~~~~~~~~~~~~~
+
+``eco/mutants/`` holds 18 patches of the new logic, listed with what each
+changes in its own list. ``make eco-mutants-new`` runs ``clip``,
+``clip_resets`` and ``axi`` in the four-state simulator, first on the
+unchanged copy, which passes, then on each patch. All 18 were caught
+(commit ``634ca39``, 13 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - first line
+   * - ``set_ignores_valid``
+     - ``clip``
+     - CLIP read accepted on core edge 2723 gave 00000002, expected 0
+       (the bubbles after the clear of flag 1)
+   * - ``set_chain_swapped``
+     - ``clip``
+     - CLIP read accepted on core edge 441 gave 00000002, expected 1
+   * - ``set_stage7_chain``
+     - ``clip``
+     - CLIP read accepted on core edge 3829 gave 00000001, expected 0
+       (the sweep on chain 3)
+   * - ``set_i_only``
+     - ``clip``
+     - CLIP read accepted on core edge 1225 gave 00000000, expected 1
+       (the first Q case)
+   * - ``clear_beats_set``
+     - ``clip``
+     - CLIP read accepted on core edge 3409 gave 00000000, expected 1
+       (the sweep on chain 0)
+   * - ``flags_kept_in_core_reset``
+     - ``clip``
+     - CLIP read accepted on core edge 33 gave 0000000x, expected 0
+   * - ``clear_one_edge_late``
+     - ``clip``
+     - CLIP read accepted on core edge 3409 gave 00000000, expected 1
+   * - ``clear_ignores_mask``
+     - ``clip``
+     - flag 0 cleared: read of 02c gave 00000000, expected 00000004
+   * - ``clear_on_tap_toggle``
+     - ``clip``
+     - CLIP read accepted on core edge 457 gave 00000001, expected 0
+   * - ``clear_taken_as_tap_write``
+     - ``clip``
+     - pass 1 with clears committed TAP(0,0) = 4951,9320, the pass
+       without clears 28,232
+   * - ``clear_shares_tap_toggle``
+     - ``clip``
+     - the same line as ``clear_taken_as_tap_write``
+   * - ``clear_ignores_wstrb``
+     - ``clip``
+     - a write with wstrb[0] low: read of 02c gave 00000000, expected
+       0000000f
+   * - ``clear_mask_from_byte_1``
+     - ``clip``
+     - CLIP read accepted on core edge 457 gave 00000001, expected 0
+   * - ``read_okay_in_core_reset``
+     - ``clip_resets``
+     - CLIP read accepted on core edge 1153 in a core reset gave 00000000
+       OKAY, expected 0 SLVERR
+   * - ``write_okay_in_core_reset``
+     - ``clip_resets``
+     - CLIP write accepted on core edge 1161 in a core reset answered
+       OKAY, expected SLVERR
+   * - ``write_decerr_in_core_reset``
+     - ``clip_resets``
+     - CLIP write accepted on core edge 1161 in a core reset answered
+       DECERR, expected SLVERR
+   * - ``read_decode_0x030``
+     - ``clip``
+     - CLIP read accepted on core edge 33 answered DECERR with the core
+       out of reset
+   * - ``id_version_1``
+     - ``clip``
+     - ID reads e1c00103, expected e1c0020T with T from 3 to 5
+
+In the first pass of the mutants, ``clear_taken_as_tap_write`` survived:
+the last command before the storm was a ``COMMIT``, which the core does
+not repeat as a tap write. The storm now follows a tap write, and the
+mutant fails. The model checks were also seen to fail on bad inputs: the
+bench with the set moved to edge k + 5 or k + 7 fails ``clip`` and
+``clip_resets``, and ``model/test_model.py`` with the model's set delay at
+5 or 7, or with I alone judged, fails its flag tests.
+
+What was not tested in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Four changes to the new logic were left out of the mutants because we
+  found no input that shows them at the ports: a clear taken while the cfg
+  domain is in reset, one taken before the core realigns after its reset,
+  a clear sent while the core is in reset, and ``CLIP`` read data left
+  ungated in a core reset. The reasons are in the list of mutants. All
+  twelve runs pass on each of them in Verilator, which agrees with the
+  reasoning, but no proof was run.
+* ``workload``, ``stepmax`` and ``fullscale`` never clip, so their reads
+  of ``CLIP`` check zeros only.
+* The storm shows a clear on every edge on which one can act, but not on
+  which edges the update writes its shadow taps. It rests on the period
+  being the same in every pass from a core reset, which the passes show
+  only by committing equal taps. It covers one period at ``AVG_LEN`` 0
+  and ``STEP`` 0.
+* Reads next to the core reset's entry and release are not judged, and
+  neither is a flag that a beat lost in a core reset may have set.
+* The same-edge sweep ran on chains 0 and 3 only, and the first access
+  after each reset is judged at one point of the release.
+* Only ``CONJ_TAPS`` = 3 was run. The new runs were not run from random
+  start states or on a netlist, and sign-off's gate-level check was not
+  run for the ECO level.
