@@ -4,8 +4,8 @@ Targeted mutants of release 1.1
 Each patch changes one thing in the logic that ``eco/rtl.patch`` adds, and
 applies with ``patch -p1`` to a copy of the patched sources. ``make
 eco-mutants-new`` runs ``clip``, ``clip_resets`` and ``axi`` on every copy
-and requires one of them to fail. The results are in the verification
-plan (Eelpout-IQC verification plan, Release 1.1).
+and requires one of them to fail. The results are in the Eelpout-IQC
+verification plan, section Release 1.1.
 
 .. list-table::
    :header-rows: 1
