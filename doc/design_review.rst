@@ -2,7 +2,9 @@ Design review
 =============
 
 The architecture plan was reviewed before design work, and a second set
-of cases was raised against the plan and the requirements later. Each
+of cases was raised against the plan and the requirements later. The
+plan of release 1.1, the clip flag ECO, was reviewed in the same way
+before its patch was written. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg (see the verification plan). Runs on the
@@ -200,3 +202,75 @@ Second review
      - ``in_ready`` counts beats in flight, so each stalled cycle refuses
        exactly one beat.
      - bench ``stalls`` (isolated one-cycle stalls)
+
+Release 1.1 review
+------------------
+
+Runs on the ECO layout are named in the run record of the clip flag ECO,
+and the targeted mutants in the verification plan, section Release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clear was planned on the toggle that carries tap writes and
+       ``COMMIT``. The core side decodes every toggle without ``COMMIT``
+       as a tap write, so a clear after a frozen tap write and a commit
+       wrote that tap again, and a clear in the cycle of a tap update's
+       own shadow write replaced it. A core register sampling the AXI
+       write decode directly would also miss setup, since the inputs
+       arrive 9.2 ns into the configuration cycle and the next core edge
+       comes at 8.333 ns.
+     - serious
+     - The clear has its own toggle and 4-bit mask, registers of the
+       configuration domain on the cfg clock of the cfg scan group. The
+       core side compares the toggle with its own seen flop on every
+       edge and takes the change once, on a realigned edge, with the cfg
+       reset gating it.
+     - bench ``clip`` (tap writes, ``COMMIT`` and a later clear with the
+       taps read back; the clear storm, in which every pass must commit
+       the taps of the pass without clears); bench ``clip_resets`` (cfg
+       reset on the edge after a clear and on the clear's own edge);
+       targeted mutants ``clear_on_tap_toggle``,
+       ``clear_shares_tap_toggle`` and ``clear_taken_as_tap_write``
+       caught; setup and hold of the paths between ``clk_cfg`` and
+       ``clk_core`` in the final path reports of the ECO layout; the scan
+       flush of the ECO netlist through the two changed chains
+   * - C2
+     - A clear by writing the whole word would lose a flag that a chain
+       set between software's read and its write.
+     - serious
+     - ``CLIP`` is write-1-to-clear per chain, with ``wstrb[0]`` high;
+       ``CTRL`` is unchanged.
+     - bench ``clip`` (the value read written back after another chain
+       clipped, the new flag kept; full-word writes of ones to ``CTRL``
+       and other registers leave the flags; ``wstrb[0]`` low clears
+       nothing); targeted mutants ``clear_ignores_mask`` and
+       ``clear_ignores_wstrb`` caught
+   * - C3
+     - The tree builder made leaves of at most eight sinks within 60 um,
+       and sign-off holds clock nets to the kit's fanout of 8. A new flop
+       hung on the nearest leaf would break both.
+     - serious
+     - Each new flop joins a leaf with a free load within 60 um, or a new
+       leaf buffer on that leaf's parent net, which must have a free load
+       too. The buffers count among the added cells.
+     - sign-off's electrical and clocks checks on ``eelpout_iqc_clip``;
+       ``make eco-fanout``, which lists every touched net against its
+       limit, and its bad case (a touched net given one sink over the
+       limit) seen to fail
+   * - C4
+     - Release 1.0 answers DECERR at 0x02C from its write and read decode,
+       so an ECO of the flags alone would leave ``CLIP`` unreachable.
+     - serious
+     - The ECO also changes the write response and the read data and
+       response of word 11 at the D pins of the release 1.0 registers.
+     - bench ``clip_resets`` (a read and writes of 0x02C in and out of a
+       core reset); bench ``axi`` with 0x02C taken off the unmapped
+       addresses; equivalence of the ECO layout to the patched RTL
