@@ -848,6 +848,124 @@ entry into reset to its first edge after the release, where it ended at
 the release of the port before. This is why *both* counts 35 samples
 where it counted 21.
 
+Release 1.1 on the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-own-checks`` runs again, on the ECO layout in
+``build/eco/layout``, the own checks that the clip-flag ECO can change.
+Each is the release 1.0 target, run in a make of its own that points
+``LAYOUT_DIR`` at the ECO layout, reads the patched RTL, its synthesis
+and the patched benches under ``build/eco/src``, and has the synthesis
+and layout stage rules off. A missing ECO file therefore fails its check
+and is never rebuilt by the release 1.0 flow, and a make that points
+``LAYOUT_DIR`` at the ECO layout with the rules on stops at once.
+
+The bad cases of these checks (``equiv-final-capture-case``,
+``reset-sim-cases``, ``scan-capture-case``, ``ir-shift-case`` and
+``views-case``) ran on release 1.0 and are not repeated here. The checks
+are the same code at both levels, and none of those cases depends on
+what the ECO changes. Two cases are new at this level, because they
+depend on the ECO's own cells: ``eco-reset-sim-case`` and
+``eco-fanout-case``.
+
+The reset bench of release 1.1 is ``eco/reset_sim.patch`` on a copy of
+``tb/reset``. It expects ``ID`` version 2 and reads ``CLIP`` after both
+resets, where it must be 0. Ahead of each reset alone it commits a tap
+of one half on chain 0 as well, so that the random stream saturates and
+sets flags, and it checks that the flags are set before the reset. The
+core reset must clear them. Before the cfg reset, chain 0 loses that tap
+again, so its flag can only be kept, and every flag set before the reset
+must still be set after it.
+
+The figures below are from ``make eco-own-checks`` on the ECO layout
+built by the ECO scripts of commit 1b4c185 (run *clip-own-1*, 13.8
+minutes on four threads), and from ``make eco-final-paths`` on the
+parasitics of the ECO level's first whole sign-off run on that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in *clip-own-1*
+   * - ``eco-clock-report``
+     - all met: ``clk_core`` 2.455 ns latest, ``clk_cfg`` 2.338,
+       scan clocks 2.040 to 2.263; cfg mean 0.003 ns ahead of the core
+       mean; SRAM leads 0.919 to 0.980 ns; 198 hold cells, 0.18% of cell
+       area
+   * - ``eco-equiv-final``, ``eco-equiv-final-capture``
+     - equivalent to the patched RTL in functional and capture mode
+       (exit 0)
+   * - ``eco-reset-sim``
+     - all three runs pass: *core* 32 checks of the reset, *cfg* 38;
+       ``CLIP`` read 0x9 before each reset alone
+   * - ``eco-reset-sim-case``
+     - ``u_corrector.clip_flag_q[0]`` on the cfg reset net: *core* fails
+       with ``CLIP`` 0x1 after the core reset, *cfg* with 0xA after the
+       cfg reset against 0x9 before
+   * - ``eco-scan-flush-final``
+     - 8 chains shift 1,580 cycles without loss
+   * - ``eco-scan-capture``
+     - all eight runs pass, each with 96,496 chain bits and 160
+       observation flops matching; four distinct load signatures
+   * - ``eco-ir-shift``, ``eco-ir-shift-map``
+     - 31.74 mW, VDD 2.94 mV, VSS 3.08 mV, limit 24 mV; map in
+       ``runs/ir_shift_map_clip.png``
+   * - ``eco-views``
+     - every view written and read back, 8 chains holding all 6,031
+       scan flops, 752 to 758 cells a chain
+   * - ``eco-fanout``
+     - 165 touched nets, 8 of them clock nets, largest fanout 8 against
+       a limit of 8 on every net (the kit's Liberty default; the limits
+       set no ``max_fanout``)
+   * - ``eco-fanout-case``
+     - a copy of the database in which ``_000001_`` has 9 sinks fails on
+       that net alone, and a list naming a net that the database lacks
+       stops the report before it writes
+
+The path reports of ``make final-paths`` now also give the worst setup
+and hold slack between registers of ``clk_core`` and ``clk_cfg``, each
+way (``reports/paths_core_cfg.rpt``). The release 1.0 figures are from
+its layout with the parasitics of a sign-off run of the parasitics check
+alone (run *block-parasitics*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch to capture
+     - corner
+     - setup, 1.0 (ns)
+     - hold, 1.0 (ns)
+     - setup, 1.1 (ns)
+     - hold, 1.1 (ns)
+   * - ``clk_core`` to ``clk_cfg``
+     - slow
+     - 3.646
+     - 0.322
+     - 3.334
+     - 0.311
+   * - ``clk_cfg`` to ``clk_core``
+     - slow
+     - 0.775
+     - 0.516
+     - 0.752
+     - 0.291
+   * - ``clk_core`` to ``clk_cfg``
+     - fast
+     - 6.244
+     - 0.105
+     - 6.045
+     - 0.104
+   * - ``clk_cfg`` to ``clk_core``
+     - fast
+     - 5.182
+     - 0.155
+     - 5.174
+     - 0.053
+
+In release 1.1 the worst hold from ``clk_cfg`` to ``clk_core`` at both
+corners is the clear command's own path, ``u_regs.clear_toggle_q`` to
+``u_core_cmd.clear_seen``, with 0.053 ns at the fast corner.
+
 What was not run, and weaknesses
 --------------------------------
 
