@@ -210,6 +210,19 @@ Run *ci-5ac4a11*: the same command on a fresh clone of commit 5ac4a11,
 which holds release 1.0 (commit ea14149) and the records of its release
 run, ended with "ci: 10 passed, 0 failed" in 5 minutes 41 seconds.
 
+Run *ci-0e5f39c*: the same command on a fresh clone of commit 0e5f39c,
+with the ECO level's checks added (``eco-bench``: lock, design, bench,
+coverage and mutants of ``eelpout_iqc_clip`` on the patched RTL;
+``eco-early``: its early run on the patched RTL's synthesis), ended with
+"ci: 12 passed, 0 failed" in 11 minutes 4 seconds, with synthesis and
+layout on 4 threads. ``eco-bench`` took about 5 minutes (mutants 206 s),
+``eco-early`` 37 s, and the release 1.0 ``early`` 102 s. The ECO level's
+early run ends SIGNOFF PARTIAL with ``constrained`` and ``exceptions``
+open under the two rows of ``signoff/pending``: before scan insertion the
+160 SRAM observation flops take no clock in any mode, and the test-mode
+reset bounds and the bounds between scan groups match no path. The
+release 1.0 early run passes both on its placed DEF.
+
 Open
 ----
 
