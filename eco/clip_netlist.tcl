@@ -97,7 +97,7 @@ proc add_cell {name master pins} {
 # net names differ, since a netlist reader takes them from one space.
 proc gate {name master pins} {
     set net [new_net eco_clip_${name}_out]
-    set output [expr {[string match *mux2* $master] || [regexp {_(and|or|a21o|xor|buf)} $master] ? "X" : "Y"}]
+    set output [expr {[string match *mux2* $master] || [regexp {_(and|or|a21o|xor|buf|dlygate)} $master] ? "X" : "Y"}]
     add_cell eco_clip_$name $master [concat $pins [list $output $net]]
     return $net
 }
@@ -180,7 +180,13 @@ set chain_bits [list \
 
 set clear_change [gate clear_change sg13g2_xor2_1 [list A [q_net u_regs.clear_toggle_q] B [q_net u_core_cmd.clear_seen]]]
 set clear_command [gate clear_command sg13g2_and3_1 [list A $clear_change B $aligned C $cfg_running]]
-[$clear_seen findITerm D] connect [q_net u_regs.clear_toggle_q]
+
+# The seen flop would otherwise take the toggle straight from its
+# configuration flop. That link had 0.053 ns of hold at the fast corner,
+# which is all a clk_cfg edge could come early at its port, so it gets a
+# delay cell and the window of release 1.0 holds.
+set toggle_delayed [gate clear_toggle_delay sg13g2_dlygate4sd3_1 [list A [q_net u_regs.clear_toggle_q]]]
+[$clear_seen findITerm D] connect $toggle_delayed
 
 for {set lane 0} {$lane < 4} {incr lane} {
     lassign [lindex $chain_bits $lane] high low
