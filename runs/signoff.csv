@@ -15,3 +15,19 @@ eelpout_iqc,setup_slack_ns,0.40998
 eelpout_iqc,synth_cells,50023
 eelpout_iqc,timed_endpoints,45563
 eelpout_iqc,wire_length_um,3.60908e+06
+eelpout_iqc_clip,bench_input_stall_cycles,0
+eelpout_iqc_clip,bench_latency_cycles,8
+eelpout_iqc_clip,bench_snapshot_cycles,4800
+eelpout_iqc_clip,cell_area_um2,901323
+eelpout_iqc_clip,core_area_um2,3.92737e+06
+eelpout_iqc_clip,die_area_um2,4.1675e+06
+eelpout_iqc_clip,excepted_endpoints,17462
+eelpout_iqc_clip,exceptions,14
+eelpout_iqc_clip,hold_slack_ns,0.022443
+eelpout_iqc_clip,max_delays_ns,49.999
+eelpout_iqc_clip,period_ns,8.333
+eelpout_iqc_clip,power_mw,50.047
+eelpout_iqc_clip,setup_slack_ns,0.411478
+eelpout_iqc_clip,synth_cells,49997
+eelpout_iqc_clip,timed_endpoints,45653
+eelpout_iqc_clip,wire_length_um,3.61726e+06
