@@ -12,6 +12,37 @@ behaviour at each port are given in the Eelpout-IQC specification and the
 Eelpout-IQC interface. The floorplan, the clock trees and the grid are
 derived in the Eelpout-IQC implementation plan.
 
+The current release is 1.1, which adds a sticky clip flag per chain in
+the register ``CLIP`` (section Release 1.1). It is a functional ECO on
+the routed database of release 1.0, so the outline, the pins, the grid
+and every cell of release 1.0 stay where they were. These notes describe
+release 1.1, and give release 1.0's figures beside it where they moved.
+
+Release 1.1
+-----------
+
+What changes for the chip:
+
+* ``CLIP`` at 0x02C (write 1 to clear, core-owned) answers OKAY, or
+  SLVERR while the core is in reset, where release 1.0 answered DECERR.
+  ``ID[15:8]`` reads 2. Software must clear a flag by writing 1 to its
+  bit, so it never loses a flag that set after its read (the Eelpout-IQC
+  interface, Registers).
+* The ports, the pin shapes and the abstract are those of release 1.0:
+  the LEF and the pin order views are equal in both releases.
+* The scan chains hold ten more flops: chain 3 (group 1) and chain 6
+  (group 3) have 758 flops each, so a load or an unload takes 758 shift
+  cycles, five more than in release 1.0 (Scan test).
+* The Liberty models, SDC files and scan chain description are rebuilt
+  from the ECO layout. The abstract, the grid, the taps and the port
+  budgets are unchanged, and the paths between ``clk_core`` and
+  ``clk_cfg`` allow the same offset between the two port edges as in
+  release 1.0 (Clocks).
+* The ECO added 77 cells in free sites: 64 logic gates, ten scan flops,
+  two clock leaf buffers and one delay cell. No cell of release 1.0
+  moved, changed size or went. The run record of the clip flag ECO gives
+  the change cell by cell.
+
 Pins
 ----
 
@@ -54,17 +85,60 @@ Clocks
 its rising edges must coincide at the block's ports with a rising edge of
 ``clk_core``. Paths between the two domains are timed inside the block as
 synchronous paths of one core period, with both clocks rising at their
-ports at the same instant. An offset between the two port edges is
-therefore not covered by the block's timing and comes straight off the
-slack of the paths between the domains. In the final path reports of
-*release-1.0* the worst hold slack of the ``clk_core`` group is 0.023 ns
-at the fast corner and that of the ``clk_cfg`` group is 0.097 ns, and the
-worst setup slacks of the two groups are 0.544 ns and 1.644 ns at the
-slow corner. On these figures a ``clk_cfg`` edge that comes up to
-0.023 ns early or 0.097 ns late at its port breaks no check between the
-domains. The paths between the domains were not reported separately,
-so a larger offset has no figure behind it, and the chip must balance
-the two ports as sinks of one tree.
+ports at the same instant. An offset between the two port edges comes
+straight off the slack of these paths. If ``clk_cfg`` arrives late by
+some amount, the paths from ``clk_core`` to ``clk_cfg`` lose that much
+hold slack and the paths from ``clk_cfg`` to ``clk_core`` lose that much
+setup slack. If it arrives early, the paths the other way lose setup and
+hold in the same way. The final path reports give the worst of each
+(``make final-paths``, with sign-off's parasitics):
+
+.. list-table:: Worst slack between the domains (ns)
+   :header-rows: 1
+
+   * - launch to capture
+     - corner
+     - setup, 1.1
+     - hold, 1.1
+     - setup, 1.0
+     - hold, 1.0
+   * - ``clk_core`` to ``clk_cfg``
+     - slow
+     - 3.350
+     - 0.312
+     - 3.646
+     - 0.322
+   * - ``clk_cfg`` to ``clk_core``
+     - slow
+     - 0.750
+     - 0.515
+     - 0.775
+     - 0.516
+   * - ``clk_core`` to ``clk_cfg``
+     - fast
+     - 6.050
+     - 0.104
+     - 6.244
+     - 0.105
+   * - ``clk_cfg`` to ``clk_core``
+     - fast
+     - 5.173
+     - 0.155
+     - 5.182
+     - 0.155
+
+So a ``clk_cfg`` edge may come up to 0.104 ns late at its port, the
+hold of ``clk_core`` to ``clk_cfg`` at the fast corner, and up to
+0.155 ns early, the hold of ``clk_cfg`` to ``clk_core`` at the fast
+corner, before any check between the domains fails. The setup slacks
+leave far more room. Release 1.0 allows 0.105 ns and 0.155 ns. These
+margins come on top of the clock uncertainties of the specification,
+which the slacks already include. The ECO's clear command kept the
+early margin only through a delay cell on its toggle, whose direct link
+to the core side had 0.053 ns of hold at the fast corner (the run record
+of the clip flag ECO). The figures of 1.1 are from the release run
+*release-1.1*, and those of 1.0 from the release 1.0 layout in the same
+run (*release-1.1-block*).
 
 Inside the block the two trees are padded to each other. The mean
 ``clk_cfg`` arrival is 0.005 ns ahead of the mean ``clk_core`` arrival at
@@ -335,12 +409,13 @@ only while all six clock ports are low.
 The block has eight chains in four groups. Chains 2g and 2g + 1 belong
 to group g and shift on ``scan_clkg``, and chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``. No chain crosses a group, so the
-chains have no lockup latches. A load or an unload takes 753 shift
-cycles, and the 752-flop chains take one pad bit. The scan chain
+chains have no lockup latches. In release 1.1 a load or an unload takes
+758 shift cycles, and the shorter chains take pad bits ahead of their
+data (753 cycles and one pad bit in release 1.0). The scan chain
 description view gives each chain's flops in order from its scan input,
 with the inversion parity of each.
 
-.. list-table:: Scan chains of the release layout
+.. list-table:: Scan chains of release 1.1 (release 1.0 in brackets where it differs)
    :header-rows: 1
 
    * - chain
@@ -372,7 +447,7 @@ with the inversion parity of each.
      - ``scan_clk1``
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 753
+     - 758 (753)
    * - 4
      - 2
      - ``scan_clk2``
@@ -390,7 +465,7 @@ with the inversion parity of each.
      - ``scan_clk3``
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 753
+     - 758 (753)
    * - 7
      - 3
      - ``scan_clk3``
@@ -398,8 +473,11 @@ with the inversion parity of each.
      - ``scan_out[7]``
      - 753
 
-The 6,021 flops split 1,505, 1,505, 1,505 and 1,506 over groups 0 to 3,
-and the 101 configuration registers are in group 3. The SRAMs are not
+The 6,031 flops of release 1.1 split 1,505, 1,510, 1,505 and 1,511 over
+groups 0 to 3 (release 1.0: 6,021, with 1,505 in group 1 and 1,506 in
+group 3), and the 106 configuration registers are in group 3. The ECO's
+five core flops went into chain 3 and its five configuration flops into
+chain 6, each ahead of the nearest flop of its clock leaf's group. The SRAMs are not
 in the chains. Their functional inputs are XOR-folded into observation
 flops, which are clocked only in the test modes, and their memory
 enables are held low while ``test_mode`` is high.
@@ -446,8 +524,10 @@ specification, section Memory BIST, Run length).
 Hand-off views
 --------------
 
-``make handoff``, which is the same target as ``make views``, builds the
-views from the routed database into ``build/layout/views/``. Each view is
+``make eco-views`` builds the views of release 1.1 from the ECO layout
+into ``build/eco/layout/views/``, and ``make handoff`` (the same target as
+``make views``) builds those of release 1.0 from its routed database into
+``build/layout/views/``. Each view is
 read back in a fresh run and checked against the pin order, and a view
 that is missing, empty or at odds with the pin order fails the target.
 
@@ -457,6 +537,7 @@ that is missing, empty or at odds with the pin order fails the target.
    * - view
      - file
      - committed in ``handoff/``
+       (1.1) and ``handoff/1.0/``
    * - GDS
      - ``eelpout_iqc.gds``
      - no
@@ -496,11 +577,12 @@ procedures resolved, and their port budgets refer to internal register
 clock pins, so they serve to time the block on the hand-off netlist and SPEF.
 The chip times the block through the Liberty models.
 
-The small text views are committed in ``handoff/``, and each says that
-``make handoff`` generated it. ``make handoff-update`` copies the built
-views there, and sign-off holds the committed copies equal to the ones
-just built. The GDS, the netlists and the SPEF files are built and never
-committed.
+The small text views of the current release, 1.1, are committed in
+``handoff/`` and those of release 1.0 in ``handoff/1.0/``, and each says
+that make generated it. ``make eco-handoff-update`` and ``make
+handoff-update`` copy the built views there, and the sign-off run of each
+level holds its committed copies equal to the ones just built. The GDS,
+the netlists and the SPEF files are built and never committed.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -529,12 +611,13 @@ one file a corner. The written arcs are:
 * the block's footprint as its area, and its leakage
   (``cell_leakage_power``), from the corner's libraries with the SRAMs
 
-On the release layout (*release-1.0*) the models give a leakage of
-0.0654 mW at the slow corner and 0.0325 mW at the fast corner, and a
-latest clock tree path of 2.334 ns and 0.964 ns at the smallest input
-slew. Each model carries 198 setup, 190 hold and 300 clock-to-output
-arcs, and a clock tree path, pulse width and period on each of the six
-clock ports.
+On the release 1.1 layout (*release-1.1*) the models give a leakage of
+0.0655 mW at the slow corner and 0.0325 mW at the fast corner, and a
+latest clock tree path of 2.333 ns and 0.963 ns at the smallest input
+slew (release 1.0: 0.0654 and 0.0325 mW, 2.334 and 0.964 ns). No clock
+tree path moved by more than 0.006 ns. Each model of either release
+carries 198 setup, 190 hold and 300 clock-to-output arcs, and a clock
+tree path, pulse width and period on each of the six clock ports.
 
 Not written:
 
@@ -588,13 +671,60 @@ must be made at chip level.
 Hand-off results
 ----------------
 
-The figures below come from the release run *release-1.0*: ``make
-signoff`` from a clean clone of commit ea14149, which rebuilt the layout
-from synthesis, ran the own checks, the whole sign-off run and the final
-path reports on its parasitics. Its layout is identical to that of run
-*route-5* (the same DEF and database, byte for byte), so the figures
-equal those of the earlier sign-off run *signoff-6* on it. The run records on sign-off and on the clock
-trees hold the reports they come from.
+The release run *release-1.1* is ``make signoff`` from a clean clone of
+commit b41a8dc (tag release-1.1). It rebuilt release 1.0 from synthesis
+and then the ECO layout, ran the own checks on both, the whole sign-off
+run of each level and the final path reports on their parasitics. Both
+levels gave SIGNOFF PASS. The release 1.0 layout in that run is
+identical to that of *release-1.0* (the same DEF, byte for byte), and
+its figures equal those of *release-1.0* (*release-1.1-block*). The ECO
+moved none of the figures below by more than the table shows:
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - setup, func slow / shift and capture slow (ns)
+     - +0.411 / +5.252
+     - +0.410 / +5.243
+   * - hold, func fast / shift and capture fast (ns)
+     - +0.022 / +0.073
+     - +0.022 / +0.073
+   * - hold, func slow / shift and capture slow (ns)
+     - +0.216 / +0.311
+     - +0.216 / +0.307
+   * - ``clk_core`` mean / latest, slow (ns)
+     - 2.328 / 2.455
+     - 2.327 / 2.456
+   * - ``clk_cfg`` mean / latest, slow (ns)
+     - 2.324 / 2.339
+     - 2.323 / 2.337
+   * - scan clocks, latest, slow (ns)
+     - 2.042 to 2.263
+     - 2.038 to 2.263
+   * - SRAM clock leads (ns)
+     - 0.919 to 0.980
+     - 0.919 to 0.980
+   * - power, workload, typical (mW)
+     - 50.05
+     - 49.95
+   * - static drop, workload, VDD (mV)
+     - 3.46
+     - 3.46
+   * - static drop, shift, VDD / VSS (mV)
+     - 2.94 / 3.08 at 31.74 mW
+     - 2.91 / 3.07 at 31.68 mW
+   * - cell area (um2)
+     - 901,323
+     - 899,953
+
+The worst paths are the same in both releases. The tables in the rest
+of this section are those of release 1.0 (*release-1.0*), whose
+figures the table above compares, and the run records on sign-off, on
+the clock trees and of the clip flag ECO hold the reports they come
+from.
 
 Some figures are estimates, because they rest on a model of the SRAMs
 that is not the full memory:

@@ -877,19 +877,21 @@ core reset must clear them. Before the cfg reset, chain 0 loses that tap
 again, so its flag can only be kept, and every flag set before the reset
 must still be set after it.
 
-The figures below are from ``make eco-own-checks`` on the ECO layout
-built by the ECO scripts of commit 1b4c185 (run *clip-own-1*, 13.8
-minutes on four threads), and from ``make eco-final-paths`` on the
-parasitics of the ECO level's first whole sign-off run on that layout.
+The figures below are from ``make eco-own-checks`` in the release run
+*release-1.1* (``make signoff`` from a clean clone of commit b41a8dc),
+and from ``make eco-final-paths`` on the parasitics of its sign-off run.
+A first run on the layout of commit 1b4c185 (*clip-own-1*, before the
+delay cell on the clear toggle) passed as well, with the same figures
+but for the hold between the domains below.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result in *clip-own-1*
+     - result in *release-1.1*
    * - ``eco-clock-report``
      - all met: ``clk_core`` 2.455 ns latest, ``clk_cfg`` 2.338,
-       scan clocks 2.040 to 2.263; cfg mean 0.003 ns ahead of the core
+       scan clocks 2.042 to 2.263; cfg mean 0.004 ns ahead of the core
        mean; SRAM leads 0.919 to 0.980 ns; 198 hold cells, 0.18% of cell
        area
    * - ``eco-equiv-final``, ``eco-equiv-final-capture``
@@ -914,7 +916,7 @@ parasitics of the ECO level's first whole sign-off run on that layout.
      - every view written and read back, 8 chains holding all 6,031
        scan flops, 752 to 758 cells a chain
    * - ``eco-fanout``
-     - 165 touched nets, 8 of them clock nets, largest fanout 8 against
+     - 166 touched nets, 8 of them clock nets, largest fanout 8 against
        a limit of 8 on every net (the kit's Liberty default; the limits
        set no ``max_fanout``)
    * - ``eco-fanout-case``
@@ -925,8 +927,7 @@ parasitics of the ECO level's first whole sign-off run on that layout.
 The path reports of ``make final-paths`` now also give the worst setup
 and hold slack between registers of ``clk_core`` and ``clk_cfg``, each
 way (``reports/paths_core_cfg.rpt``). The release 1.0 figures are from
-its layout with the parasitics of a sign-off run of the parasitics check
-alone (run *block-parasitics*).
+its layout in the same release run (*release-1.1-block*).
 
 .. list-table::
    :header-rows: 1
@@ -941,30 +942,32 @@ alone (run *block-parasitics*).
      - slow
      - 3.646
      - 0.322
-     - 3.334
-     - 0.311
+     - 3.350
+     - 0.312
    * - ``clk_cfg`` to ``clk_core``
      - slow
      - 0.775
      - 0.516
-     - 0.752
-     - 0.291
+     - 0.750
+     - 0.515
    * - ``clk_core`` to ``clk_cfg``
      - fast
      - 6.244
      - 0.105
-     - 6.045
+     - 6.050
      - 0.104
    * - ``clk_cfg`` to ``clk_core``
      - fast
      - 5.182
      - 0.155
-     - 5.174
-     - 0.053
+     - 5.173
+     - 0.155
 
-In release 1.1 the worst hold from ``clk_cfg`` to ``clk_core`` at both
-corners is the clear command's own path, ``u_regs.clear_toggle_q`` to
-``u_core_cmd.clear_seen``, with 0.053 ns at the fast corner.
+In *clip-own-1* the worst hold from ``clk_cfg`` to ``clk_core`` at both
+corners was the clear command's own link, ``u_regs.clear_toggle_q`` to
+``u_core_cmd.clear_seen``, with 0.053 ns at the fast corner and 0.291 ns
+at the slow one. A delay cell on that link (commit 7ccd554) brought the
+figures back to those of release 1.0.
 
 What was not run, and weaknesses
 --------------------------------
