@@ -237,6 +237,66 @@ then at the fast corner, over all three modes).
      - 899,953
      - 53.0%
      - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *clip-try1*
+     - 9538282 (first ECO layout)
+     - ECO stages to GDS, ``--only`` logic, timing and layout checks of
+       ``eelpout_iqc_clip``
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,307
+     - 53.0%
+     - Clip flag ECO (structure, crossings, equivalence and frozen could
+       not read the netlist: a gate and its net shared a name)
+   * - *clip-try2*, *clip-try3*
+     - 1b4c185
+     - ECO layout, ``--only`` every check but the bench and record
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,307
+     - 53.0%
+     - Clip flag ECO (all passed; 0.053 ns of hold on the clear toggle's
+       link, mended by a delay cell in 7ccd554)
+   * - *release-1.1-block*
+     - b41a8dc (release-1.1), clean clone
+     - ``make signoff``, release 1.0 level, layout identical to
+       *release-1.0*
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.1*
+     - b41a8dc (release-1.1), same clone
+     - ``make signoff``, ECO level ``eelpout_iqc_clip``
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,323
+     - 53.0%
+     - Clip flag ECO; Whole sign-off runs (SIGNOFF PASS, 65.7 minutes for
+       both levels)
+   * - *release-1.1-bars*
+     - b41a8dc (release-1.1), same clone and layout
+     - ``signoff run --release`` of ``eelpout_iqc_clip``
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,323
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

@@ -393,6 +393,81 @@ passed every bar.
     SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
     exit 0 after 894 s
 
+*release-1.1*: ``make signoff`` of both levels from a clean clone
+------------------------------------------------------------------
+
+A fresh clone of commit b41a8dc (tag release-1.1) beside the locked
+limits, with an empty build folder, ran ``make signoff
+SIGNOFF_OUT=build/signoff/release-1.1-block
+ECO_SIGNOFF_OUT=build/signoff/release-1.1`` at 8 layout threads. It
+built release 1.0 from synthesis, then the ECO layout on its final
+database, ran the own checks on both layouts, the whole sign-off run of
+each level one after the other, and the final path reports of both. The
+release 1.0 layout is identical to that of *release-1.0* (same final DEF
+by checksum), and *release-1.1-block* passed its record check against
+the release 1.0 rows of ``runs/signoff.csv``. The ECO level ran with
+``--record``, which wrote its first rows there.
+
+::
+
+    own checks: 14 passed, 0 failed
+    eco own checks: 12 passed, 0 failed
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    PASS  frozen       5 of 5 items passed, 289 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 7 s
+    SIGNOFF PASS eelpout_iqc_clip: 32 passed; not applicable: levels, record
+    ECO layout exit 0, own checks exit 0 and 0, sign-off exit 0 and 0, final paths exit 0 and 0 (release 1.0 and ECO)
+    exit 0 after 3943 s
+
+.. list-table:: Time taken, 15 cores
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - synthesis and layout of release 1.0 to the merged GDS
+     - 4.1
+   * - ECO stages and GDS merge
+     - 0.5
+   * - own checks, both layouts
+     - 31.9
+   * - sign-off run, ``eelpout_iqc``
+     - 14.3
+   * - sign-off run, ``eelpout_iqc_clip``
+     - 14.4
+   * - final path reports, both
+     - 0.5
+   * - whole ``make signoff``
+     - 65.7
+
+The figures of the ECO level against release 1.0 are in the run record
+of the clip flag ECO. The ECO level printed the notes of release 1.0,
+among them that 621 of 20,780 compare points of its RTL check rest on
+20,000 random cycles rather than a proof. The own check ``eco-equiv-final``
+proves the whole ECO netlist equal to the patched RTL's synthesis in
+functional mode.
+
+*release-1.1-bars*: the release bars of the ECO level
+------------------------------------------------------
+
+``signoff run signoff/eelpout_iqc_clip.toml --release`` in the same
+clone, on the same layout, after ``make signoff`` had written the ECO
+level's rows into ``runs/signoff.csv``. Nothing was open, and the run
+passed every bar, the record check now comparing against those rows.
+
+::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  frozen       5 of 5 items passed, 286 s
+    PASS  drc          3 of 3 items passed, 835 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 13 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc_clip: 33 passed; not applicable: levels
+    exit 0 after 861 s
+
 Final paths
 -----------
 
