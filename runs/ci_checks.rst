@@ -223,6 +223,11 @@ open under the two rows of ``signoff/pending``: before scan insertion the
 reset bounds and the bounds between scan groups match no path. The
 release 1.0 early run passes both on its placed DEF.
 
+Run *ci-e7442dd*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit e7442dd, which holds release 1.1 (commit b41a8dc) and the records
+of its release runs, ended with "ci: 12 passed, 0 failed" in 9 minutes
+30 seconds.
+
 Open
 ----
 
