@@ -10,6 +10,7 @@ include mk/capture.mk
 include mk/eco.mk
 include mk/eco_bench.mk
 include mk/eco_checks.mk
+include mk/compact.mk
 
 .PHONY: bench ci signoff signoff-block signoff-clip own-checks clock-report equiv-final final-paths
 

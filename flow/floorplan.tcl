@@ -79,35 +79,70 @@ foreach {row names orient} $macro_rows {
 
 # Rows N and S sit on the core's edges and M1 and M2 stand back to back,
 # which leaves two equal logic bands between them.
+# Band 1 takes north_band_height where the settings give it, and band 2
+# the rest.
 set core_height [expr {$core_ury - $core_lly}]
-set band_height [expr {($core_height - $row_height_sum - $back_to_back_gap) / 2.0}]
+if {$north_band_height eq ""} {
+    set band_height [expr {($core_height - $row_height_sum - $back_to_back_gap) / 2.0}]
+    set south_band_height $band_height
+    puts "floorplan: logic bands of [format %.1f $band_height] um"
+} else {
+    set band_room [expr {$core_height - $row_height_sum - $back_to_back_gap}]
+    set south_band_height [expr {$band_room - $north_band_height}]
+    puts [format "floorplan: logic bands of %.1f um (band 1) and %.1f um (band 2)" $north_band_height $south_band_height]
+}
 set row_bottom(S) $core_lly
-set row_bottom(M2) [expr {$core_lly + $row_size(S) + $band_height}]
+set row_bottom(M2) [expr {$core_lly + $row_size(S) + $south_band_height}]
 set row_bottom(M1) [expr {$row_bottom(M2) + $row_size(M2) + $back_to_back_gap}]
 set row_bottom(N) [expr {$core_ury - $row_size(N)}]
-puts "floorplan: logic bands of [format %.1f $band_height] um"
 
 set grid [[ord::get_db_tech] getManufacturingGrid]
 
-# The outer macros of a row are flush with the core's east and west edges,
-# and a middle one is centred.
-foreach {row names orient} $macro_rows {
-    set count [llength $names]
-    for {set i 0} {$i < $count} {incr i} {
-        set inst [find_macro $block [lindex $names $i]]
-        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-        if {$i == 0} {
-            set x $core_llx
-        } elseif {$i == $count - 1} {
-            set x [expr {$core_urx - $width}]
-        } else {
-            set x [expr {($core_llx + $core_urx - $width) / 2.0}]
+# Each macro goes to its column: flush with the core's west or east edge,
+# centred, or at a gap east or west of a neighbour in its row, which is
+# placed first.
+proc macro_x {name} {
+    global macro_columns macro_x_of macro_width core_llx core_urx site_width
+    if {[info exists macro_x_of($name)]} {
+        return $macro_x_of($name)
+    }
+    if {![dict exists $macro_columns $name]} {
+        error "the settings give macro $name no column"
+    }
+    set column [dict get $macro_columns $name]
+    set width $macro_width($name)
+    switch -- [lindex $column 0] {
+        west { set x $core_llx }
+        east { set x [expr {$core_urx - $width}] }
+        centre { set x [expr {($core_llx + $core_urx - $width) / 2.0}] }
+        east_of {
+            lassign $column - other gap
+            set x [expr {[macro_x $other] + $macro_width($other) + $gap}]
         }
-        set x [snap $x $core_llx $site_width]
+        west_of {
+            lassign $column - other gap
+            set x [expr {[macro_x $other] - $gap - $width}]
+        }
+        default { error "macro $name has an unknown column $column" }
+    }
+    set macro_x_of($name) [snap $x $core_llx $site_width]
+    return $macro_x_of($name)
+}
+
+foreach {row names orient} $macro_rows {
+    foreach name $names {
+        set macro_width($name) [expr {[[[find_macro $block $name] getMaster] getWidth] / double($dbu)}]
+    }
+}
+foreach {row names orient} $macro_rows {
+    foreach name $names {
+        set inst [find_macro $block $name]
+        set width $macro_width($name)
+        set x [macro_x $name]
         set y [expr {round($row_bottom($row) * $dbu / $grid) * $grid / double($dbu)}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
-        set macro_box([lindex $names $i]) [list $x $y [expr {$x + $width}] [expr {$y + $row_size($row)}]]
+        set macro_box($name) [list $x $y [expr {$x + $width}] [expr {$y + $row_size($row)}]]
     }
 }
 
@@ -190,9 +225,30 @@ foreach {row names orient} $macro_rows {
 
 # The gap between rows M1 and M2 holds no rows after the cut, and the
 # blockage keeps the placer from spreading into it during global placement.
+# Where row M1 leaves a centre gap, the strip there is part of the
+# corridor between the bands and stays open.
 lassign $macro_box(acc_re) m2_llx m2_lly m2_urx m2_ury
 lassign $macro_box(cap_buf3) m1_llx m1_lly m1_urx m1_ury
-create_blockage -region [list $core_llx $m2_ury $core_urx $m1_lly]
+if {$back_to_back_blockage eq "full"} {
+    create_blockage -region [list $core_llx $m2_ury $core_urx $m1_lly]
+} else {
+    foreach name [lindex $macro_rows [expr {[lsearch -exact $macro_rows M1] + 1}]] {
+        lassign $macro_box($name) x1 - x2 -
+        set x1 [expr {max($core_llx, $x1 - $macro_halo)}]
+        set x2 [expr {min($core_urx, $x2 + $macro_halo)}]
+        create_blockage -region [list $x1 $m2_ury $x2 $m1_lly]
+    }
+}
+
+# The edge openings are routing channels: soft blockages keep logic out
+# during global placement, and the port registers and buffers that the
+# pins need may still go there.
+foreach {row west east} $opening_blockages {
+    lassign $macro_box($west) - y1 x1 y2
+    lassign $macro_box($east) x2 - - -
+    create_blockage -region [list [expr {$x1 + $macro_halo}] $y1 [expr {$x2 - $macro_halo}] $y2] -soft
+    puts [format "floorplan: opening of row %s, %.1f um between %s and %s" $row [expr {$x2 - $x1}] $west $east]
+}
 
 # PINS
 set band1_low [expr {[lindex $macro_box(cap_buf3) 3] + $macro_halo}]
@@ -202,16 +258,18 @@ set_io_pin_constraint -region left:$band1_low-$band1_high \
 set_io_pin_constraint -region right:$band1_low-$band1_high \
     -pin_names [get_ports {out_valid out_ready out_data[*] out_chain[*]}]
 
-# AXI4-Lite enters at the mouths of the two north channels: the write
-# channels in the west one, the read channels in the east one.
-set west_mouth_low [expr {[lindex $macro_box(cap_buf0) 2] + $macro_halo}]
-set west_mouth_high [expr {[lindex $macro_box(cap_buf1) 0] - $macro_halo}]
-set east_mouth_low [expr {[lindex $macro_box(cap_buf1) 2] + $macro_halo}]
-set east_mouth_high [expr {[lindex $macro_box(cap_buf2) 0] - $macro_halo}]
-set_io_pin_constraint -region top:$west_mouth_low-$west_mouth_high \
-    -pin_names [get_ports {s_axi_aw* s_axi_w* s_axi_b*}]
-set_io_pin_constraint -region top:$east_mouth_low-$east_mouth_high \
-    -pin_names [get_ports {s_axi_ar* s_axi_r*}]
+# AXI4-Lite enters at the mouths of the north openings that the settings
+# name for each group of channels, clk_cfg and rst_cfg_n at the first.
+proc mouth {pair} {
+    lassign $pair west east
+    list [expr {[lindex $::macro_box($west) 2] + $::pin_mouth_inset}] \
+        [expr {[lindex $::macro_box($east) 0] - $::pin_mouth_inset}]
+}
+foreach {ports pair} $north_pin_mouths {
+    lassign [mouth $pair] low high
+    set_io_pin_constraint -region top:$low-$high -pin_names [get_ports $ports]
+}
+lassign [mouth [lindex $north_pin_mouths 1]] west_mouth_low west_mouth_high
 
 proc track_x {x layer} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -231,9 +289,15 @@ place_pin -pin_name rst_cfg_n -layer $clock_pin_layer -pin_size $clock_pin_size 
     -location [list [track_x [expr {$mouth_centre + $clock_pin_pitch}] $clock_pin_layer] $north_y]
 
 # The core clock and the four scan clocks enter side by side at the south
-# centre, so that their trunks to the group clock muxes run together.
+# centre of the die or of the south opening, so that their trunks to the
+# group clock muxes run together.
 set south_y [expr {$pin_length / 2.0}]
-set centre [expr {$die_width / 2.0}]
+lassign [mouth $south_pin_mouth] gap_low gap_high
+if {$south_clock_place eq "centre"} {
+    set centre [expr {$die_width / 2.0}]
+} else {
+    set centre [expr {($gap_low + $gap_high) / 2.0}]
+}
 set position -3
 foreach port {rst_core_n scan_clk0 scan_clk1 clk_core scan_clk2 scan_clk3} {
     set x [expr {$centre + $position * $clock_pin_pitch}]
@@ -242,8 +306,6 @@ foreach port {rst_core_n scan_clk0 scan_clk1 clk_core scan_clk2 scan_clk3} {
     incr position
 }
 
-set gap_low [expr {[lindex $macro_box(acc_up) 2] + $macro_halo}]
-set gap_high [expr {[lindex $macro_box(acc_lo) 0] - $macro_halo}]
 set_io_pin_constraint -region bottom:$gap_low-$gap_high \
     -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*] mbist_start mbist_done mbist_fail}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

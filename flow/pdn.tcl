@@ -83,6 +83,13 @@ foreach {edge tap_y1 tap_y2 bar_y1 bar_y2} $edges {
         # for any die width.
         set vdd_x [expr {round(($k + 0.5) * $third - $tap_pitch)}]
         set vss_x [expr {$vdd_x + $tap_pitch}]
+        # A level whose settings list its tap centres must agree with
+        # the rule.
+        foreach {list_name x} [list tap_centres_vdd $vdd_x tap_centres_vss $vss_x] {
+            if {[info exists $list_name] && [lindex [set $list_name] $k] != $x} {
+                error "tap $k at x = $x um, the settings' $list_name give [lindex [set $list_name] $k]"
+            }
+        }
         set third_low [expr {max($core_llx, round($k * $third) + $edge_bar_gap / 2.0)}]
         set third_high [expr {min($core_urx, round(($k + 1) * $third) - $edge_bar_gap / 2.0)}]
 

@@ -61,12 +61,44 @@ set macro_rows {
     S  {acc_up acc_lo} MX
 }
 
+# Each macro's column: west or east (flush with the core's edge), centre,
+# or east_of or west_of a neighbour in its row at a gap in um.
+set macro_columns {
+    cap_buf0 west  cap_buf1 centre  cap_buf2 east
+    cap_buf3 west  fft_bank0 centre  fft_bank1 east
+    acc_re west  acc_im east
+    acc_up west  acc_lo east
+}
+
+# Height of band 1, between rows N and M1; empty splits the room evenly.
+set north_band_height {}
+
+# The strip between rows M1 and M2: a placement blockage over the whole
+# core width (full), or only where a macro of row M1 stands (under_macros).
+set back_to_back_blockage full
+
+# Placement blockages (soft) over the edge openings, each a row and the
+# two macros that bound it; empty for none.
+set opening_blockages {}
+
 # PINS
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set clock_pin_layer Metal4
 set clock_pin_pitch 10.0       ;# between the side-by-side clock and reset pins
 set clock_pin_size {0.8 2.0}
+set pin_mouth_inset $macro_halo ;# pin regions end this far from a macro
+
+# The AXI4-Lite channels enter between the macros of row N named with
+# them, clk_cfg and rst_cfg_n at the centre of the first opening. The test
+# and BIST ports enter between the two macros of row S, and the core and
+# scan clocks at the south centre of the die (centre) or of that opening.
+set north_pin_mouths {
+    {s_axi_aw* s_axi_w* s_axi_b*} {cap_buf0 cap_buf1}
+    {s_axi_ar* s_axi_r*} {cap_buf1 cap_buf2}
+}
+set south_pin_mouth {acc_up acc_lo}
+set south_clock_place centre
 
 # POWER GRID
 set rail_width 0.44
@@ -126,3 +158,10 @@ set route_seed 1
 set eco_lead_margin 0.005
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set hold_area_limit_pct 8.0
+
+# LEVEL
+# A derivative's settings file, named by LEVEL_SETTINGS, replaces the
+# outline, rows, pin regions, tap positions and band sizes above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

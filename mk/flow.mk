@@ -19,7 +19,11 @@ export DESIGN_TOP CONJ_TAPS SYNTH_DIR LAYOUT_DIR IMAGE_FILE
 export RTL_FILES
 export RTL_LIBRARY_DIRS = $(RTL_DIRS) $(EXTRA_RTL_DIRS)
 
-FLOW_SETTINGS = flow/settings.tcl flow/checks.tcl
+# A derivative level names its own settings file, which flow/settings.tcl
+# sources last; the block's levels leave it empty.
+LEVEL_SETTINGS ?=
+export LEVEL_SETTINGS
+FLOW_SETTINGS = flow/settings.tcl flow/checks.tcl $(LEVEL_SETTINGS)
 FLOW_SDC = constraints/func.sdc constraints/environment.sdc
 SCAN_REPLACE_SCRIPT := $(wildcard flow/scan_replace.tcl)
 SCAN_INSERT_SCRIPT := $(wildcard flow/scan_insert.tcl)
@@ -273,7 +277,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.inputs
 
 # PICTURE
 $(LAYOUT_DIR)/image.inputs: $(LAYOUT_DIR)/6_placed.def
-$(LAYOUT_DIR)/image.inputs: stamp_files = flow/image.tcl flow/settings.tcl $(LAYOUT_DIR)/6_placed.def
+$(LAYOUT_DIR)/image.inputs: stamp_files = flow/image.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(LAYOUT_DIR)/6_placed.def
 $(LAYOUT_DIR)/image.inputs: stamp_words = $(IMAGE_VERSION) $(IMAGE_FILE)
 
 $(IMAGE_FILE): $(LAYOUT_DIR)/image.inputs
@@ -281,7 +285,7 @@ $(IMAGE_FILE): $(LAYOUT_DIR)/image.inputs
 	IMAGE_DEF=$(LAYOUT_DIR)/6_placed.def IMAGE_FILE=$@ $(image_cmd) flow/image.tcl > $(LAYOUT_DIR)/logs/image.log 2>&1 || { tail -n 25 $(LAYOUT_DIR)/logs/image.log; exit 1; }
 
 $(LAYOUT_DIR)/final_image.inputs: $(LAYOUT_DIR)/final.def
-$(LAYOUT_DIR)/final_image.inputs: stamp_files = flow/image.tcl flow/settings.tcl $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final_image.inputs: stamp_files = flow/image.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(LAYOUT_DIR)/final.def
 $(LAYOUT_DIR)/final_image.inputs: stamp_words = $(IMAGE_VERSION) $(FINAL_IMAGE_FILE)
 
 $(FINAL_IMAGE_FILE): $(LAYOUT_DIR)/final_image.inputs

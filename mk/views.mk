@@ -92,12 +92,12 @@ endef
 VIEWS_STAMPS = $(addprefix $(VIEWS_DIR)/,abstract.inputs netlist.inputs spef.inputs liberty.inputs sdc.inputs chains.inputs)
 $(VIEWS_STAMPS): $(VIEWS_DB)
 $(VIEWS_STAMPS): stamp_words = $(VIEWS_VERSION) $(DESIGN_TOP) $(VIEWS_CORNERS) $(VIEWS_MODES)
-$(VIEWS_DIR)/abstract.inputs: stamp_files = flow/views_abstract.tcl flow/views_header.py flow/settings.tcl $(VIEWS_DB)
+$(VIEWS_DIR)/abstract.inputs: stamp_files = flow/views_abstract.tcl flow/views_header.py flow/settings.tcl $(LEVEL_SETTINGS) $(VIEWS_DB)
 $(VIEWS_DIR)/netlist.inputs: stamp_files = flow/views_netlist.tcl $(VIEWS_DB)
-$(VIEWS_DIR)/spef.inputs: stamp_files = flow/views_spef.tcl flow/views_spef.py flow/settings.tcl $(VIEWS_DB)
-$(VIEWS_DIR)/liberty.inputs: stamp_files = flow/views_liberty.tcl flow/views_liberty.py flow/settings.tcl $(wildcard constraints/*.sdc) $(VIEWS_DB)
-$(VIEWS_DIR)/chains.inputs: stamp_files = flow/views_chains.tcl flow/scan_walk.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(VIEWS_DB)
-$(VIEWS_DIR)/sdc.inputs: stamp_files = flow/views_sdc.tcl flow/views_header.py flow/settings.tcl $(wildcard constraints/*.sdc) $(LAYOUT_DIR)/scan_groups.sdc $(VIEWS_DB)
+$(VIEWS_DIR)/spef.inputs: stamp_files = flow/views_spef.tcl flow/views_spef.py flow/settings.tcl $(LEVEL_SETTINGS) $(VIEWS_DB)
+$(VIEWS_DIR)/liberty.inputs: stamp_files = flow/views_liberty.tcl flow/views_liberty.py flow/settings.tcl $(LEVEL_SETTINGS) $(wildcard constraints/*.sdc) $(VIEWS_DB)
+$(VIEWS_DIR)/chains.inputs: stamp_files = flow/views_chains.tcl flow/scan_walk.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(wildcard constraints/*.sdc) $(VIEWS_DB)
+$(VIEWS_DIR)/sdc.inputs: stamp_files = flow/views_sdc.tcl flow/views_header.py flow/settings.tcl $(LEVEL_SETTINGS) $(wildcard constraints/*.sdc) $(LAYOUT_DIR)/scan_groups.sdc $(VIEWS_DB)
 
 # GDS
 # The flow merges the GDS. The view is a copy, read back for its top cell
