@@ -12,7 +12,7 @@ include mk/eco_bench.mk
 include mk/eco_checks.mk
 include mk/compact.mk
 
-.PHONY: bench ci signoff signoff-block signoff-clip own-checks clock-report equiv-final final-paths
+.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact own-checks clock-report equiv-final final-paths
 
 # FUNCTION
 # The testbench, its coverage, its design description and the mutants, as
@@ -80,28 +80,36 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Release 1.0 and then the ECO level: both layouts built, the own checks
-# on each, the whole sign-off run of each level into its own folder, one
-# after the other, and the path reports on each run's parasitics. All must
-# pass. The ECO level has no figures in runs/signoff.csv until a whole run
-# of it records them, so that run takes --record.
+# Release 1.0, the ECO level and the compact derivative: the three layouts
+# built, the own checks on each, the whole sign-off run of each level into
+# its own folder, one after the other, and the path reports on each run's
+# parasitics. All must pass. A level with no figures in runs/signoff.csv
+# yet takes --record, so that its first whole run records them.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(ECO_CONFIG))),' runs/signoff.csv),,--record)
 
+COMPACT_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(COMPACT_CONFIG))),' runs/signoff.csv),,--record)
+
 signoff_block_run = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 signoff_clip_run = signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
+signoff_compact_run = signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory eco-gds; eco_layout=$$?; \
+	$(MAKE) --no-print-directory compact-gds; compact_layout=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks; eco_own=$$?; \
+	$(MAKE) --no-print-directory compact-own-checks; compact_own=$$?; \
 	$(signoff_block_run); block=$$?; \
 	$(signoff_clip_run); clip=$$?; \
+	$(signoff_compact_run); compact=$$?; \
 	$(MAKE) --no-print-directory final-paths; paths=$$?; \
 	$(MAKE) --no-print-directory eco-final-paths; eco_paths=$$?; \
-	echo "ECO layout exit $$eco_layout, own checks exit $$own and $$eco_own, sign-off exit $$block and $$clip, final paths exit $$paths and $$eco_paths (release 1.0 and ECO)"; \
-	test $$eco_layout -eq 0 -a $$own -eq 0 -a $$eco_own -eq 0 -a $$block -eq 0 -a $$clip -eq 0 -a $$paths -eq 0 -a $$eco_paths -eq 0
+	$(MAKE) --no-print-directory compact-final-paths; compact_paths=$$?; \
+	echo "layouts exit $$eco_layout and $$compact_layout (ECO, derivative); own checks exit $$own, $$eco_own and $$compact_own, sign-off exit $$block, $$clip and $$compact, final paths exit $$paths, $$eco_paths and $$compact_paths (release 1.0, ECO, derivative)"; \
+	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 \
+		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0
 
 # One level alone.
 signoff-block: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
@@ -119,11 +127,23 @@ signoff-clip:
 	echo "ECO layout exit $$eco_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths"; \
 	test $$eco_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0
 
+signoff-compact:
+	@$(MAKE) --no-print-directory compact-gds; compact_layout=$$?; \
+	$(MAKE) --no-print-directory compact-own-checks; own=$$?; \
+	$(signoff_compact_run); result=$$?; \
+	$(MAKE) --no-print-directory compact-final-paths; paths=$$?; \
+	echo "derivative layout exit $$compact_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths"; \
+	test $$compact_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0
+
 # CONTINUOUS INTEGRATION
 # The ECO level adds its bench, coverage and mutants on the patched RTL and
 # its early run on the patched RTL's synthesis. CI builds no ECO layout.
+# The compact derivative adds its flow through detailed placement, its
+# floorplan and scan check with the bad case against the block's outline,
+# its early run on the placed DEF and the equivalence of the placed
+# netlist with the patched RTL.
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
-	eco-bench eco-early
+	eco-bench eco-early compact-placed compact-check-floorplan compact-check-floorplan-case compact-early compact-equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -65,3 +65,12 @@ set tap_centres_vss {375 1125 1875}
 
 # PLACEMENT
 set place_density 0.60
+
+# TIMING REPAIR
+# With the block's hold margin of 0.05 ns the first routed derivative
+# (run compact-try1) kept 0.010 ns of hold at the fast corner, on an input
+# register next to its in_data pin: the estimates before routing read
+# about 0.04 ns more than extraction on such short paths. A margin of
+# 0.10 ns gave 0.073 ns there (run compact-hold-try) for 1,700 um2 more of
+# hold cells, and setup came out 0.18 ns better.
+set hold_margin 0.10

@@ -14,6 +14,58 @@ source flow/scan_walk.tcl
 # test_mode, so the observed enable is the gate's other input. The gate is
 # accepted only if it is low for test_mode 1 and passes that input for
 # test_mode 0.
+# Synthesis may merge the test-mode gate of a macro enable with the logic
+# ahead of it, into one gate of three or four inputs. Test mode must hold
+# its output low for every value of the other inputs, and the functional
+# enable is then the gate's function with test_mode off, probed on the
+# gate's input pins.
+proc complex_enable {macro pin gate master function test_pin test_parity inputs out_parity} {
+  set others [lsearch -all -inline -not -exact $inputs $test_pin]
+  set count [llength $others]
+  set seen {}
+  foreach mode {0 1} {
+    for {set code 0} {$code < (1 << $count)} {incr code} {
+      set values [dict create $test_pin [expr {$mode ^ $test_parity}]]
+      for {set k 0} {$k < $count} {incr k} {
+        dict set values [lindex $others $k] [expr {($code >> $k) & 1}]
+      }
+      set value [expr {[evaluate $function $values] ^ $out_parity}]
+      if {$mode == 1 && $value != 0} {
+        fail "[$macro getName]/$pin: [$gate getName] ($master, $function) does not hold the enable low in test mode"
+      }
+      if {$mode == 0} {
+        dict set seen $value 1
+      }
+    }
+  }
+  if {[dict size $seen] != 2} {
+    fail "[$macro getName]/$pin: [$gate getName] ($master, $function) gives a constant enable in functional mode"
+  }
+  set text [string map {! ~ * & + |} $function]
+  set plain [regsub -all {\\(.)} [$gate getName] {\1}]
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $plain]} {
+    set gate_name $plain
+  } else {
+    set gate_name "\\$plain "
+  }
+  set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text "\x01&\x01"]
+  foreach name $inputs {
+    if {$name eq $test_pin} {
+      set replacement "1'b$test_parity"
+    } else {
+      set replacement "dut.$gate_name.$name"
+    }
+    set text [string map [list "\x01$name\x01" $replacement] $text]
+  }
+  if {[string first "\x01" $text] >= 0} {
+    fail "[$macro getName]/$pin: [$gate getName] ($master, $function) has a term that is not an input pin"
+  }
+  if {$out_parity} {
+    set text "~($text)"
+  }
+  return [list expr "($text)"]
+}
+
 proc enable_probe {macro pin} {
   set iterm [$macro findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -46,8 +98,11 @@ proc enable_probe {macro pin} {
   if {[llength $inputs] == 0 && [regexp {^sg13g2_tie(lo|hi)$} $master]} {
     return [list constant [expr {($master eq "sg13g2_tiehi") ^ $out_parity}]]
   }
+  if {[llength $inputs] > 2 && [llength $inputs] <= 4 && $test_pin ne ""} {
+    return [complex_enable $macro $pin $gate $master $function $test_pin $test_parity $inputs $out_parity]
+  }
   if {[llength $inputs] != 2 || $test_pin eq ""} {
-    fail "[$macro getName]/$pin comes from [$gate getName] ($master), not a two-input gate on test_mode"
+    fail "[$macro getName]/$pin comes from [$gate getName] ($master), not a gate of two to four inputs on test_mode"
   }
   foreach mode {0 1} {
     foreach value {0 1} {
@@ -182,6 +237,8 @@ foreach entry $ports {
   set macro_ref "dut.[verilog_name [$macro getName]]"
   if {[lindex $probe 0] eq "constant"} {
     set enable "1'b[lindex $probe 1]"
+  } elseif {[lindex $probe 0] eq "expr"} {
+    set enable [lindex $probe 1]
   } else {
     lassign $probe kind gate pin low
     set enable "[expr {$low ? {~} : {}}]dut.[verilog_name $gate].$pin"

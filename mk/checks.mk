@@ -99,9 +99,13 @@ early: $(LAYOUT_DIR)/6_placed.def
 	@$(call early_run,$(SIGNOFF_CONFIG),$(LAYOUT_DIR)/6_placed.def,$(EARLY_DIR))
 
 # FLOORPLAN AND SCAN TARGETS
+# FLOORPLAN_LEVEL picks the check's targets: block for releases 1.0 and
+# 1.1, compact for the derivative.
+FLOORPLAN_LEVEL ?= block
+
 check-floorplan: $(LAYOUT_DIR)/6_placed.def
 	@mkdir -p $(CHECKS_DIR)
-	@FLOORPLAN_DEF=$(LAYOUT_DIR)/6_placed.def FLOORPLAN_SETTINGS=flow/settings.tcl \
+	@FLOORPLAN_DEF=$(LAYOUT_DIR)/6_placed.def FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_LEVEL=$(FLOORPLAN_LEVEL) \
 	$(call layout_script_cmd,tests/check_floorplan.tcl,$(CHECKS_DIR)/check_floorplan.run.json) \
 		> $(CHECKS_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) |^check_floorplan' $(CHECKS_DIR)/check_floorplan.log; \

@@ -222,7 +222,8 @@ views-case: $(VIEWS_PASSED) $(VIEWS_PARTS)/$(DESIGN_TOP)_$(VIEWS_SLOW_CORNER)_fu
 	@failed=0; \
 	$(views_env) VIEWS_DIR=$(VIEWS_CASE_DIR)/chains VIEWS_CHECK=chains \
 		$(call views_cmd,flow/views_check.tcl,$(VIEWS_CASE_DIR)/chains.run.json) > $(VIEWS_CASE_DIR)/chains.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'lists 751 cells' $(VIEWS_CASE_DIR)/chains.log \
+	if [ $$status -ne 0 ] && grep -E '^ERROR: chain [0-9]+ gives length [0-9]+ and lists [0-9]+ cells' $(VIEWS_CASE_DIR)/chains.log \
+			| awk '$$6 - 1 == $$9 { found = 1 } END { exit !found }' \
 		&& grep -q 'scan flops of the netlist are on no chain' $(VIEWS_CASE_DIR)/chains.log; then \
 		echo "views case chains: failed as it must (exit $$status)"; \
 	else echo "views case chains: exit $$status without the expected faults"; failed=1; fi; \

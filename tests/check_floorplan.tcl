@@ -36,6 +36,31 @@ set target_chains 8
 set target_balance 5.0
 set centre_share 0.1           ;# the south clock pins lie in the middle tenth of the edge
 
+# Each level has its own outline. The block's levels keep 53% and the die
+# of their settings; the compact derivative is held to its slot, its own
+# utilization, its band 1 height and clock pins in the opening of row S.
+set level block
+if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
+  set level $::env(FLOORPLAN_LEVEL)
+}
+switch -- $level {
+  block {
+    set target_die {}
+    set target_band_1 {}
+    set clock_opening {}
+  }
+  compact {
+    set target_die {2250.0 1500.0}
+    set target_utilization 0.67
+    set target_band_1 370.0
+    set clock_opening {fft_bank1 acc_lo}
+  }
+  default {
+    stop "unknown level $level"
+  }
+}
+puts "check_floorplan: level $level"
+
 set pin_sides {
   {in_valid in_ready in_data* in_chain*} west
   {out_valid out_ready out_data* out_chain*} east
@@ -93,6 +118,12 @@ if {$macro_halo < $target_halo} {
 }
 if {abs($back_to_back_gap - $target_gap) > 0.01} {
   lappend faults "gap between rows M1 and M2 $back_to_back_gap um, not $target_gap"
+}
+if {$target_die ne ""} {
+  lassign $target_die slot_w slot_h
+  if {abs($die_width - $slot_w) > 0.01 || abs($die_height - $slot_h) > 0.01} {
+    lappend faults "die $die_width x $die_height um, the slot is $slot_w x $slot_h"
+  }
 }
 result settings [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults "; "] : \
   [format "aspect %.3f, insets %s/%s/%s/%s um, halo %s um" $aspect $core_inset_north $core_inset_south $core_inset_east $core_inset_west $macro_halo]}]
@@ -243,8 +274,12 @@ if {[dict exists $row_box N] && [dict exists $row_box M1] && [dict exists $row_b
   }
   set band_1 [um [expr {$north_bottom - $upper_top}]]
   set band_2 [um [expr {$lower_bottom - $south_top}]]
-  if {abs($band_1 - $band_2) > $row_height} {
-    lappend row_faults [format "bands of %.1f and %.1f um differ by more than a row" $band_1 $band_2]
+  if {$target_band_1 eq ""} {
+    if {abs($band_1 - $band_2) > $row_height} {
+      lappend row_faults [format "bands of %.1f and %.1f um differ by more than a row" $band_1 $band_2]
+    }
+  } elseif {abs($band_1 - $target_band_1) > $row_height} {
+    lappend row_faults [format "band 1 is %.1f um, not %.1f" $band_1 $target_band_1]
   }
   set row_detail [format "4 rows, bands %.1f and %.1f um, M1 to M2 %.2f um" $band_1 $band_2 $gap]
 } else {
@@ -261,6 +296,15 @@ set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
 set side_faults {}
 set layer_faults {}
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+if {$clock_opening ne ""} {
+  set opening_west [find_macro [lindex $clock_opening 0]]
+  set opening_east [find_macro [lindex $clock_opening 1]]
+  if {$opening_west eq "NULL" || $opening_east eq "NULL"} {
+    stop "no macros $clock_opening around the south opening"
+  }
+  set opening_x1 [[$opening_west getBBox] xMax]
+  set opening_x2 [[$opening_east getBBox] xMin]
+}
 set pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -306,7 +350,11 @@ foreach bterm [$block getBTerms] {
       if {$found ne $wanted} {
         lappend side_faults "$name on [expr {$found eq "" ? "no edge" : $found}], not $wanted"
       }
-      if {$name in $centre_pins} {
+      if {$name in $centre_pins && $clock_opening ne ""} {
+        if {[$box xMin] < $opening_x1 || [$box xMax] > $opening_x2} {
+          lappend side_faults [format "%s at x = %.1f um, outside the opening between %s" $name [um [$box xMin]] $clock_opening]
+        }
+      } elseif {$name in $centre_pins} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         if {abs($x - $centre_x) > $centre_share / 2.0 * [$die dx]} {
           lappend side_faults [format "%s at x = %.1f um, outside the middle of the south edge" $name [um $x]]
