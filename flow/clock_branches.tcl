@@ -166,6 +166,37 @@ proc soonest_net {nets x y} {
     return $best
 }
 
+# Where every trunk net already has its share of loads, a tap buffer goes
+# on the trunk net with the fewest loads, beside its driver, and its output
+# becomes a new trunk net. The block's trees never need one.
+proc new_trunk_tap {block nets} {
+    set best ""
+    set fewest $::clock_cluster_size
+    foreach net $nets {
+        if {[llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads < $fewest} {
+            set best $net
+            set fewest $loads
+        }
+    }
+    if {$best eq ""} {
+        puts "ERROR: no trunk net below the fanout limit for an SRAM tap"
+        exit 1
+    }
+    set index 0
+    while {[$block findInst clock_sram_tap$index] ne "NULL"} {
+        incr index
+    }
+    lassign [net_driver_xy $best] x y
+    set output [new_clock_net $block clock_sram_tap${index}_net]
+    new_clock_buffer $block [[ord::get_db] findMaster $::sram_root_buffer] clock_sram_tap$index $best $output $x $y
+    puts [format "SRAM tap buffer clock_sram_tap%d on %s at (%.1f, %.1f) um" $index [$best getName] $x $y]
+    return $output
+}
+
 proc build_sram_branches {block detached} {
     set mux_master [[ord::get_db] findMaster $::sram_mux_cell]
     set root_master [[ord::get_db] findMaster $::sram_root_buffer]
@@ -202,8 +233,16 @@ proc build_sram_branches {block detached} {
         set end_y [mean $ys]
 
         set core_tap [soonest_net $core_trunk $end_x $end_y]
+        if {$core_tap eq ""} {
+            set core_tap [new_trunk_tap $block $core_trunk]
+            set core_trunk [trunk_nets $block clk_core]
+        }
         lassign [net_driver_xy $core_tap] root_x root_y
-        set scan_tap [nearest_net [trunk_nets $block scan_clk$group] $root_x $root_y]
+        set scan_trunk [trunk_nets $block scan_clk$group]
+        set scan_tap [nearest_net $scan_trunk $root_x $root_y]
+        if {$scan_tap eq ""} {
+            set scan_tap [new_trunk_tap $block $scan_trunk]
+        }
 
         set stem clock_sram_[lindex [split $inst_name ./] 0]
         set mux [odb::dbInst_create $block $mux_master clock_mux_sram_[lindex [split $inst_name ./] 0]]

@@ -12,23 +12,26 @@ set die_height 1500.0
 # MACRO ROWS
 # Rows N and S are full, and rows M1 and M2 leave centre gaps that overlap
 # by about 824 um: the corridor between the bands, which also holds the
-# group clock muxes at the die centre. fft_bank0 faces band 1 and fft_bank1
-# band 2.
+# group clock muxes at the die centre. The two FFT banks stand over and
+# under the corridor, fft_bank0 in row N facing band 1 and fft_bank1 in row
+# S facing band 2, so the butterfly in the corridor reaches both straight
+# across a band. With fft_bank0 at a corner of the corridor in row M1, all
+# its traffic to the butterfly turned that corner and overflowed it.
 set macro_rows {
-    N  {cap_buf0 cap_buf1 cap_buf2} R0
-    M1 {cap_buf3 fft_bank0} MX
+    N  {cap_buf0 fft_bank0 cap_buf1} R0
+    M1 {cap_buf3 cap_buf2} MX
     M2 {acc_re acc_im} R0
     S  {acc_up fft_bank1 acc_lo} MX
 }
 
 # Neighbours in a full row stand 10 um apart, as rows M1 and M2 do, and
-# the rest of the row's width is one opening: row N between cap_buf1 and
-# cap_buf2 (111 um), row S between fft_bank1 and acc_lo (146 um). Both lie
+# the rest of the row's width is one opening: row N between fft_bank0 and
+# cap_buf1 (111 um), row S between fft_bank1 and acc_lo (146 um). Both lie
 # over the east end of the corridor, so one straight channel runs from the
 # north edge to the south edge.
 set macro_columns {
-    cap_buf0 west  cap_buf1 {east_of cap_buf0 10.0}  cap_buf2 east
-    cap_buf3 west  fft_bank0 east
+    cap_buf0 west  fft_bank0 {east_of cap_buf0 10.0}  cap_buf1 east
+    cap_buf3 west  cap_buf2 east
     acc_re west  acc_im east
     acc_up west  fft_bank1 {east_of acc_up 10.0}  acc_lo east
 }
@@ -40,7 +43,7 @@ set macro_columns {
 set north_band_height 370.0
 
 set back_to_back_blockage under_macros
-set opening_blockages {N cap_buf1 cap_buf2 S fft_bank1 acc_lo}
+set opening_blockages {N fft_bank0 cap_buf1 S fft_bank1 acc_lo}
 
 # PINS
 # All AXI4-Lite channels, clk_cfg and rst_cfg_n enter through the opening
@@ -50,7 +53,7 @@ set opening_blockages {N cap_buf1 cap_buf2 S fft_bank1 acc_lo}
 set pin_mouth_inset 10.0
 set pin_layer_vertical {Metal2 Metal4}
 set north_pin_mouths {
-    {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} {cap_buf1 cap_buf2}
+    {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} {fft_bank0 cap_buf1}
 }
 set south_pin_mouth {fft_bank1 acc_lo}
 set south_clock_place opening

@@ -1,7 +1,9 @@
 """Congestion map of a global route, as a PNG.
 
 Reads the macros and the die from a DEF and the congested cells of the
-global router's congestion report, and draws the die with its macros in
+global router's congestion report (which the router writes only when a
+cell is over capacity; --log then names the stage's log, which must show
+the route and no overflow), and draws the die with its macros in
 grey and every cell over capacity in red (horizontal) or blue (vertical),
 stronger with the overflow. Prints the count of congested cells and their
 overflow by direction, in total and inside each rectangle named with
@@ -12,6 +14,7 @@ overflow by direction, in total and inside each rectangle named with
 """
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -54,7 +57,21 @@ MACRO_SIZE = {
 }
 
 
-def read_report(path):
+def read_report(path, log):
+    """The congested cells of a report. The router writes no report when no
+    cell is over capacity, so a missing report counts as none only where
+    the stage's log shows the route and has no overflow line (GRT-9010)."""
+    if not os.path.exists(path):
+        if log is None:
+            sys.exit(f"congestion map: no report {path}, and no --log to tell why")
+        with open(log) as handle:
+            text = handle.read()
+        if "GRT-9010" in text:
+            sys.exit(f"congestion map: no report {path}, but {log} tells of overflow")
+        if not re.search(r"^(routed|trial global route)", text, re.MULTILINE) and "GRT-0012" not in text:
+            sys.exit(f"congestion map: no report {path}, and {log} shows no finished global route")
+        print(f"congestion map: no report {path}; {log} shows the route and no overflow")
+        return []
     cells = []
     kind = None
     usage = None
@@ -99,11 +116,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--area", action="append", default=[])
+    parser.add_argument("--log", help="the global route stage's log, read where the report is missing")
     parser.add_argument("output")
     args = parser.parse_args()
 
     _, die, macros = read_def(args.def_file)
-    cells = read_report(args.report)
+    cells = read_report(args.report, args.log)
     width = int(round((die[2] - die[0]) / SCALE)) + 1
     height = int(round((die[3] - die[1]) / SCALE)) + 1
     image = np.full((height, width, 3), 255, dtype=np.uint8)

@@ -250,6 +250,18 @@ foreach {row west east} $opening_blockages {
     puts [format "floorplan: opening of row %s, %.1f um between %s and %s" $row [expr {$x2 - $x1}] $west $east]
 }
 
+# Partial blockages over channels that carry traffic through the
+# corridor: x between two macros' facing edges, y from the bottom of row
+# M2 to two halos above row M1, with a cap on the cell density.
+foreach {west east density} $channel_blockages {
+    set x1 [lindex $macro_box($west) 2]
+    set x2 [lindex $macro_box($east) 0]
+    set y1 $row_bottom(M2)
+    set y2 [expr {$row_bottom(M1) + $row_size(M1) + 2.0 * $macro_halo}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+    puts [format "floorplan: channel between %s and %s, %.1f to %.1f um, at most %s%% cells" $west $east $x1 $x2 $density]
+}
+
 # PINS
 set band1_low [expr {[lindex $macro_box(cap_buf3) 3] + $macro_halo}]
 set band1_high [expr {[lindex $macro_box(cap_buf0) 1] - $macro_halo}]

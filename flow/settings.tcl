@@ -81,6 +81,10 @@ set back_to_back_blockage full
 # two macros that bound it; empty for none.
 set opening_blockages {}
 
+# Partial blockages over channels through the corridor: west macro, east
+# macro, highest cell density in percent; empty for none.
+set channel_blockages {}
+
 # PINS
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2

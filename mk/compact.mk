@@ -21,7 +21,7 @@ compact_vars = LAYOUT_THREADS=$(COMPACT_LAYOUT_THREADS) LEVEL_SETTINGS=$(COMPACT
 compact_make = $(MAKE) --no-print-directory $(compact_vars)
 
 # make compact-STAGE runs the flow's target STAGE on the derivative.
-COMPACT_STAGES = synth floorplan pdn place placed trial_cts cts grt route final gds image final-image
+COMPACT_STAGES = synth floorplan pdn place placed trial_cts trial_route cts grt route final gds image final-image
 COMPACT_STAGE_TARGETS = $(addprefix compact-,$(COMPACT_STAGES))
 
 .PHONY: $(COMPACT_STAGE_TARGETS)
@@ -146,10 +146,10 @@ compact-openings: compact-check-inputs
 	@cat $(COMPACT_LAYOUT_DIR)/reports/openings.rpt
 
 compact-congestion: compact-grt
-	@for report in 9_congestion 9_congestion_final; do \
+	@for report in 9_congestion 9_congestion_repaired 9_congestion_final; do \
 		out=$(COMPACT_LAYOUT_DIR)/reports/$$report.png; \
 		if [ $$report = 9_congestion_final ]; then out=$(COMPACT_CONGESTION_MAP); fi; \
-		python3 flow/congestion_map.py --def $(COMPACT_LAYOUT_DIR)/6_placed.def \
+		python3 flow/congestion_map.py --def $(COMPACT_LAYOUT_DIR)/6_placed.def --log $(COMPACT_LAYOUT_DIR)/logs/9_grt.log \
 			--report $(COMPACT_LAYOUT_DIR)/reports/$$report.rpt $(COMPACT_CONGESTION_AREAS) $$out || exit 1; \
 	done
 

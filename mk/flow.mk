@@ -183,6 +183,21 @@ $(LAYOUT_DIR)/trial_cts/trial_cts.odb: $(LAYOUT_DIR)/trial_cts.inputs
 	$(call run_stage,flow/trial_cts.tcl,trial_cts)
 	@cat $(LAYOUT_DIR)/trial_cts/insertion_delay.rpt
 
+# TRIAL GLOBAL ROUTE
+# The trial tree's database routed globally, to judge the floorplan's
+# congestion; the congestion report lies beside the trial tree.
+.PHONY: trial_route
+trial_route: $(LAYOUT_DIR)/trial_cts/trial_route.rpt
+
+$(LAYOUT_DIR)/trial_route.inputs: $(LAYOUT_DIR)/trial_cts/trial_cts.odb
+$(LAYOUT_DIR)/trial_route.inputs: stamp_files = flow/trial_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/trial_cts/trial_cts.odb
+$(LAYOUT_DIR)/trial_route.inputs: stamp_words = $(LAYOUT_VERSION)
+
+$(LAYOUT_DIR)/trial_cts/trial_route.rpt: $(LAYOUT_DIR)/trial_route.inputs
+	@rm -f $(LAYOUT_DIR)/trial_cts/trial_route_congestion.rpt
+	$(call run_stage,flow/trial_route.tcl,trial_route)
+	@cat $@
+
 # CLOCK TREES
 CLOCK_SCRIPTS = flow/scenes.tcl flow/clock_branches.tcl
 MODE_SDC = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc constraints/test_ports.sdc
@@ -223,7 +238,10 @@ $(LAYOUT_DIR)/9_grt.inputs: $(LAYOUT_DIR)/8_repair.odb
 $(LAYOUT_DIR)/9_grt.inputs: stamp_files = flow/global_route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_SETTINGS) $(MODE_SDC) $(LAYOUT_DIR)/8_repair.odb
 $(LAYOUT_DIR)/9_grt.inputs: stamp_words = $(LAYOUT_VERSION)
 
+# The router writes a congestion report only when a cell is over capacity,
+# so the reports of an earlier run go first.
 $(LAYOUT_DIR)/9_grt.odb: $(LAYOUT_DIR)/9_grt.inputs
+	@rm -f $(LAYOUT_DIR)/reports/9_congestion.rpt $(LAYOUT_DIR)/reports/9_congestion_repaired.rpt $(LAYOUT_DIR)/reports/9_congestion_final.rpt
 	$(call run_stage,flow/global_route.tcl,9_grt)
 	@cat $(LAYOUT_DIR)/reports/9_grt.rpt
 
