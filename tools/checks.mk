@@ -61,3 +61,13 @@ SIM_THREADS ?= 4
 SIM_SEED ?= 1
 # $(call netlist_sim_cmd,ARGUMENTS,TOP[,SEED])
 netlist_sim_cmd = poppy sim -nospecify --threads $(SIM_THREADS) --seed $(or $(3),$(SIM_SEED)) $(1) --top $(2)
+
+# GLOBAL ROUTE LOG
+# The router writes a congestion report only when a gcell is over
+# capacity. Its log then has a line of overflow ("[INFO GRT-9010] N gcell
+# edges exceed the adjusted capacity by M tracks; all have free tracks."),
+# and every finished global route stage has its antenna line ("[INFO
+# GRT-0012] Found 0 antenna violations."); the trial route prints its own
+# summary. flow/congestion_map.py reads a log without a report by these.
+route_overflow_line = GRT-9010
+route_done_line = GRT-0012|^trial global route:
