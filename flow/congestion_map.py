@@ -3,7 +3,8 @@
 Reads the macros and the die from a DEF and the congested cells of the
 global router's congestion report (which the router writes only when a
 cell is over capacity; --log then names the stage's log, which must show
-the route and no overflow), and draws the die with its macros in
+a finished route and no overflow, by the patterns --route-line and
+--overflow-line), and draws the die with its macros in
 grey and every cell over capacity in red (horizontal) or blue (vertical),
 stronger with the overflow. Prints the count of congested cells and their
 overflow by direction, in total and inside each rectangle named with
@@ -57,18 +58,19 @@ MACRO_SIZE = {
 }
 
 
-def read_report(path, log):
+def read_report(path, log, overflow_line, route_line):
     """The congested cells of a report. The router writes no report when no
     cell is over capacity, so a missing report counts as none only where
-    the stage's log shows the route and has no overflow line (GRT-9010)."""
+    the stage's log shows a finished route (route_line) and no line of
+    overflow (overflow_line), both regular expressions."""
     if not os.path.exists(path):
-        if log is None:
-            sys.exit(f"congestion map: no report {path}, and no --log to tell why")
+        if log is None or overflow_line is None or route_line is None:
+            sys.exit(f"congestion map: no report {path}, and no --log with its two patterns to tell why")
         with open(log) as handle:
             text = handle.read()
-        if "GRT-9010" in text:
+        if re.search(overflow_line, text, re.MULTILINE):
             sys.exit(f"congestion map: no report {path}, but {log} tells of overflow")
-        if not re.search(r"^(routed|trial global route)", text, re.MULTILINE) and "GRT-0012" not in text:
+        if not re.search(route_line, text, re.MULTILINE):
             sys.exit(f"congestion map: no report {path}, and {log} shows no finished global route")
         print(f"congestion map: no report {path}; {log} shows the route and no overflow")
         return []
@@ -117,11 +119,13 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--area", action="append", default=[])
     parser.add_argument("--log", help="the global route stage's log, read where the report is missing")
+    parser.add_argument("--overflow-line", help="pattern of the router's overflow line in the log")
+    parser.add_argument("--route-line", help="pattern of a line that shows a finished global route")
     parser.add_argument("output")
     args = parser.parse_args()
 
     _, die, macros = read_def(args.def_file)
-    cells = read_report(args.report, args.log)
+    cells = read_report(args.report, args.log, args.overflow_line, args.route_line)
     width = int(round((die[2] - die[0]) / SCALE)) + 1
     height = int(round((die[3] - die[1]) / SCALE)) + 1
     image = np.full((height, width, 3), 255, dtype=np.uint8)

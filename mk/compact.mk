@@ -150,6 +150,7 @@ compact-congestion: compact-grt
 		out=$(COMPACT_LAYOUT_DIR)/reports/$$report.png; \
 		if [ $$report = 9_congestion_final ]; then out=$(COMPACT_CONGESTION_MAP); fi; \
 		python3 flow/congestion_map.py --def $(COMPACT_LAYOUT_DIR)/6_placed.def --log $(COMPACT_LAYOUT_DIR)/logs/9_grt.log \
+			--overflow-line '$(route_overflow_line)' --route-line '$(route_done_line)' \
 			--report $(COMPACT_LAYOUT_DIR)/reports/$$report.rpt $(COMPACT_CONGESTION_AREAS) $$out || exit 1; \
 	done
 
