@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before design work, and a second set
 of cases was raised against the plan and the requirements later. The
 plan of release 1.1, the clip flag ECO, was reviewed in the same way
-before its patch was written. Each
+before its patch was written, and so was the plan of release 1.2, the
+compact derivative, before its floorplan was drawn. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg (see the verification plan). Runs on the
@@ -274,3 +275,74 @@ and the targeted mutants in the verification plan, section Release 1.1.
      - bench ``clip_resets`` (a read and writes of 0x02C in and out of a
        core reset); bench ``axi`` with 0x02C taken off the unmapped
        addresses; equivalence of the ECO layout to the patched RTL
+
+Release 1.2 review
+------------------
+
+The first cut of the derivative's floorplan put three macros in each of
+rows M1 and M2 and two in rows N and S. Runs on the derivative's layout
+are named in the run record of the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The clock trunks met a closed centre. With ``fft_bank0`` over
+       ``fft_bank1`` at the die centre, the group clock muxes at the
+       region corners nearest the centre fell inside the macro stack, and
+       a trunk from the south centre had to detour about 0.38 mm to a
+       61 um corridor and back, since Metal5, the only layer over the
+       macros, runs horizontally. Either place for the muxes gave clock
+       paths of 2.9 to 3.6 mm against release 1.0's 2.6 mm, and every
+       picosecond of insertion delay also comes out of the east outputs'
+       4.33 ns.
+     - serious
+     - Rows N and S are full and rows M1 and M2 keep centre gaps that
+       overlap by 823.6 um, so the muxes sit in the open centre as in
+       release 1.0. The clock pins enter through the opening of row S,
+       and a trial tree is built on the placed floorplan before the rows
+       are accepted.
+     - trial tree ``make compact-trial_cts`` on the placed floorplan
+       (run *compact-fp1*); the clock report of the final layout
+       (``make compact-clock-report``); sign-off's clocks check on
+       ``eelpout_iqc_compact``
+   * - D2
+     - Two nearly full rows back to back leave about 121 um, some 500
+       vertical tracks on Metal2 and Metal4, for everything that passes
+       between the bands: the butterfly's ports, the tap writes, the
+       analyzer control, the BIST ports, configuration registers, resets,
+       scan and the clock trunks. One wider channel per row overlaps by
+       the same width, and narrower halos add no track, since a halo only
+       keeps cells out.
+     - serious
+     - The same change as D1 opens a corridor of 823.6 um between the
+       bands. The openings of rows N (110.8 um) and S (145.8 um) carry
+       only the AXI4-Lite, configuration clock and reset, test and BIST
+       ports and the core and scan clocks. The implementation plan counts
+       the signals through each opening against its tracks.
+     - signals through the corridor and both openings on the routed
+       layout (``make compact-openings``); the congestion map and the
+       overflow of the last global route (``make compact-congestion``)
+   * - D3
+     - The block's 53% utilization cannot hold in the slot: at 53% the
+       macros and the routed cells need a core of 3.93 mm2, more than the
+       3.375 mm2 die, while the plan said both that the derivative keeps
+       the block's limits and that utilization is not its target, and the
+       floorplan check in CI holds utilization.
+     - serious
+     - The slot is the derivative's own requirement and its utilization
+       (about 66%) follows from it. The block's levels keep 53%. The
+       floorplan check holds each level to its own outline and
+       utilization: the derivative to its slot of 2,250 x 1,500 um and at
+       most 67%.
+     - ``make check-floorplan`` on release 1.0's placed layout and
+       ``make compact-check-floorplan`` on the derivative's, both in CI;
+       the bad case ``make compact-check-floorplan-case`` (the placed
+       derivative against the block's outline and settings fails on the
+       die and on utilization)

@@ -480,3 +480,227 @@ route, and repair runs only if one misses, with every start cell and
 untouched net held. The size goal of the ECO level allows twice the cells
 that synthesis gives the new logic. The figures of each step are in the
 run record of the clip flag ECO.
+
+Compact derivative: floorplan as built
+--------------------------------------
+
+Release 1.2 adds ``eelpout_iqc_compact``, release 1.1's function in a slot
+of 2,250 by 1,500 um (3.375 mm2), 19% less than the block's 2,500 by
+1,667 um. The slot is the derivative's own requirement, so its
+utilization follows from it; the block's two levels keep their 53%. It
+synthesizes the same patched RTL as the ECO level and runs the block's
+stage scripts with the settings file ``flow/compact.tcl``, in
+``build/compact``. The figures below are from the kept floorplan's
+layout (run *compact-fp4*); the run record of the compact derivative
+gives the floorplans that were tried and dropped.
+
+Outline and utilization. With the block's insets (40 um north and south,
+10 um east and west), snapped to the rows and sites, the core runs from
+(10.08, 41.58) to (2239.68, 1459.08) um: 2,229.6 by 1,417.5 um, 3,160,458
+um2. The macros are 1,180,200 um2. Placed, the standard cells are
+853,710 um2 (64.4%); routed, fillers aside, 910,157 um2, so utilization
+is 66.1%, counted as for the block. The floorplan check holds the
+derivative to its slot and to at most 67%.
+
+Macro rows. Three 256x32 macros span 2,108.5 um, so a full row leaves
+121 um of the core's width. Ten macros, at most three to a row, fill at
+least two rows, and only Metal5 crosses a macro, horizontally. The edge
+rows are therefore the full ones and the two middle rows keep centre
+gaps that overlap, which form the corridor between the bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (north to south)
+     - macros, west to east (x of the west edge, um)
+     - orientation
+     - pins face
+     - gap or opening
+   * - N, on the core's top edge (y 1,322.11)
+     - ``cap_buf0`` (10.08), ``fft_bank0`` (722.88), ``cap_buf1``
+       (1,536.48)
+     - R0
+     - south, into band 1
+     - 10 um, then the opening of 110.8 um (1,425.71 to 1,536.48)
+   * - M1 (y 815.14)
+     - ``cap_buf3`` (10.08), ``cap_buf2`` (1,536.48)
+     - MX
+     - north, into band 1
+     - 823.6 um (712.91 to 1,536.48)
+   * - M2 (y 585.37), 10 um below M1
+     - ``acc_re`` (10.08), ``acc_im`` (1,553.76)
+     - R0
+     - south, into band 2
+     - 858.2 um (695.57 to 1,553.76)
+   * - S, on the core's bottom edge (y 41.58)
+     - ``acc_up`` (10.08), ``fft_bank1`` (705.12), ``acc_lo``
+       (1,553.76)
+     - MX
+     - north, into band 2
+     - 10 um, then the opening of 145.8 um (1,407.95 to 1,553.76)
+
+The FFT banks stand over and under the corridor: ``fft_bank0`` in row N
+faces band 1, ``fft_bank1`` in row S faces band 2, and the butterfly,
+which reads and writes both, sits in the corridor between them, so its
+traffic crosses a band straight. The plan's first rows had ``fft_bank0``
+at the east end of row M1, next to the corridor. Every signal between
+the butterfly and that bank then turned the bank's corner, and each of
+the three global routes of that floorplan left 7 to 9 cells over
+capacity at that corner (with the openings over it, or not). With
+``fft_bank0`` in row N and the capture buffer ``cap_buf2``, which the
+FFT only reads, in its place, no cell is over capacity. The openings of
+rows N and S lie over the corridor's east end, so one straight channel
+runs from the north edge to the south edge. Neighbours in a full row
+stand 10 um apart, as rows M1 and M2 do.
+
+Channels and tracks. The vertical layers are Metal2 and Metal4, at the
+cells' pitch of 0.48 um. The plan counted the signals each opening must
+carry; ``make compact-openings`` counts the nets that the routed layout
+takes through each one, at the row's inner edge for rows N and S and
+midway between rows M1 and M2 for the corridor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - opening
+     - width
+     - tracks on Metal2 and Metal4
+     - signals planned
+     - routed nets through it (signal + clock)
+     - share of the tracks
+   * - corridor
+     - 823.6 um
+     - 3,430
+     - the butterfly's ports (about 150), tap writes, analyzer control,
+       BIST ports, configuration registers, resets, scan, clock trunks
+     - 637 + 48
+     - 20.0%
+   * - opening of row N
+     - 110.8 um
+     - 460
+     - 112 AXI4-Lite ports, ``clk_cfg``, ``rst_cfg_n``
+     - 101 + 1
+     - 22.2%
+   * - opening of row S
+     - 145.8 um
+     - 606
+     - 21 test and BIST ports, ``clk_core``, ``rst_core_n``, four scan
+       clocks
+     - 61 + 9
+     - 11.6%
+
+The openings carry more nets than ports because the port buffers and
+registers sit in them and their nets run on into the band. Ten AXI4-Lite
+inputs are unread (address bits 1:0, the protection inputs), so they
+have no wire beyond their pins.
+
+Bands. Macro heights take 713.5 um of the 1,417.5 um core, and rows M1
+and M2 stand 10 um apart, which leaves 694.0 um for the two bands. They
+are sized by the cells each holds, from the synthesized area by unit
+(section Size) scaled by 1.29, the ratio of the routed cell area of
+release 1.1 (901,323 um2) to the synthesized 701,022 um2. Band 1 holds
+the input stage, corrector and output stage, the capture, half of the
+FFT, the register file and the port logic of its five macros: about
+302,000 um2 synthesized, 388,000 um2 routed. Band 2 and the corridor hold
+the statistics, the tap update, the analyzer control, the BIST sequencer,
+the other half of the FFT and the port logic of the other five macros:
+about 398,000 um2 synthesized, 513,000 um2 routed. With the corridor's
+294,000 um2 of free area counted with band 2 and 20 um halos on each
+macro edge, equal cell density in both gives band 1 361 um. Band 1 is
+370 um (band 2 324 um), a little more, since it also takes the west and
+east port registers and buffers. The placer is free to cross the bands,
+and its result bears the split out; band 1 stays the densest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area (um2)
+     - of it in halos
+     - cell area placed (um2)
+     - density placed
+     - cell area routed (um2)
+     - density routed
+   * - band 1 (y 952.11 to 1,322.11)
+     - 824,952
+     - 72,698
+     - 382,457
+     - 50.8%
+     - 414,413
+     - 55.1%
+   * - band 2 (y 261.35 to 585.37)
+     - 722,435
+     - 56,456
+     - 316,805
+     - 47.6%
+     - 330,179
+     - 49.6%
+   * - corridor (x 712.91 to 1,536.48, y 585.37 to 952.11)
+     - 302,036
+     - 7,569
+     - 137,492
+     - 46.7%
+     - 147,375
+     - 50.0%
+   * - opening of row N
+     - 15,172
+     - 5,479
+     - 824
+     - 8.5%
+     - 938
+     - 9.7%
+   * - opening of row S
+     - 32,045
+     - 7,535
+     - 758
+     - 3.1%
+     - 1,277
+     - 5.2%
+
+Density is cell area over the region's area less its halos, fillers
+aside (``make compact-bands``). The rest of the cells (15,373 um2
+placed, 15,976 routed) sit in row S above ``fft_bank1``, which is
+82.8 um lower than the accumulators beside it, so band 2 reaches down
+over it (x 705.12 to 1,407.95).
+
+Placement. The placer's target density stays at the block's 0.60. The
+strip between rows M1 and M2 is blocked only under the macros of row M1,
+since in the corridor it is part of the crossing. Soft blockages keep
+logic out of the two openings during global placement; detailed
+placement may put the port registers and buffers there.
+
+Pins. The stream pins face band 1 on the west and east edges, between
+the halos of rows M1 and N (y 972.11 to 1,302.11). All AXI4-Lite pins
+enter through the opening of row N (x 1,435.71 to 1,526.48, 10 um inside
+the macro edges), on Metal2 and Metal4, since 112 pins two tracks apart
+need more than one layer in 91 um; ``clk_cfg`` and ``rst_cfg_n`` stand
+at its centre on Metal4. ``rst_core_n``, ``scan_clk0``, ``scan_clk1``,
+``clk_core``, ``scan_clk2`` and ``scan_clk3`` enter side by side, 10 um
+apart on Metal4, at the centre of the opening of row S (x 1,480.9 for
+``clk_core``), and the test and BIST ports on either side of them in
+that opening (x 1,417.95 to 1,543.76). The integration notes give every
+pin's position and order.
+
+Supply taps. The rule of the block, from the die width W = 2,250 um:
+VDD taps centred at W/6 - 40, W/2 - 40 and 5W/6 - 40 um (335, 1,085 and
+1,835 um) and VSS taps 40 um east of each (375, 1,125 and 1,875 um), on
+the north and south edges, TopMetal1 squares of 30 um, each with its
+TopMetal1 edge bar along its third of the width. The settings file lists
+these centres and the grid stage stops if the rule gives others. The
+grid keeps the block's layers and pitches.
+
+Clock trees. ``clk_core`` and the scan clocks enter at the south opening
+and rise through band 2 into the corridor, where the four group clock
+muxes sit at the region corners nearest the die centre; ``clk_cfg``
+enters at the north opening. The trial tree on the placed floorplan
+(``make compact-trial_cts``) gave ``clk_core`` 1.974 ns latest and
+``clk_cfg`` 0.905 ns before any padding, against the 3.0 ns limit; the
+built trees are in the run record. With the derivative's short trunk the
+tree builder left every trunk net of ``clk_core`` at its share of loads
+before all SRAM branches were tapped, so the branch stage puts a tap
+buffer on the trunk where it needs one (release 1.0 needs none).
+
+Timing repair. The derivative repairs hold with a margin of 0.10 ns,
+against the block's 0.05 ns: with 0.05 ns the first routed derivative
+kept only 0.010 ns of hold at the fast corner on an input register next
+to its ``in_data`` pin.

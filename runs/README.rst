@@ -297,6 +297,77 @@ then at the fast corner, over all three modes).
      - 901,323
      - 53.0%
      - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *compact-fp1*
+     - 99ccf25
+     - derivative, the plan's rows: detailed route; sign-off
+       ``--only timing,electrical,layout,ir,clocks`` (*compact-try1*)
+     - +0.568
+     - 0
+     - +0.010
+     - 9 gcells, excess 10
+     - 0
+     - 904,992
+     - 66.0% (die 2,250 x 1,500)
+     - Compact derivative
+   * - *compact-fp1b*
+     - e3a9eb2
+     - fp1 with a hold margin of 0.10 ns: detailed route; whole
+       sign-off *compact-try2* (31 passed, ``record`` failed: no rows
+       yet)
+     - +0.751
+     - 0
+     - +0.073
+     - 8 gcells, excess 9
+     - 0
+     - 903,736
+     - 65.9%
+     - Compact derivative
+   * - *compact-fp1c*
+     - e3a9eb2 with a changed copy of the settings
+     - fp1b with a partial blockage over the channel: global route
+       (flow's timing)
+     - +0.794
+     - 
+     - +0.078
+     - 12 gcells, excess 13
+     - 
+     - 902,601
+     - 
+     - Compact derivative (dropped)
+   * - *compact-fp2*
+     - e3a9eb2 and working tree, changed copy of the settings
+     - openings at the corridor's west end: global route (flow's timing)
+     - +0.701
+     - 
+     - +0.099
+     - 3 gcells, excess 3
+     - 
+     - 903,622
+     - 
+     - Compact derivative (dropped)
+   * - *compact-fp3*
+     - e3a9eb2 and working tree, changed copy of the settings
+     - row M1 swapped: global route (flow's timing)
+     - +0.815
+     - 
+     - +0.101
+     - 2 gcells, excess 2
+     - 
+     - 903,493
+     - 
+     - Compact derivative (dropped)
+   * - *compact-fp4*
+     - d9a2981
+     - ``fft_bank0`` in row N: detailed route; whole sign-off
+       *compact-try3*
+     - +0.792
+     - 0
+     - +0.047
+     - none
+     - 0
+     - 910,157
+     - 66.1%
+     - Compact derivative (kept)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.
