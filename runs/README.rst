@@ -368,6 +368,53 @@ then at the fast corner, over all three modes).
      - 910,157
      - 66.1%
      - Compact derivative (kept)
+   * - *release-1.2-block*
+     - a197e46, clean clone
+     - ``make signoff``, release 1.0 level, layout identical to
+       *release-1.0*
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.2-clip*
+     - a197e46, same clone
+     - ``make signoff``, ECO level, layout identical to *release-1.1*
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,323
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.2*
+     - a197e46, same clone
+     - ``make signoff``, compact derivative, layout identical to
+       *compact-fp4*
+     - +0.792
+     - 0
+     - +0.047
+     - none
+     - 0
+     - 910,157
+     - 66.1% (die 2,250 x 1,500)
+     - Compact derivative; Whole sign-off runs (SIGNOFF PASS, 94.4
+       minutes for the three levels)
+   * - *release-1.2-bars*
+     - a197e46, same clone and layout
+     - ``signoff run --release`` of ``eelpout_iqc_compact``
+     - +0.792
+     - 0
+     - +0.047
+     - none
+     - 0
+     - 910,157
+     - 66.1%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

@@ -277,3 +277,99 @@ no row of ``eelpout_iqc_compact``. Its lines:
   (8 of 8 views of ``handoff/compact``) all passed.
 
 The release run's figures follow under Release runs.
+
+Release runs
+------------
+
+*release-1.2*: ``make signoff`` from a clean clone of commit a197e46
+built all three levels, the derivative's final DEF identical by
+checksum to that of *compact-try3*, and gave SIGNOFF PASS for
+``eelpout_iqc_compact`` with 31 checks (``record`` not applicable: the
+run wrote the level's first rows with ``--record``), after 14 of 14 own
+checks on its layout and its final path reports. Every figure above
+came out the same: setup +0.792 ns, hold +0.047 ns, 49.43 mW, static
+drop 3.73 mV, cell area 910,157 um2, wire 3,235,769 um; the own checks
+gave the clock, drop, chain and path figures of *compact-own-3* and
+*compact-try3* to the last digit. The whole run of three levels took
+94.4 minutes on 15 cores.
+
+*release-1.2-bars*: ``signoff run signoff/eelpout_iqc_compact.toml
+--release`` in the same clone and on the same layout, after the rows
+were written: SIGNOFF PASS, 32 checks, the record check 18 of 18
+against those rows, in 13.4 minutes. The kit's extra DRC rules and
+density were not run, as the run notes, and as at the other levels.
+
+Before and after
+----------------
+
+The plan's floorplan as first closed (fp1b, run *compact-try2*, with the
+derivative's hold margin) against the kept one (fp4, *compact-try3*).
+Clock figures are from the own clock report on extracted routes, the
+rest from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fp1b, the plan's rows
+     - fp4, kept
+   * - cells over capacity, last global route
+     - 8 gcells, excess 9 (the router: 8 edges, 9 tracks)
+     - none
+   * - setup, func slow / shift and capture slow (ns)
+     - +0.751 / +6.691
+     - +0.792 / +5.914
+   * - hold, func fast / shift and capture fast (ns)
+     - +0.073 / +0.095
+     - +0.047 / +0.093
+   * - ``clk_core`` mean / latest (ns)
+     - 2.458 / 2.568
+     - 2.337 / 2.419
+   * - ``clk_cfg`` mean minus ``clk_core`` mean (ns)
+     - +0.070
+     - +0.055
+   * - hold cells, share of cell area
+     - 0.50%
+     - 0.68%
+   * - wire length
+     - 3.385 m
+     - 3.236 m
+   * - cell area, fillers aside (um2)
+     - 903,736
+     - 910,157
+   * - power, workload (mW)
+     - 49.91
+     - 49.43
+   * - static drop, workload (mV)
+     - 3.28
+     - 3.73
+   * - port skew (ns)
+     - 0.066
+     - 0.086
+
+fp4 trades 0.026 ns of functional hold at the fast corner (still on an
+SRAM BIST address pin, as in releases 1.0 and 1.1) and 0.8 ns of shift
+setup, which has over 5.9 ns left, for a route with no overflow, 0.15 ns
+less insertion delay on ``clk_core`` and 4% less wire.
+
+What failed or was not checked
+------------------------------
+
+* fp1 closed with 0.010 ns of hold at the fast corner; the hold margin
+  of 0.10 ns mended it (Closure).
+* fp2 stopped in the clock stage, where the tree's trunk had no net with
+  room for an SRAM branch; the stage now adds a tap buffer.
+* fp1c, fp2 and fp3 were judged at global route only; they were not
+  routed in detail or signed off.
+* Band 1's height was not varied: 370 um against the 361 um of equal
+  density by the unit estimate. The placed densities (band 1 50.8%,
+  band 2 47.6%, corridor 46.7%) left no reason to try another.
+* The signal count of the openings counts nets whose vertical wires
+  cross a cut on Metal2 or Metal4, not the tracks each uses.
+* The chain dump's new path for a merged test-mode gate is exercised by
+  the capture check and its two bad cases on this netlist; no bad case
+  was drawn for that path alone.
+* As at the other levels: the kit's extra DRC rules and metal density,
+  equivalence in shift mode, corner-specific extraction (both SPEF
+  views are nominal), dynamic drop and netlist simulation with delays
+  were not run. Timing at the fast corner uses the SRAM model at -55 C.

@@ -31,3 +31,19 @@ eelpout_iqc_clip,setup_slack_ns,0.411478
 eelpout_iqc_clip,synth_cells,49997
 eelpout_iqc_clip,timed_endpoints,45653
 eelpout_iqc_clip,wire_length_um,3.61726e+06
+eelpout_iqc_compact,bench_input_stall_cycles,0
+eelpout_iqc_compact,bench_latency_cycles,8
+eelpout_iqc_compact,bench_snapshot_cycles,4800
+eelpout_iqc_compact,cell_area_um2,910157
+eelpout_iqc_compact,core_area_um2,3.16046e+06
+eelpout_iqc_compact,die_area_um2,3.375e+06
+eelpout_iqc_compact,excepted_endpoints,16949
+eelpout_iqc_compact,exceptions,14
+eelpout_iqc_compact,hold_slack_ns,0.047238
+eelpout_iqc_compact,max_delays_ns,49.999
+eelpout_iqc_compact,period_ns,8.333
+eelpout_iqc_compact,power_mw,49.4332
+eelpout_iqc_compact,setup_slack_ns,0.791899
+eelpout_iqc_compact,synth_cells,49997
+eelpout_iqc_compact,timed_endpoints,45653
+eelpout_iqc_compact,wire_length_um,3.23577e+06

@@ -643,3 +643,58 @@ be tried there. Were the tester's stagger to shrink below a nanosecond,
 the groups' mean arrivals (1.94 to 2.16 ns) would be evened first. Inside a group the worst is the scan hop of
 ``scan_clk2`` (0.073 ns at the fast corner), the same path as the worst
 shift hold above.
+
+*release-1.2*: ``make signoff`` of all three levels from a clean clone
+-----------------------------------------------------------------------
+
+A fresh clone of commit a197e46 beside the locked limits, with an empty
+build folder, ran ``make signoff
+SIGNOFF_OUT=build/signoff/release-1.2-block
+ECO_SIGNOFF_OUT=build/signoff/release-1.2-clip
+COMPACT_SIGNOFF_OUT=build/signoff/release-1.2`` at 8 layout threads. It
+built release 1.0 from synthesis, the ECO layout on its final database
+and the compact derivative from its own synthesis of the patched RTL,
+ran the own checks on all three layouts, the whole sign-off run of each
+level one after the other, and the final path reports of all three. The
+final DEFs of release 1.0 and of the ECO are identical by checksum to
+those of *release-1.1*, and that of the derivative to the layout of
+*compact-try3*. The block and the ECO level passed their record checks
+against their rows of ``runs/signoff.csv``; the derivative ran with
+``--record``, which wrote its first rows there.
+
+::
+
+    own checks: 14 passed, 0 failed
+    eco own checks: 12 passed, 0 failed
+    compact own checks: 14 passed, 0 failed
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_clip: 33 passed; not applicable: levels
+    SIGNOFF PASS eelpout_iqc_compact: 31 passed; not applicable: frozen, levels, record
+    layouts exit 0 and 0 (ECO, derivative); own checks exit 0, 0 and 0, sign-off exit 0, 0 and 0, final paths exit 0, 0 and 0 (release 1.0, ECO, derivative)
+    real 94m23.491s
+
+The sign-off runs took 14.1 (``eelpout_iqc``), 16.9
+(``eelpout_iqc_clip``) and 12.3 minutes (``eelpout_iqc_compact``), by
+their longest check. The derivative's lines and figures are in the run
+record of the compact derivative.
+
+*release-1.2-bars*: the release bars of the derivative
+-------------------------------------------------------
+
+``signoff run signoff/eelpout_iqc_compact.toml --release`` in the same
+clone, on the same layout, after ``make signoff`` had written the
+derivative's rows into ``runs/signoff.csv``. Nothing was open, and the
+run passed every bar, the record check comparing against those rows.
+
+::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 770 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 16 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc_compact: 32 passed; not applicable: frozen, levels
+    real 13m24.125s
+
