@@ -12,11 +12,14 @@ behaviour at each port are given in the Eelpout-IQC specification and the
 Eelpout-IQC interface. The floorplan, the clock trees and the grid are
 derived in the Eelpout-IQC implementation plan.
 
-The current release is 1.1, which adds a sticky clip flag per chain in
-the register ``CLIP`` (section Release 1.1). It is a functional ECO on
-the routed database of release 1.0, so the outline, the pins, the grid
-and every cell of release 1.0 stay where they were. These notes describe
-release 1.1, and give release 1.0's figures beside it where they moved.
+The current release of this macro is 1.1, which adds a sticky clip flag
+per chain in the register ``CLIP`` (section Release 1.1). It is a
+functional ECO on the routed database of release 1.0, so the outline,
+the pins, the grid and every cell of release 1.0 stay where they were.
+These notes describe release 1.1, and give release 1.0's figures beside
+it where they moved. Release 1.2 adds a second macro of the same
+function for a smaller slot, the compact derivative (section Release
+1.2), with its figures beside the others'.
 
 Release 1.1
 -----------
@@ -42,6 +45,74 @@ What changes for the chip:
   two clock leaf buffers and one delay cell. No cell of release 1.0
   moved, changed size or went. The run record of the clip flag ECO gives
   the change cell by cell.
+
+Release 1.2: the compact derivative
+-----------------------------------
+
+``eelpout_iqc_compact`` is a second macro with release 1.1's function,
+ports, registers, clocks, modes and scan, for the cost-down radio's slot
+of 2,250 x 1,500 um. Its top cell and module are still named
+``eelpout_iqc``; its views are in ``handoff/compact/``. Everything in
+these notes holds for it too, but for the following.
+
+* Outline: die 2,250 x 1,500 um (3.375 mm2), core (10.08, 41.58) to
+  (2239.68, 1459.08) um. Utilization is 66.1%, where the block's is 53%:
+  the slot fixes it.
+* Pins, from ``handoff/compact/eelpout_iqc_pins.csv``, which gives every
+  shape with its edge, layer and centre:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - edge
+       - x or y of the centres (um)
+       - layers
+     * - ``in_valid``, ``in_ready``, ``in_chain[1:0]``, ``in_data[23:0]``
+       - west
+       - y 1,046.22 to 1,208.34
+       - Metal3
+     * - ``out_valid``, ``out_ready``, ``out_chain[1:0]``,
+         ``out_data[23:0]``
+       - east
+       - y 1,044.54 to 1,235.22
+       - Metal3
+     * - all AXI4-Lite ports
+       - north
+       - x 1,436.64 to 1,523.04
+       - Metal2 and Metal4
+     * - ``clk_cfg``, ``rst_cfg_n``
+       - north
+       - x 1,481.28 and 1,490.88
+       - Metal4
+     * - ``rst_core_n``, ``scan_clk0``, ``scan_clk1``, ``clk_core``,
+         ``scan_clk2``, ``scan_clk3``
+       - south
+       - x 1,451.04 to 1,500.96, 10 um apart in that order
+       - Metal4
+     * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+         ``mbist_start``, ``mbist_done``, ``mbist_fail``
+       - south
+       - x 1,418.40 to 1,543.20, on either side of the clock pins
+       - Metal2 and Metal4
+
+  The AXI4-Lite port and the test ports enter through the openings of
+  the edge macro rows, 110.8 um wide on the north edge and 145.8 um on
+  the south edge, so the chip's wires to them must arrive within those
+  stretches. The AXI4-Lite pins stand one track apart on two layers.
+* Supply taps: VDD at x = 335, 1,085 and 1,835 um and VSS at 375, 1,125
+  and 1,875 um, on both the north and south edges (centres of TopMetal1
+  squares of 30 um, 15 um inside the edge), the block's rule at W =
+  2,250 um. The grid behind them has the block's layers and pitches.
+* Scan: eight chains of 753 and 754 flops (``handoff/compact``), so a
+  load takes 754 shift cycles, four fewer than release 1.1.
+* Clocks and the paths between ``clk_core`` and ``clk_cfg``: section
+  Clocks gives the derivative's slack each way and the port-edge offset
+  it allows; Hand-off results gives its insertion delays.
+* Views: ``handoff/compact/`` holds the same set of text views as
+  ``handoff/``, built from the derivative's routed database by ``make
+  compact-views`` and kept equal to it by sign-off. ``make
+  compact-handoff-update`` copies them there.
 
 Pins
 ----
@@ -102,43 +173,56 @@ hold in the same way. The final path reports give the worst of each
      - hold, 1.1
      - setup, 1.0
      - hold, 1.0
+     - setup, derivative
+     - hold, derivative
    * - ``clk_core`` to ``clk_cfg``
      - slow
      - 3.350
      - 0.312
      - 3.646
      - 0.322
+     - 3.952
+     - 0.394
    * - ``clk_cfg`` to ``clk_core``
      - slow
      - 0.750
      - 0.515
      - 0.775
      - 0.516
+     - 0.869
+     - 0.426
    * - ``clk_core`` to ``clk_cfg``
      - fast
      - 6.050
      - 0.104
      - 6.244
      - 0.105
+     - 6.304
+     - 0.122
    * - ``clk_cfg`` to ``clk_core``
      - fast
      - 5.173
      - 0.155
      - 5.182
      - 0.155
+     - 5.218
+     - 0.139
 
 So a ``clk_cfg`` edge may come up to 0.104 ns late at its port, the
 hold of ``clk_core`` to ``clk_cfg`` at the fast corner, and up to
 0.155 ns early, the hold of ``clk_cfg`` to ``clk_core`` at the fast
 corner, before any check between the domains fails. The setup slacks
-leave far more room. Release 1.0 allows 0.105 ns and 0.155 ns. These
+leave far more room. Release 1.0 allows 0.105 ns and 0.155 ns. The
+compact derivative allows a ``clk_cfg`` edge 0.122 ns late and 0.139 ns
+early, by the same two hold checks. These
 margins come on top of the clock uncertainties of the specification,
 which the slacks already include. The ECO's clear command kept the
 early margin only through a delay cell on its toggle, whose direct link
 to the core side had 0.053 ns of hold at the fast corner (the run record
 of the clip flag ECO). The figures of 1.1 are from the release run
 *release-1.1*, and those of 1.0 from the release 1.0 layout in the same
-run (*release-1.1-block*).
+run (*release-1.1-block*). The derivative's are from ``make
+compact-final-paths`` on the parasitics of its level in *release-1.2*.
 
 Inside the block the two trees are padded to each other. The mean
 ``clk_cfg`` arrival is 0.005 ns ahead of the mean ``clk_core`` arrival at
@@ -680,45 +764,70 @@ identical to that of *release-1.0* (the same DEF, byte for byte), and
 its figures equal those of *release-1.0* (*release-1.1-block*). The ECO
 moved none of the figures below by more than the table shows:
 
-.. list-table:: Release 1.1 against release 1.0
+.. list-table:: Release 1.1 against release 1.0, and the compact derivative
    :header-rows: 1
 
    * - figure
      - release 1.1
      - release 1.0
+     - derivative (1.2)
    * - setup, func slow / shift and capture slow (ns)
      - +0.411 / +5.252
      - +0.410 / +5.243
+     - +0.792 / +5.914
    * - hold, func fast / shift and capture fast (ns)
      - +0.022 / +0.073
      - +0.022 / +0.073
+     - +0.047 / +0.093
    * - hold, func slow / shift and capture slow (ns)
      - +0.216 / +0.311
      - +0.216 / +0.307
+     - +0.180 / +0.339
    * - ``clk_core`` mean / latest, slow (ns)
      - 2.328 / 2.455
      - 2.327 / 2.456
+     - 2.337 / 2.419
    * - ``clk_cfg`` mean / latest, slow (ns)
      - 2.324 / 2.339
      - 2.323 / 2.337
+     - 2.392 / 2.405
    * - scan clocks, latest, slow (ns)
      - 2.042 to 2.263
      - 2.038 to 2.263
+     - 2.056 to 2.175
    * - SRAM clock leads (ns)
      - 0.919 to 0.980
      - 0.919 to 0.980
+     - 0.927 to 0.979
    * - power, workload, typical (mW)
      - 50.05
      - 49.95
+     - 49.43
    * - static drop, workload, VDD (mV)
      - 3.46
      - 3.46
+     - 3.73
    * - static drop, shift, VDD / VSS (mV)
      - 2.94 / 3.08 at 31.74 mW
      - 2.91 / 3.07 at 31.68 mW
+     - 3.11 / 2.42 at 31.13 mW
    * - cell area (um2)
      - 901,323
      - 899,953
+     - 910,157
+   * - die, utilization
+     - 2,500 x 1,667 um, 53.0%
+     - 2,500 x 1,667 um, 53.0%
+     - 2,250 x 1,500 um, 66.1%
+
+The derivative's figures are from its level in the release run
+*release-1.2* (``make signoff`` from a clean clone of commit a197e46),
+which built all three levels; release 1.0 and 1.1 came out identical to
+their release runs there. The derivative's clock means and latest
+arrivals are those of ``make compact-clock-report`` on extracted routes;
+sign-off's own means (``clk_core`` 2.340 ns, ``clk_cfg`` 2.330 ns) count
+the clock pins slightly differently. Its worst functional hold path ends
+on an SRAM BIST address pin, as at the block's levels.
 
 The worst paths are the same in both releases. The tables in the rest
 of this section are those of release 1.0 (*release-1.0*), whose

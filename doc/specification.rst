@@ -569,3 +569,10 @@ Release 1.1 is a functional ECO on the routed database of release 1.0.
 Its RTL is release 1.0 with the patch in ``eco/`` applied to a copy, and
 the level ``eelpout_iqc_clip`` is signed off from that copy. The patch
 adds the clip flags, the ``CLIP`` register, and version 2 in ``ID``.
+
+Release 1.2 is the compact derivative ``eelpout_iqc_compact``: release
+1.1's function, from the same patched copy of the RTL, laid out anew
+in a slot of 2,250 x 1,500 um. Its ports, registers, clocks, modes, scan
+and port budgets are those of release 1.1; only the outline and what
+follows from it (pin positions, macro rows, taps and trees) differ, as
+the Eelpout-IQC integration notes give them.

@@ -969,6 +969,88 @@ corners was the clear command's own link, ``u_regs.clear_toggle_q`` to
 at the slow one. A delay cell on that link (commit 7ccd554) brought the
 figures back to those of release 1.0.
 
+Release 1.2 on the derivative's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-own-checks`` runs every own check of the block, its bad
+cases included, on the compact derivative's layout in
+``build/compact/layout``, in a make of its own that points
+``LAYOUT_DIR`` at that layout, reads the patched RTL, its synthesis in
+``build/compact/synth`` and the patched benches, and has the stage rules
+off. Unlike the ECO level's checks, the bad cases run again here,
+because the layout is a new one: its tree, its chains and its grid are
+the derivative's own. A make that points ``LAYOUT_DIR`` at the
+derivative's layout without its settings file and with the stage rules
+on stops at once.
+
+Two checks needed a change to run on the derivative's netlist, which
+synthesis made from the patched RTL:
+
+* The capture check's chain dump took every macro enable to come from a
+  two-input gate on ``test_mode``. Synthesis merged the test-mode gate of
+  the four accumulators' port A enables with the logic ahead of it into
+  one three-input gate (``sg13g2_o21ai_1``). The dump now accepts a gate
+  of up to four inputs on ``test_mode`` where test mode holds the output
+  low for every value of the other inputs, and probes the functional
+  enable as the gate's function with ``test_mode`` off. The capture
+  check's two bad cases ran on this netlist and failed as they must.
+* The chain description's bad case expected chain 0 of release 1.0 (752
+  flops) to list 751. It now expects the length it reads less one.
+
+The figures below are from ``make compact-own-checks`` on the layout of
+commit d9a2981 (run *compact-own-3*) and from ``make
+compact-final-paths`` on the parasitics of *compact-try3*; the release
+run *release-1.2* repeated them on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``compact-clock-report``
+     - all met: ``clk_core`` 2.337 ns mean and 2.419 latest, ``clk_cfg``
+       2.392 and 2.405, cfg mean 0.055 ns behind the core mean; scan
+       clocks 2.056 to 2.175 ns latest; SRAM leads 0.927 to 0.979 ns;
+       621 hold cells, 0.68% of cell area
+   * - ``compact-equiv-final``, ``compact-equiv-final-capture``
+     - equivalent to the patched RTL in functional and capture mode
+   * - ``compact-equiv-final-capture-case``
+     - both cases not equivalent (``clock_mux``: a difference at
+       ``cap_buf2.u_macro.A_BIST_CLK``; ``reset_bypass``: at
+       ``s_axi_awready``)
+   * - ``compact-reset-sim``, ``compact-reset-sim-cases``
+     - all three runs pass (*core* 32 checks of the reset, *cfg* 38);
+       all seven cases fail as they must
+   * - ``compact-scan-flush-final``
+     - 8 chains shift 1,572 cycles without loss
+   * - ``compact-scan-capture``, ``compact-scan-capture-case``
+     - all eight runs pass, four distinct load signatures; both cases
+       fail on their own observation flop
+   * - ``compact-ir-shift``, ``compact-ir-shift-case``,
+       ``compact-ir-shift-map``
+     - 31.13 mW, VDD 3.11 mV, VSS 2.42 mV against 24 mV; the three cases
+       fail as they must (one tap: 36.75 mV); map in
+       ``runs/ir_shift_map_compact.png``
+   * - ``compact-views``, ``compact-views-case``
+     - every view written and read back, 8 chains holding all 6,031
+       scan flops, 753 to 754 cells a chain; both cases fail
+   * - ``compact-final-paths``
+     - hold between scan groups at least 6.41 ns between groups and
+       0.093 ns inside a group (fast corner); between ``clk_core`` and
+       ``clk_cfg`` (setup/hold, ns): core to cfg 3.952/0.394 slow and
+       6.304/0.122 fast, cfg to core 0.869/0.426 slow and 5.218/0.139
+       fast
+
+The floorplan and scan check runs on the derivative's placed layout
+with its own targets (``make compact-check-floorplan``, in CI), and its
+bad case checks that layout against the block's outline and settings
+(``make compact-check-floorplan-case``, in CI): five checks fail, the
+die (2,250 x 1,500 against 2,500 x 1,667 um), utilization (64.4% against
+53%), the macro orientations and rows (the block's rows have
+``cap_buf2`` in row N, R0, and ``fft_bank0`` and ``fft_bank1`` in row M1,
+MX) and the pin
+sides (the clock pins outside the middle tenth of the south edge).
+
 What was not run, and weaknesses
 --------------------------------
 

@@ -228,6 +228,17 @@ commit e7442dd, which holds release 1.1 (commit b41a8dc) and the records
 of its release runs, ended with "ci: 12 passed, 0 failed" in 9 minutes
 30 seconds.
 
+Run *ci-3d1f66e*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit 3d1f66e, with the compact derivative's checks added
+(``compact-placed``: synthesis of the patched RTL and the flow to
+detailed placement with ``flow/compact.tcl``; ``compact-check-floorplan``
+with the derivative's targets; ``compact-check-floorplan-case``, the
+placed derivative against the block's outline, which failed five checks
+as it must, the die and utilization among them; ``compact-early`` on the
+placed DEF, SIGNOFF PARTIAL with 4 passed in 82 s; ``compact-equiv``,
+equivalent in 9 s), ended with "ci: 17 passed, 0 failed" in 11 minutes
+56 seconds, while the release run of release 1.2 shared the machine.
+
 Open
 ----
 
