@@ -239,6 +239,11 @@ placed DEF, SIGNOFF PARTIAL with 4 passed in 82 s; ``compact-equiv``,
 equivalent in 9 s), ended with "ci: 17 passed, 0 failed" in 11 minutes
 56 seconds, while the release run of release 1.2 shared the machine.
 
+Run *ci-afdd139*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit afdd139, which holds release 1.2 (commit a197e46) and the
+records of its release runs, ended with "ci: 17 passed, 0 failed" in 12
+minutes 27 seconds.
+
 Open
 ----
 
