@@ -20,7 +20,9 @@ reset_sim_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f $(RESET_S
 scan_flush_cmd = $(call netlist_sim_cmd,$(call sim_status_args,$(2)) -f $(SCAN_FLUSH_LIST) -f $(LAYOUT_DIR)/scan_chains.f $(1),scan_flush_tb)
 
 # RTL BENCH RUNS
-# One run of the top-level testbench on the RTL, with the kit's SRAM models.
+# One run of the top-level testbench on the RTL, with the kit's SRAM models,
+# at the core period BENCH_PERIOD (the speed grade's make sets 7.407).
+BENCH_PERIOD ?= 8.333
 # $(call bench_run_cmd,RUN,STATUS)
 bench_run_cmd = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) $(call sim_status_args,$(2)) \
-	-f tb/eelpout_iqc_tb.f --top eelpout_iqc_tb +test=$(1) +period_ns=8.333
+	-f tb/eelpout_iqc_tb.f --top eelpout_iqc_tb +test=$(1) +period_ns=$(BENCH_PERIOD)
