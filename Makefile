@@ -11,6 +11,7 @@ include mk/eco.mk
 include mk/eco_bench.mk
 include mk/eco_checks.mk
 include mk/compact.mk
+include mk/speed.mk
 
 .PHONY: bench ci signoff signoff-block signoff-clip signoff-compact own-checks clock-report equiv-final final-paths
 

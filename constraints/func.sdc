@@ -1,12 +1,28 @@
+# PERIODS
+# The block runs clk_core at 120 MHz. The 135 MHz speed grade names its
+# periods in the environment (its make, and sign-off's mode variables):
+# CORE_PERIOD_NS and CFG_PERIOD_NS, the second exactly twice the first so
+# that the two clocks' rising edges stay aligned.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.333
+}
+if {[info exists ::env(CFG_PERIOD_NS)]} {
+    set cfg_period $::env(CFG_PERIOD_NS)
+} else {
+    set cfg_period 16.666
+}
+
 # CLOCKS
-create_clock -name clk_core -period 8.333 -waveform {0.0 4.1665} [get_ports clk_core]
+create_clock -name clk_core -period $core_period -waveform [list 0.0 [expr {$core_period / 2.0}]] [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_cfg is clk_core divided by two outside the block, with its rising
 # edges on every second core edge, so paths between the two are timed as
 # ordinary synchronous paths and no clock groups are set.
-create_clock -name clk_cfg -period 16.666 -waveform {0.0 8.333} [get_ports clk_cfg]
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0.0 [expr {$cfg_period / 2.0}]] [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.5 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
 
@@ -62,8 +78,8 @@ set_input_delay {*}$core_reference -min 0.0 $reset_ports
 # Asynchronous core reset: it reaches only the first stage of its
 # synchronizer here, within one core period of the port, so the
 # specification's minimum reset length of four cycles is kept whole.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # Asynchronous configuration reset: likewise, within one cfg period.
-set_max_delay -ignore_clock_latency 16.666 -from [get_ports rst_cfg_n]
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports rst_cfg_n]
 # Both synchronizers take an arrival at any time, so no hold check applies.
 set_false_path -hold -from $reset_ports
