@@ -26,3 +26,10 @@ BENCH_PERIOD ?= 8.333
 # $(call bench_run_cmd,RUN,STATUS)
 bench_run_cmd = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) $(call sim_status_args,$(2)) \
 	-f tb/eelpout_iqc_tb.f --top eelpout_iqc_tb +test=$(1) +period_ns=$(BENCH_PERIOD)
+
+# MODULE BENCHES ON THE RTL
+# A bench of its own around RTL modules, at the design's CONJ_TAPS.
+# Sources without a timescale take the benches' 1 ns.
+# $(call module_bench_cmd,FILES AND PLUSARGS,TOP,STATUS)
+module_bench_cmd = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps -G CONJ_TAPS=$(CONJ_TAPS) \
+	$(call sim_status_args,$(3)) $(1) --top $(2)
