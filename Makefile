@@ -12,8 +12,9 @@ include mk/eco_bench.mk
 include mk/eco_checks.mk
 include mk/compact.mk
 include mk/speed.mk
+include mk/speed_compare.mk
 
-.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact own-checks clock-report equiv-final final-paths
+.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 own-checks clock-report equiv-final final-paths
 
 # FUNCTION
 # The testbench, its coverage, its design description and the mutants, as
@@ -81,36 +82,46 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Release 1.0, the ECO level and the compact derivative: the three layouts
-# built, the own checks on each, the whole sign-off run of each level into
-# its own folder, one after the other, and the path reports on each run's
-# parasitics. All must pass. A level with no figures in runs/signoff.csv
+# Release 1.0, the ECO level, the compact derivative and the speed grade:
+# the four layouts built, the own checks on each, the whole sign-off run
+# of each level into its own folder, one after the other, and the path
+# reports on each run's parasitics, with the grade's SRAM path report. All
+# must pass. A level with no figures in runs/signoff.csv
 # yet takes --record, so that its first whole run records them.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(ECO_CONFIG))),' runs/signoff.csv),,--record)
 
 COMPACT_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(COMPACT_CONFIG))),' runs/signoff.csv),,--record)
+SPEED_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(SPEED_CONFIG))),' runs/signoff.csv),,--record)
 
 signoff_block_run = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 signoff_clip_run = signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 signoff_compact_run = signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
+signoff_speed_run = signoff run $(SPEED_CONFIG) --out $(SPEED_SIGNOFF_OUT) $(SPEED_SIGNOFF_ARGS)
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory eco-gds; eco_layout=$$?; \
 	$(MAKE) --no-print-directory compact-gds; compact_layout=$$?; \
+	$(MAKE) --no-print-directory speed-gds; speed_layout=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks; eco_own=$$?; \
 	$(MAKE) --no-print-directory compact-own-checks; compact_own=$$?; \
+	$(MAKE) --no-print-directory speed-own-checks; speed_own=$$?; \
 	$(signoff_block_run); block=$$?; \
 	$(signoff_clip_run); clip=$$?; \
 	$(signoff_compact_run); compact=$$?; \
+	$(signoff_speed_run); speed=$$?; \
 	$(MAKE) --no-print-directory final-paths; paths=$$?; \
 	$(MAKE) --no-print-directory eco-final-paths; eco_paths=$$?; \
 	$(MAKE) --no-print-directory compact-final-paths; compact_paths=$$?; \
-	echo "layouts exit $$eco_layout and $$compact_layout (ECO, derivative); own checks exit $$own, $$eco_own and $$compact_own, sign-off exit $$block, $$clip and $$compact, final paths exit $$paths, $$eco_paths and $$compact_paths (release 1.0, ECO, derivative)"; \
-	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 \
-		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0
+	$(MAKE) --no-print-directory speed-final-paths; speed_paths=$$?; \
+	$(MAKE) --no-print-directory speed-sram-paths; speed_sram=$$?; \
+	echo "layouts exit $$eco_layout, $$compact_layout and $$speed_layout (ECO, derivative, grade); own checks exit $$own, $$eco_own, $$compact_own and $$speed_own, sign-off exit $$block, $$clip, $$compact and $$speed, final paths exit $$paths, $$eco_paths, $$compact_paths and $$speed_paths (release 1.0, ECO, derivative, grade); SRAM paths exit $$speed_sram"; \
+	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$speed_layout -eq 0 \
+		-a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 -a $$speed_own -eq 0 \
+		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$speed -eq 0 \
+		-a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0 -a $$speed_paths -eq 0 -a $$speed_sram -eq 0
 
 # One level alone.
 signoff-block: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
@@ -136,15 +147,28 @@ signoff-compact:
 	echo "derivative layout exit $$compact_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths"; \
 	test $$compact_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0
 
+signoff-135:
+	@$(MAKE) --no-print-directory speed-gds; speed_layout=$$?; \
+	$(MAKE) --no-print-directory speed-own-checks; own=$$?; \
+	$(signoff_speed_run); result=$$?; \
+	$(MAKE) --no-print-directory speed-final-paths; paths=$$?; \
+	$(MAKE) --no-print-directory speed-sram-paths; sram=$$?; \
+	echo "grade layout exit $$speed_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths, SRAM paths exit $$sram"; \
+	test $$speed_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0 -a $$sram -eq 0
+
 # CONTINUOUS INTEGRATION
 # The ECO level adds its bench, coverage and mutants on the patched RTL and
 # its early run on the patched RTL's synthesis. CI builds no ECO layout.
 # The compact derivative adds its flow through detailed placement, its
 # floorplan and scan check with the bad case against the block's outline,
 # its early run on the placed DEF and the equivalence of the placed
-# netlist with the patched RTL.
+# netlist with the patched RTL. The speed grade adds the same on its own
+# RTL, with its pin check against release 1.1's abstract and the check
+# that every source gives its two periods, each with its bad case.
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
-	eco-bench eco-early compact-placed compact-check-floorplan compact-check-floorplan-case compact-early compact-equiv
+	eco-bench eco-early compact-placed compact-check-floorplan compact-check-floorplan-case compact-early compact-equiv \
+	speed-placed speed-check-pins speed-check-pins-case speed-check-periods speed-check-periods-case \
+	speed-check-floorplan speed-check-floorplan-case speed-early speed-equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -263,65 +263,105 @@ foreach {west east density} $channel_blockages {
 }
 
 # PINS
-set band1_low [expr {[lindex $macro_box(cap_buf3) 3] + $macro_halo}]
-set band1_high [expr {[lindex $macro_box(cap_buf0) 1] - $macro_halo}]
-set_io_pin_constraint -region left:$band1_low-$band1_high \
-    -pin_names [get_ports {in_valid in_ready in_data[*] in_chain[*]}]
-set_io_pin_constraint -region right:$band1_low-$band1_high \
-    -pin_names [get_ports {out_valid out_ready out_data[*] out_chain[*]}]
-
-# AXI4-Lite enters at the mouths of the north openings that the settings
-# name for each group of channels, clk_cfg and rst_cfg_n at the first.
-proc mouth {pair} {
-    lassign $pair west east
-    list [expr {[lindex $::macro_box($west) 2] + $::pin_mouth_inset}] \
-        [expr {[lindex $::macro_box($east) 0] - $::pin_mouth_inset}]
-}
-foreach {ports pair} $north_pin_mouths {
-    lassign [mouth $pair] low high
-    set_io_pin_constraint -region top:$low-$high -pin_names [get_ports $ports]
-}
-lassign [mouth [lindex $north_pin_mouths 1]] west_mouth_low west_mouth_high
-
-proc track_x {x layer} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-    set origin [lindex [$grid getGridX] 0]
-    set step [expr {[lindex [$grid getGridX] 1] - $origin}]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set index [expr {round(($x * $dbu - $origin) / double($step))}]
-    expr {($origin + $index * $step) / double($dbu)}
+# A level that drops into a released slot names that release's abstract in
+# released_pins, and every signal pin takes the layer, size and place that
+# the abstract gives it. Otherwise the pins are placed by region below.
+proc released_pin_shapes {lef} {
+    set shapes {}
+    set name ""
+    set channel [open $lef]
+    while {[gets $channel line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set name [lindex $words 1] }
+            END { if {[lindex $words 1] eq $name} { set name "" } }
+            LAYER { set layer [lindex $words 1] }
+            RECT { if {$name ne ""} { lappend shapes $name $layer [lrange $words 1 4] } }
+        }
+    }
+    close $channel
+    return $shapes
 }
 
-set mouth_centre [expr {($west_mouth_low + $west_mouth_high) / 2.0}]
-set pin_length [lindex $clock_pin_size 1]
-set north_y [expr {$die_height - $pin_length / 2.0}]
-place_pin -pin_name clk_cfg -layer $clock_pin_layer -pin_size $clock_pin_size \
-    -location [list [track_x $mouth_centre $clock_pin_layer] $north_y]
-place_pin -pin_name rst_cfg_n -layer $clock_pin_layer -pin_size $clock_pin_size \
-    -location [list [track_x [expr {$mouth_centre + $clock_pin_pitch}] $clock_pin_layer] $north_y]
-
-# The core clock and the four scan clocks enter side by side at the south
-# centre of the die or of the south opening, so that their trunks to the
-# group clock muxes run together.
-set south_y [expr {$pin_length / 2.0}]
-lassign [mouth $south_pin_mouth] gap_low gap_high
-if {$south_clock_place eq "centre"} {
-    set centre [expr {$die_width / 2.0}]
+if {$released_pins ne ""} {
+    set placed 0
+    foreach {name layer box} [released_pin_shapes $released_pins] {
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        lassign $box x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
+            -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        incr placed
+    }
+    set ports [llength [get_ports *]]
+    puts "floorplan: $placed pins placed as in $released_pins, $ports ports"
+    if {$placed != $ports} {
+        puts "ERROR: the released abstract places $placed pins, the design has $ports ports"
+        exit 1
+    }
 } else {
-    set centre [expr {($gap_low + $gap_high) / 2.0}]
-}
-set position -3
-foreach port {rst_core_n scan_clk0 scan_clk1 clk_core scan_clk2 scan_clk3} {
-    set x [expr {$centre + $position * $clock_pin_pitch}]
-    place_pin -pin_name $port -layer $clock_pin_layer -pin_size $clock_pin_size \
-        -location [list [track_x $x $clock_pin_layer] $south_y]
-    incr position
-}
+    set band1_low [expr {[lindex $macro_box(cap_buf3) 3] + $macro_halo}]
+    set band1_high [expr {[lindex $macro_box(cap_buf0) 1] - $macro_halo}]
+    set_io_pin_constraint -region left:$band1_low-$band1_high \
+        -pin_names [get_ports {in_valid in_ready in_data[*] in_chain[*]}]
+    set_io_pin_constraint -region right:$band1_low-$band1_high \
+        -pin_names [get_ports {out_valid out_ready out_data[*] out_chain[*]}]
 
-set_io_pin_constraint -region bottom:$gap_low-$gap_high \
-    -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*] mbist_start mbist_done mbist_fail}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $macro_halo -exclude bottom:[expr {$centre - 4 * $clock_pin_pitch}]-[expr {$centre + 4 * $clock_pin_pitch}]
+    # AXI4-Lite enters at the mouths of the north openings that the settings
+    # name for each group of channels, clk_cfg and rst_cfg_n at the first.
+    proc mouth {pair} {
+        lassign $pair west east
+        list [expr {[lindex $::macro_box($west) 2] + $::pin_mouth_inset}] \
+            [expr {[lindex $::macro_box($east) 0] - $::pin_mouth_inset}]
+    }
+    foreach {ports pair} $north_pin_mouths {
+        lassign [mouth $pair] low high
+        set_io_pin_constraint -region top:$low-$high -pin_names [get_ports $ports]
+    }
+    lassign [mouth [lindex $north_pin_mouths 1]] west_mouth_low west_mouth_high
+
+    proc track_x {x layer} {
+        set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set origin [lindex [$grid getGridX] 0]
+        set step [expr {[lindex [$grid getGridX] 1] - $origin}]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set index [expr {round(($x * $dbu - $origin) / double($step))}]
+        expr {($origin + $index * $step) / double($dbu)}
+    }
+
+    set mouth_centre [expr {($west_mouth_low + $west_mouth_high) / 2.0}]
+    set pin_length [lindex $clock_pin_size 1]
+    set north_y [expr {$die_height - $pin_length / 2.0}]
+    place_pin -pin_name clk_cfg -layer $clock_pin_layer -pin_size $clock_pin_size \
+        -location [list [track_x $mouth_centre $clock_pin_layer] $north_y]
+    place_pin -pin_name rst_cfg_n -layer $clock_pin_layer -pin_size $clock_pin_size \
+        -location [list [track_x [expr {$mouth_centre + $clock_pin_pitch}] $clock_pin_layer] $north_y]
+
+    # The core clock and the four scan clocks enter side by side at the south
+    # centre of the die or of the south opening, so that their trunks to the
+    # group clock muxes run together.
+    set south_y [expr {$pin_length / 2.0}]
+    lassign [mouth $south_pin_mouth] gap_low gap_high
+    if {$south_clock_place eq "centre"} {
+        set centre [expr {$die_width / 2.0}]
+    } else {
+        set centre [expr {($gap_low + $gap_high) / 2.0}]
+    }
+    set position -3
+    foreach port {rst_core_n scan_clk0 scan_clk1 clk_core scan_clk2 scan_clk3} {
+        set x [expr {$centre + $position * $clock_pin_pitch}]
+        place_pin -pin_name $port -layer $clock_pin_layer -pin_size $clock_pin_size \
+            -location [list [track_x $x $clock_pin_layer] $south_y]
+        incr position
+    }
+
+    set_io_pin_constraint -region bottom:$gap_low-$gap_high \
+        -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*] mbist_start mbist_done mbist_fail}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $macro_halo -exclude bottom:[expr {$centre - 4 * $clock_pin_pitch}]-[expr {$centre + 4 * $clock_pin_pitch}]
+
+}
 
 # MACRO CHECK
 if {[check_macros $macro_rows] > 0} {

@@ -83,6 +83,43 @@ if {$mode eq "func" && [info exists mean_of(clk_core)] && [info exists mean_of(c
     if {$verdict eq "missed"} {
         incr faults
     }
+
+    # OUTPUT REGISTERS
+    # Sign-off times the ports against each clock's mean arrival, so only
+    # an output register later than the mean loses output budget, by the
+    # difference. The latest register behind each clock's outputs.
+    foreach clock {clk_core clk_cfg} {
+        set source [pin_arrival [get_ports $clock]]
+        set latest ""
+        set worst ""
+        set count 0
+        foreach port [get_ports -filter "direction == output"] {
+            foreach pin [get_fanin -to $port -startpoints_only -only_cells] {
+                foreach clock_pin [get_pins -quiet -of_objects $pin -filter "is_clock"] {
+                    if {[lsearch -exact [get_name [get_property -quiet $clock_pin clocks]] $clock] < 0} {
+                        continue
+                    }
+                    set arrival [pin_arrival $clock_pin]
+                    if {$arrival eq ""} {
+                        continue
+                    }
+                    incr count
+                    set latency [expr {$arrival - $source}]
+                    if {$latest eq "" || $latency > $latest} {
+                        set latest $latency
+                        set worst "[get_full_name $pin] to [get_name $port]"
+                    }
+                }
+            }
+        }
+        if {$count == 0} {
+            puts "ERROR: no output register on $clock"
+            incr faults
+            continue
+        }
+        puts $channel [format "%-10s output registers %3d  latest %.3f  %+.3f against the mean  (%s)" \
+            $clock $count $latest [expr {$latest - $mean_of($clock)}] $worst]
+    }
 }
 close $channel
 if {$faults > 0} {

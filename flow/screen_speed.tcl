@@ -6,10 +6,19 @@
 # (or the port) and by the domain of the path: core (clk_core to clk_core),
 # cfg (clk_cfg to clk_cfg), core to cfg, cfg to core, and port paths of
 # each clock. One mode and one corner a session.
+#
+# The same table classes the grade's own timing: SCREEN_SLACK lists every
+# endpoint below that slack instead of below zero, and SCREEN_SPEF set to
+# "placement" times a placed database on placement estimates with ideal
+# clocks, as the placed report does.
 source flow/settings.tcl
 set db $::env(SCREEN_DB)
 set spef $::env(SCREEN_SPEF)
 set report $::env(SCREEN_REPORT)
+set slack_limit 0.0
+if {[info exists ::env(SCREEN_SLACK)] && $::env(SCREEN_SLACK) ne ""} {
+    set slack_limit $::env(SCREEN_SLACK)
+}
 foreach name {CORE_PERIOD_NS CFG_PERIOD_NS} {
     if {![info exists ::env($name)]} {
         puts "ERROR: $name is not set"
@@ -22,9 +31,15 @@ foreach lib $slow_macro_libs {
     read_liberty $lib
 }
 read_db $db
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {$spef eq "placement"} {
+    read_sdc constraints/func.sdc
+    source $rc_script
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+}
 
 proc unit_of {pin} {
     if {[$pin is_top_level_port]} {
@@ -49,7 +64,7 @@ proc port_group {name} {
     return $name
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack]
 set groups [dict create]
 set total 0
 set endpoints [open [file rootname $report]_endpoints.txt w]
@@ -90,7 +105,7 @@ set channel [open $report w]
 puts $channel "setup screen at clk_core $::env(CORE_PERIOD_NS) ns, clk_cfg $::env(CFG_PERIOD_NS) ns, func mode, slow corner"
 puts $channel "database $db"
 puts $channel "parasitics $spef"
-puts $channel "failing endpoints: $total"
+puts $channel [format "endpoints under %.3f ns of slack: %d" $slack_limit $total]
 puts $channel ""
 puts $channel [format "%-18s %-44s %6s %8s  %s" domain unit count worst "worst path (start -> end)"]
 set rows {}

@@ -92,6 +92,7 @@ set clock_pin_layer Metal4
 set clock_pin_pitch 10.0       ;# between the side-by-side clock and reset pins
 set clock_pin_size {0.8 2.0}
 set pin_mouth_inset $macro_halo ;# pin regions end this far from a macro
+set released_pins {}           ;# a released abstract whose pin places are kept
 
 # The AXI4-Lite channels enter between the macros of row N named with
 # them, clk_cfg and rst_cfg_n at the centre of the first opening. The test
@@ -123,6 +124,10 @@ set edge_bar_gap 4.0           ;# core edge to bar, and between neighbouring bar
 
 # PLACEMENT
 set place_density 0.60
+set planned_repeater_ports {}  ;# input ports whose nets get a planned chain
+set planned_repeater_cell sg13g2_buf_8
+set planned_repeater_step 300.0
+set keep_port_buffers 0        ;# hold the port-side nets of the port buffers
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 

@@ -13,3 +13,33 @@ foreach {name value} [list CORE_PERIOD_NS $core_period CFG_PERIOD_NS $cfg_period
         error "$name must be $value for the speed grade, not [expr {[info exists ::env($name)] ? $::env($name) : {unset}}]"
     }
 }
+
+# PINS
+# Every signal pin where release 1.1's abstract has it.
+set released_pins handoff/eelpout_iqc.lef
+
+# PLACEMENT
+# The core reset's 1.2 mm from its south pin to the synchronizer gets a
+# planned chain; repair filled it with 17 small buffers in release 1.0.
+set planned_repeater_ports {rst_core_n}
+
+# Setup repair at 7.407 ns took out the input buffer of s_axi_araddr[4]
+# (run speed-try0), which sign-off's port buffer rule forbids, so the port
+# buffers are held.
+set keep_port_buffers 1
+
+# SRAM CLOCK LEAD
+# The lead window of the block, 0.90 to 1.00 ns ahead of the clk_core
+# register mean, stays. The implementation plan derives it for the grade
+# (Release 1.3, SRAM lead window) from the SRAM path report of run
+# speed-try1: the read needs at least 0.78 ns of lead at the slow corner,
+# the accumulator's B_DIN setup allows up to 1.55 ns, and the macros'
+# input hold at the fast corner, with its repair in, closes 0.08 ns under
+# the lead that the window gives.
+set sram_lead_min 0.9
+set sram_lead_max 1.0
+
+# TIMING REPAIR
+# With 0.05 ns the first routed grade kept -0.004 ns of hold at the fast
+# corner on in_data[2]'s input register (run speed-try0).
+set hold_margin 0.10

@@ -21,8 +21,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $clock_cluster_diameter
 detailed_placement
 
+# The flow's balance stage delays the short cfg tree to the core tree's
+# mean; the trial does the same, so that its gap is the one the flow
+# keeps.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+source flow/clock_branches.tcl
+pad_cfg_tree [ord::get_db_block]
+detailed_placement
 estimate_parasitics -placement
 
 # INSERTION DELAY
@@ -63,7 +70,50 @@ foreach clock {clk_core clk_cfg} {
     }
 }
 if {[info exists mean_of(clk_core)] && [info exists mean_of(clk_cfg)]} {
-    puts $summary [format "clk_cfg mean minus clk_core mean %.3f ns" [expr {$mean_of(clk_cfg) - $mean_of(clk_core)}]]
+    set gap [expr {$mean_of(clk_cfg) - $mean_of(clk_core)}]
+    set verdict [expr {abs($gap) <= $cfg_match_limit ? "met" : "missed"}]
+    puts $summary [format "clk_cfg mean minus clk_core mean %.3f ns  limit %.2f ns  %s" $gap $cfg_match_limit $verdict]
+    if {$verdict eq "missed"} {
+        incr faults
+    }
+}
+
+# OUTPUT REGISTERS
+# Sign-off times the ports against each clock's mean arrival, so an output
+# register later than the mean loses that much of its output budget and
+# an earlier one gains it. The latest register behind each clock's outputs.
+foreach clock {clk_core clk_cfg} {
+    if {![info exists mean_of($clock)]} {
+        continue
+    }
+    set worst ""
+    set latest -1.0e9
+    set count 0
+    foreach port [get_ports -filter "direction == output"] {
+        foreach pin [get_fanin -to $port -startpoints_only -only_cells] {
+            foreach clock_pin [get_pins -quiet -of_objects $pin -filter "is_clock"] {
+                set clocks [get_property -quiet $clock_pin clocks]
+                if {[lsearch -exact [get_name $clocks] $clock] < 0} {
+                    continue
+                }
+                set arrival [get_property $clock_pin arrival_max_rise]
+                if {abs($arrival) > 1e6} {
+                    continue
+                }
+                incr count
+                if {$arrival > $latest} {
+                    set latest $arrival
+                    set worst "[get_full_name $pin] to [get_name $port]"
+                }
+            }
+        }
+    }
+    if {$count == 0} {
+        puts $summary "$clock output registers: none"
+        continue
+    }
+    puts $summary [format "%-9s output registers %4d  latest %.3f ns, %+.3f ns against the mean (%s)" \
+        $clock $count $latest [expr {$latest - $mean_of($clock)}] $worst]
 }
 close $summary
 

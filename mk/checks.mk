@@ -100,7 +100,7 @@ early: $(LAYOUT_DIR)/6_placed.def
 
 # FLOORPLAN AND SCAN TARGETS
 # FLOORPLAN_LEVEL picks the check's targets: block for releases 1.0 and
-# 1.1, compact for the derivative.
+# 1.1, compact for the derivative, speed for the speed grade.
 FLOORPLAN_LEVEL ?= block
 
 check-floorplan: $(LAYOUT_DIR)/6_placed.def

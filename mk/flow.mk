@@ -23,6 +23,8 @@ export RTL_LIBRARY_DIRS = $(RTL_DIRS) $(EXTRA_RTL_DIRS)
 # sources last; the block's levels leave it empty.
 LEVEL_SETTINGS ?=
 export LEVEL_SETTINGS
+# Files that a level's settings name, such as a released abstract.
+LEVEL_INPUTS ?=
 FLOW_SETTINGS = flow/settings.tcl flow/checks.tcl $(LEVEL_SETTINGS)
 FLOW_SDC = constraints/func.sdc constraints/environment.sdc
 SCAN_REPLACE_SCRIPT := $(wildcard flow/scan_replace.tcl)
@@ -108,7 +110,7 @@ ifneq ($(FLOW_RULES),off)
 
 # FLOORPLAN
 $(LAYOUT_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN_TOP).v
-$(LAYOUT_DIR)/1_floorplan.inputs: stamp_files = flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(SYNTH_DIR)/$(DESIGN_TOP).v
+$(LAYOUT_DIR)/1_floorplan.inputs: stamp_files = flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(SYNTH_DIR)/$(DESIGN_TOP).v $(LEVEL_INPUTS)
 $(LAYOUT_DIR)/1_floorplan.inputs: stamp_words = $(LAYOUT_VERSION)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.inputs
@@ -160,7 +162,7 @@ endif
 
 # DETAILED PLACEMENT
 $(LAYOUT_DIR)/6_placed.inputs: $(LAYOUT_DIR)/5_scan.odb
-$(LAYOUT_DIR)/6_placed.inputs: stamp_files = flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/5_scan.odb
+$(LAYOUT_DIR)/6_placed.inputs: stamp_files = flow/detail_place.tcl flow/repeaters.tcl flow/clock_branches.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(LAYOUT_DIR)/5_scan.odb
 $(LAYOUT_DIR)/6_placed.inputs: stamp_words = $(LAYOUT_VERSION)
 
 $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/6_placed.def &: $(LAYOUT_DIR)/6_placed.inputs

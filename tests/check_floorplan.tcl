@@ -38,7 +38,8 @@ set centre_share 0.1           ;# the south clock pins lie in the middle tenth o
 
 # Each level has its own outline. The block's levels keep 53% and the die
 # of their settings; the compact derivative is held to its slot, its own
-# utilization, its band 1 height and clock pins in the opening of row S.
+# utilization, its band 1 height and clock pins in the opening of row S;
+# the speed grade to the block's slot and a ceiling of its own.
 set level block
 if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
   set level $::env(FLOORPLAN_LEVEL)
@@ -54,6 +55,18 @@ switch -- $level {
     set target_utilization 0.67
     set target_band_1 370.0
     set clock_opening {fft_bank1 acc_lo}
+  }
+  speed {
+    # The speed grade drops into the block's slot. Its ceiling comes from
+    # its first synthesis, as the implementation plan's release 1.3 asks:
+    # 722,478 um2 of standard cells (release 1.1: 715,231) grown by the
+    # block's 1.20 from synthesis to placement gives 52.1% of the core with
+    # the macros; the ceiling adds 2.9 points for the larger repair and
+    # hold buffering that the 7.407 ns period asks for after placement.
+    set target_die {2500.0 1667.0}
+    set target_utilization 0.55
+    set target_band_1 {}
+    set clock_opening {}
   }
   default {
     stop "unknown level $level"
