@@ -45,7 +45,7 @@ set least_bound -1.0e9
 set greatest_bound 1.0e9
 set least_name ""
 set greatest_name ""
-proc bound {kind name lead slack} {
+proc bound {kind path name lead slack} {
     if {$slack eq ""} {
         return
     }
@@ -53,13 +53,13 @@ proc bound {kind name lead slack} {
         set value [expr {$lead - $slack}]
         if {$value > $::least_bound} {
             set ::least_bound $value
-            set ::least_name $name
+            set ::least_name "$path of $name"
         }
     } else {
         set value [expr {$lead + $slack}]
         if {$value < $::greatest_bound} {
             set ::greatest_bound $value
-            set ::greatest_name $name
+            set ::greatest_name "$path of $name"
         }
     }
 }
@@ -96,10 +96,10 @@ foreach macro $macros {
     set read_hold [worst_slack [find_timing_paths -path_delay min -through $outputs -sort_by_slack -group_path_count 1]]
     set write_setup [worst_slack [find_timing_paths -path_delay max -to $inputs -sort_by_slack -group_path_count 1]]
     set write_hold [worst_slack [find_timing_paths -path_delay min -to $inputs -sort_by_slack -group_path_count 1]]
-    bound least $name $lead $read_setup
-    bound least $name $lead $write_hold
-    bound greatest $name $lead $read_hold
-    bound greatest $name $lead $write_setup
+    bound least "read setup" $name $lead $read_setup
+    bound least "write hold" $name $lead $write_hold
+    bound greatest "read hold" $name $lead $read_hold
+    bound greatest "write setup" $name $lead $write_setup
     puts $channel [format "%-20s %7.3f %11s %11s %11s %11s" $name $lead [shown $read_setup] [shown $read_hold] \
         [shown $write_setup] [shown $write_hold]]
 }

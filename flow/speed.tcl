@@ -32,10 +32,10 @@ set keep_port_buffers 1
 # The lead window of the block, 0.90 to 1.00 ns ahead of the clk_core
 # register mean, stays. The implementation plan derives it for the grade
 # (Release 1.3, SRAM lead window) from the SRAM path report of run
-# speed-try1: the read needs at least 0.78 ns of lead at the slow corner,
-# the accumulator's B_DIN setup allows up to 1.55 ns, and the macros'
-# input hold at the fast corner, with its repair in, closes 0.08 ns under
-# the lead that the window gives.
+# speed-try1: on sign-off's parasitics at the slow corner the read alone
+# allows the lead to fall to 0.34 ns and the accumulator's B_DIN write to
+# rise to 1.55 ns, while the macros' input hold, as repaired, sits close
+# to the lead that was built.
 set sram_lead_min 0.9
 set sram_lead_max 1.0
 
