@@ -5,7 +5,8 @@ The architecture plan was reviewed before design work, and a second set
 of cases was raised against the plan and the requirements later. The
 plan of release 1.1, the clip flag ECO, was reviewed in the same way
 before its patch was written, and so was the plan of release 1.2, the
-compact derivative, before its floorplan was drawn. Each
+compact derivative, before its floorplan was drawn, and the plan of
+release 1.3, the 135 MHz speed grade, before its RTL was changed. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg (see the verification plan). Runs on the
@@ -299,9 +300,13 @@ are named in the run record of the compact derivative.
        a trunk from the south centre had to detour about 0.38 mm to a
        61 um corridor and back, since Metal5, the only layer over the
        macros, runs horizontally. Either place for the muxes gave clock
-       paths of 2.9 to 3.6 mm against release 1.0's 2.6 mm, and every
-       picosecond of insertion delay also comes out of the east outputs'
-       4.33 ns.
+       paths of 2.9 to 3.6 mm against release 1.0's 2.6 mm. (This row
+       first said that every picosecond of insertion delay also comes out
+       of the east outputs' 4.33 ns. That was wrong: sign-off times the
+       ports against the mean clock arrival at the block's registers
+       (``-reference_pin`` after the tree), so only an output register
+       clocked later than the mean loses time, by the difference. The
+       release 1.2 run measured a port skew of 0.086 ns.)
      - serious
      - Rows N and S are full and rows M1 and M2 keep centre gaps that
        overlap by 823.6 um, so the muxes sit in the open centre as in
@@ -346,3 +351,96 @@ are named in the run record of the compact derivative.
        the bad case ``make compact-check-floorplan-case`` (the placed
        derivative against the block's outline and settings fails on the
        die and on utilization)
+
+Release 1.3 review
+------------------
+
+The plan of the speed grade ``eelpout_iqc_135`` was worked through
+against the requirements and the released design. Runs on the grade are
+named in the speed grade's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The cfg period was written as 14.815 ns against a core period of
+       7.407 ns. The edges then drift apart by 1 ps per cycle: a core
+       register launched at 14.814 ns is captured by a cfg edge at
+       14.815 ns, every core-to-cfg path gets a setup requirement of
+       1 ps, and the hold check moves to the previous cfg edge, where it
+       hides a real hold fault.
+     - high
+     - ``clk_cfg`` is 14.814 ns, exactly twice 7.407 ns, in the locked
+       limits, the functional constraints (from the make), the settings
+       file, the design description, the sign-off configuration and the
+       bench's ``+period_ns``.
+     - ``make speed-check-periods`` (six sources, in CI) and its bad
+       case ``make speed-check-periods-case`` (the description with
+       14.815 ns fails); the setup and hold slack each way between
+       ``clk_core`` and ``clk_cfg`` at both corners
+       (``make speed-final-paths``); runs *ci-9cd14e2* and
+       *release-1.3*
+   * - R23
+     - The plan's port budgets inside the block (4.1, 3.66 and 5.6 ns)
+       left out the 250 and 500 ps uncertainties, and the release 1.2
+       row D1 said that insertion delay comes out of the east outputs'
+       budget.
+     - low
+     - The implementation plan gives the budgets less the uncertainty
+       (3.86, 3.41 and 5.11 ns). Sign-off times the ports against the
+       mean clock arrival, so only an output register later than the
+       mean loses time; row D1 is corrected.
+     - sign-off's port paths and port skew on the grade; the output
+       registers against their clock's mean in the trial tree
+       (``make speed-trial_cts``) and in the clock report
+       (``make speed-clock-report``); run *release-1.3*
+   * - R24
+     - Utilization cannot stay at 53%: release 1.1 fills 52.9% of the
+       block's core, pipelining for 135 MHz adds flops and faster repair
+       adds area, and the plan gave no reason for the grade to differ.
+       The power estimate scaled only the clock, and shift power was
+       called unchanged although shift toggles every added flop.
+     - medium
+     - The outline is the grade's own requirement; its utilization
+       follows from its cells, and the floorplan check holds it to the
+       outline and to a 55% ceiling set from its first synthesis, with
+       the deviation from 53% written down. Full-load power comes from
+       the bench's workload run at 7.407 ns and shift power is measured
+       again.
+     - ``make speed-check-floorplan`` (in CI) and its bad case
+       ``make speed-check-floorplan-case`` (the placed compact
+       derivative fails the grade's die and ceiling); sign-off's power
+       and ir checks on the grade; ``make speed-ir-shift`` with its
+       case; runs *ci-9cd14e2* and *release-1.3*
+   * - R25
+     - The snapshot figure was unclear: the plan's budget is 4,976
+       cycles while release 1.1's bench measures 4,800, and a deeper
+       butterfly would add drain cycles per stage.
+     - low
+     - The limit stays 9,600 cycles. The grade keeps the butterfly and
+       the statistics depths of release 1.1, so the FFT's drain and the
+       count are unchanged, as the specification states, and the bench
+       measures the count again at 7.407 ns.
+     - bench ``workload`` at ``+period_ns=7.407`` (``FIGURE
+       snapshot_cycles``), in sign-off's bench on the grade; runs
+       *speed-bench* and *release-1.3*
+   * - R26
+     - A screen of 0.926 ns misses the cfg domain, whose period shrinks
+       by 1.852 ns: a cfg register or AXI4-Lite port path with +1.2 ns
+       at 60 MHz has -0.65 ns at 67.5 MHz, and the register file was not
+       among the units to fix.
+     - low
+     - Core paths and paths between the domains are screened at
+       0.926 ns, cfg and AXI4-Lite port paths at 1.852 ns, by timing
+       release 1.1's routed database at the grade's periods. The
+       register file's read address is now registered.
+     - the screen table (``make speed-screen``, run *speed-screen*) in
+       the speed grade's run record; the register file's comparison
+       bench (``make speed-compare``) and its cases, in the grade's own
+       checks of *release-1.3*

@@ -19,7 +19,8 @@ the pins, the grid and every cell of release 1.0 stay where they were.
 These notes describe release 1.1, and give release 1.0's figures beside
 it where they moved. Release 1.2 adds a second macro of the same
 function for a smaller slot, the compact derivative (section Release
-1.2), with its figures beside the others'.
+1.2), with its figures beside the others'. Release 1.3 adds a speed grade of release 1.1 at 135 MHz
+(section Release 1.3).
 
 Release 1.1
 -----------
@@ -113,6 +114,58 @@ these notes holds for it too, but for the following.
   ``handoff/``, built from the derivative's routed database by ``make
   compact-views`` and kept equal to it by sign-off. ``make
   compact-handoff-update`` copies them there.
+
+Release 1.3: the 135 MHz speed grade
+------------------------------------
+
+``eelpout_iqc_135`` is release 1.1 at 135 MHz: ``clk_core`` 7.407 ns and
+``clk_cfg`` 14.814 ns, exactly twice, still divided by two outside the
+block with aligned rising edges. The scan clocks keep 40 MHz, the
+6.25 ns stagger and the aligned capture pulse. Its top cell and module
+are named ``eelpout_iqc``, and its views are in ``handoff/135/``. It is a
+drop-in for release 1.1:
+
+* Outline, pins and taps: the same die of 2,500 x 1,667 um, the same
+  pin shapes, layers, positions and order (its pin order view equals
+  release 1.1's, and its abstract differs only in the antenna figures of
+  the pins), the same supply taps and grid. The chip's floorplan and
+  routing to the block stay as they are.
+* Function, registers, modes, resets, scan and BIST: release 1.1's.
+  Every cycle figure holds, the AXI4-Lite read answers on the same edge
+  and ``ID`` reads the same.
+* Liberty: new models for both corners (``handoff/135/``), since every
+  arc changed with the new layout; the chip must time with these, not
+  with release 1.1's. The SDC views carry the grade's periods.
+* Port budgets: the port delays stay in nanoseconds (3.3 ns in and
+  3.75 ns out against ``clk_core``, 9.2 ns against ``clk_cfg``, 10 ns on
+  the scan ports), so the chip keeps its side of each budget as for
+  release 1.1 while the block's side shrinks with the period. The block
+  meets its side at both corners; each is timed against the mean clock
+  arrival at the block's registers.
+* Clocks between the domains: a ``clk_cfg`` edge may arrive up to
+  0.158 ns late or 0.075 ns early against ``clk_core`` at the ports
+  before a path between the domains fails (release 1.1: 0.104 ns late,
+  0.155 ns early). The early margin is set by the hold of one
+  ``clk_cfg`` to ``clk_core`` path at the fast corner; the chip's divider
+  must keep its edge within it. Section Clocks gives the slack each way.
+* Scan: eight chains of 769 and 770 flops (``handoff/135``), so a load
+  takes 770 shift cycles, twelve more than release 1.1, since the
+  corrector's rebalanced stages and the registered read address add 127
+  flops.
+* Insertion delay: ``clk_core`` 2.523 ns latest and mean 2.382 ns,
+  ``clk_cfg`` 2.406 ns latest, scan clocks 2.132 to 2.236 ns at the slow
+  corner; the latest output register is 0.084 ns behind ``clk_core``'s
+  mean.
+* Power: 57.03 mW on the workload at 135 MHz (release 1.1: 50.05 mW at
+  120 MHz), 31.68 mW in shift; static drop 4.05 mV in function and
+  2.62 mV in shift.
+* Views: ``handoff/135/`` holds the same set of text views as
+  ``handoff/``, built from the grade's routed database by ``make
+  speed-views`` and kept equal to it by sign-off. ``make
+  speed-handoff-update`` copies them there.
+
+The figures are from the release run *release-1.3*; the speed grade's
+run record gives them all.
 
 Pins
 ----
@@ -214,7 +267,10 @@ hold of ``clk_core`` to ``clk_cfg`` at the fast corner, and up to
 corner, before any check between the domains fails. The setup slacks
 leave far more room. Release 1.0 allows 0.105 ns and 0.155 ns. The
 compact derivative allows a ``clk_cfg`` edge 0.122 ns late and 0.139 ns
-early, by the same two hold checks. These
+early, by the same two hold checks. The speed grade allows 0.158 ns late and 0.075 ns early,
+by the same two checks (setup 2.192 and 0.549 ns, hold 0.420 and
+0.380 ns at the slow corner, core to cfg and cfg to core; ``make
+speed-final-paths`` on the parasitics of its level in *release-1.3*). These
 margins come on top of the clock uncertainties of the specification,
 which the slacks already include. The ECO's clear command kept the
 early margin only through a delay cell on its toggle, whose direct link

@@ -704,3 +704,160 @@ Timing repair. The derivative repairs hold with a margin of 0.10 ns,
 against the block's 0.05 ns: with 0.05 ns the first routed derivative
 kept only 0.010 ns of hold at the fast corner on an input register next
 to its ``in_data`` pin.
+
+Release 1.3: the 135 MHz speed grade
+------------------------------------
+
+``eelpout_iqc_135`` is release 1.1 at 7.407 ns (``clk_core``) and
+14.814 ns (``clk_cfg``), a drop-in for release 1.1 in the same chip
+floorplan. Its RTL is release 1.1's patched copy with two modules
+replaced by the grade's copies in ``speed/rtl/`` (``make speed-src``);
+``rtl/`` and ``eco/rtl.patch`` stay as released, and release 1.0's flow
+still builds its placed database identical by checksum. The grade runs
+the block's stage scripts with the settings file ``flow/speed.tcl``, in
+``build/speed/``, by ``make speed-STAGE``. The macro rows, taps and grid
+are the block's.
+
+Screen. Release 1.1's routed database, timed at the grade's periods on
+the parasitics of its sign-off run (``make speed-screen``), is the
+speed grade run record's first table. Core paths and paths between the
+domains lose 0.926 ns, cfg paths and AXI4-Lite port paths 1.852 ns. The
+RTL took two changes: the corrector's conjugate products (worst
+-0.385 ns) and the register file's read address (-0.161 ns from
+``s_axi_araddr`` to ``rdata_q``). The tap update (-0.352 ns), the
+statistics (-0.316 ns), the butterfly (-0.265 ns) and the cfg-to-core
+paths into the input stage (-0.176 ns) were left to placement and
+repair: on the unchanged RTL the first routed grade met setup with
++0.161 ns, so their registers would add flops without need.
+
+Budgets. The port delays stay in nanoseconds, so the budgets inside the
+block shrink, each less the uncertainty of its clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - inside the block
+     - less the uncertainty
+   * - decimator inputs
+     - 7.407 - 3.3 = 4.107 ns
+     - 3.857 ns (0.25 ns)
+   * - channel filter outputs
+     - 7.407 - 3.75 = 3.657 ns
+     - 3.407 ns (0.25 ns)
+   * - AXI4-Lite
+     - 14.814 - 9.2 = 5.614 ns
+     - 5.114 ns (0.5 ns)
+   * - scan ports, shift and capture
+     - 25 - 10 = 15 ns
+     - 14.25 ns (0.75 ns)
+
+Sign-off times the ports against the mean arrival of their clock at the
+block's registers (``-reference_pin`` after the tree), so insertion
+delay does not come out of these budgets; an output register clocked
+later than its clock's mean loses the difference. The trial tree and
+the clock report give that difference for each clock.
+
+Pins. ``released_pins`` names release 1.1's abstract
+(``handoff/eelpout_iqc.lef``), and the floorplan places every signal
+pin at its layer, size and centre there. ``tests/check_pins.py`` holds
+the placed and the final DEF to that abstract and to release 1.1's pin
+order, shape by shape (``make speed-check-pins``, in CI, and
+``speed-check-pins-final``); its bad case moves ``in_valid`` by 10 um in
+a copy of the placed DEF and must fail on that pin alone.
+
+Utilization. The outline is the grade's own requirement, since the
+faster radio unit keeps the chip floorplan. The first synthesis of the
+grade (release 1.1's RTL at 7.407 ns, before the grade's RTL changes)
+had 722,478 um2 of standard cells, against 715,231 um2 for release 1.1.
+Release 1.0 grew from 714,865 um2 after synthesis to 857,270 um2 placed
+(1.20 times), which puts the grade at 52.1% of the core, macros
+included, after placement. The floorplan check holds the grade to the
+block's slot and to a ceiling of 55%: 2.9 points above that estimate for
+the repair and hold buffers that the shorter period asks for after
+placement. The grade's layout ends above the block's 53%, which the
+block's levels keep; the speed grade's run record gives the figures. The
+check's bad case holds the placed compact derivative to the grade's
+targets and must fail on the die and on utilization.
+
+Core reset. ``rst_core_n`` runs 1.2 mm from its south pin to the core
+reset synchronizer and its test mux; repair filled it with 17 small
+buffers in release 1.0 (+0.41 ns at 8.333 ns). The grade sets
+``planned_repeater_ports`` to ``rst_core_n``: after the placement
+improvement, detailed placement takes out the buffers on that net and
+builds a chain of ``sg13g2_buf_8`` every 300 um along the net's route,
+first along y and then along x to the centroid of its sinks, as the SRAM
+clock branches are built, and holds it against repair
+(``flow/repeaters.tcl``).
+
+Port buffers. Setup repair at 7.407 ns took out the input buffer of
+``s_axi_araddr[4]`` in the first routed try, which sign-off's port buffer
+rule forbids. The grade sets ``keep_port_buffers``, which holds every
+port buffer once the ports are buffered.
+
+Hold. The grade repairs hold with a margin of 0.10 ns, as the derivative
+does: with 0.05 ns the first routed try kept -0.004 ns at the fast corner
+on ``in_data[2]``'s input register and -0.08 ns in capture mode on
+``s_axi_rready``.
+
+SRAM lead window. The 512x32 macro reads in 6.56 ns at the slow corner,
+so with the read data registered at the pins the read keeps about
+0.77 ns at 7.407 ns with the SRAM clock 0.9 to 1.0 ns early. Every
+picosecond of lead that the read gains is taken from the writes into the
+macro, the accumulator's ``B_DIN`` among them (one cycle from the
+registered read data), and given to the macros' input hold. Each slack
+moves one for one with the lead, so each gives a bound.
+``flow/report_sram_paths.tcl`` reports, for each SRAM at its lead, the
+read and write setup and hold and the window they allow (``make
+speed-sram-paths``, on the sign-off run's parasitics). On the routed
+grade (run *speed-try1*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - corner
+     - lead (ns)
+     - set by
+   * - read setup, least lead
+     - slow
+     - 0.340
+     - ``acc_im``, a 512x32 macro: read slack 0.766 ns at its lead of
+       1.106 ns
+   * - write setup, greatest lead
+     - slow
+     - 1.552
+     - ``acc_up``, the accumulator's write to ``B_DIN``: 0.461 ns at
+       1.091 ns
+   * - macro input hold, least lead
+     - slow
+     - 0.776
+     - ``cap_buf2``: 0.265 ns at 1.040 ns
+   * - macro input hold, least lead
+     - fast
+     - 0.434 (fast corner's lead)
+     - ``acc_up``: 0.078 ns at its lead of 0.512 ns at that corner
+   * - read hold, greatest lead
+     - fast
+     - 1.783 (fast corner's lead)
+     - ``cap_buf0``: 1.316 ns at 0.467 ns
+
+The leads in this report are timed on sign-off's parasitics, 1.015 to
+1.106 ns at the slow corner, where the flow's own extraction gives 0.932
+to 0.984 ns. The read alone would allow the lead to fall to 0.34 ns and
+the accumulator's write to rise to 1.55 ns, so setup leaves a wide
+window around the block's. The bounds from hold sit close to the lead
+that was built, because hold repair adds delay only until each macro
+input meets its margin at the lead it finds: a lower lead would take
+hold slack from the macro inputs, which repair would buy back with delay
+cells, and a higher one would take setup slack from ``B_DIN``. The grade
+therefore keeps the block's window, 0.90 to 1.00 ns on the flow's
+extraction (``flow/speed.tcl``), and the clock report holds each SRAM to
+it.
+
+Trial tree. ``make speed-trial_cts`` builds a tree on the placed grade
+and pads the cfg tree as the balance stage does: ``clk_core`` 2.296 ns
+latest and ``clk_cfg`` 2.250 ns against the 3.0 ns limit, the cfg mean
+0.001 ns ahead of the core mean, and the latest output registers 0.035 ns
+(``clk_core``, ``out_data[13]``) and 0.007 ns (``clk_cfg``,
+``s_axi_rdata[9]``) behind their clock's mean.

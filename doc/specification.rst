@@ -576,3 +576,124 @@ in a slot of 2,250 x 1,500 um. Its ports, registers, clocks, modes, scan
 and port budgets are those of release 1.1; only the outline and what
 follows from it (pin positions, macro rows, taps and trees) differ, as
 the Eelpout-IQC integration notes give them.
+
+Release 1.3 is the speed grade ``eelpout_iqc_135``, section Speed grade
+below.
+
+Speed grade
+-----------
+
+``eelpout_iqc_135`` is release 1.1 at 135 MHz, for a radio unit that
+carries four chains of 33.75 MS/s in the same chip floorplan. Its
+function (clip flags included), ports, registers, outline of 2,500 x
+1,667 um, pin positions and order, supply taps, modes, scan and bench are
+release 1.1's; only the clock periods and what follows from them change.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - release 1.1
+     - speed grade
+   * - ``clk_core``
+     - 120 MHz, 8.333 ns
+     - 135 MHz, 7.407 ns
+   * - ``clk_cfg``
+     - 60 MHz, 16.666 ns
+     - 67.5 MHz, 14.814 ns
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 40 MHz, 25 ns, 6.25 ns apart in shift, aligned in capture
+     - the same
+
+``clk_cfg`` is exactly twice the core period and still divided by two
+from ``clk_core``'s source outside the block, with aligned rising edges.
+At 14.815 ns the edges would drift apart by 1 ps per cycle. The port
+delays, in nanoseconds, are release 1.1's: 3.3 ns in and 3.75 ns out
+against ``clk_core``, 9.2 ns against ``clk_cfg``, 10 ns on the scan
+ports, so the budgets inside the block shrink with the period.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+Every figure in cycles is release 1.1's:
+
+* Beat latency 8: a beat accepted on edge k is loaded into the output
+  register on edge k + 7 (section Latency).
+* A saturating beat sets its chain's clip flag on edge k + 6, the edge
+  that loads corrector stage 7 (section Output clip flags).
+* The accumulator update stays one cycle from registered read data to
+  ``B_DIN``.
+* No input stall with ``out_ready`` high.
+* An AXI4-Lite read answers with ``RVALID`` on the edge after the
+  address handshake, as in the Eelpout-IQC interface. The grade
+  registers ``ARADDR`` on every edge while ``ARREADY`` is low and decodes
+  the read from that register, which holds the handshake's address
+  because a manager holds ``ARADDR`` while ``ARVALID`` is high.
+
+Corrector stages
+~~~~~~~~~~~~~~~~
+
+The corrector keeps its stage count, so the latency holds; its long
+paths are rebalanced inside the stages. Stage n is loaded on edge
+k + n - 1 for the beat accepted on edge k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - release 1.1
+     - speed grade
+   * - 1
+     - k
+     - input register
+     - the same
+   * - 2
+     - k + 1
+     - DC-removed sample
+     - the same
+   * - 3
+     - k + 2
+     - window and active tap set of the beat's chain
+     - multiplier operands: di, wi, wq of each tap and the pre-adds
+       wi + wq (17 bits), di + dq and di - dq (13 bits), and the direct
+       sample
+   * - 4
+     - k + 3
+     - pre-adds and the three products per tap
+     - the three products per tap alone: di (wi + wq), wq (di - dq),
+       wi (di + dq)
+   * - 5
+     - k + 4
+     - exact sum of the products, bits 30 to 14 kept
+     - the same
+   * - 6
+     - k + 5
+     - direct path added, rounding
+     - the same
+   * - 7
+     - k + 6
+     - saturation, clip flag set
+     - the same
+   * - 8
+     - k + 7
+     - output register
+     - the same
+
+The products stay exact, and each output equals release 1.1's on every
+cycle.
+
+Snapshot
+~~~~~~~~
+
+The grade keeps release 1.1's FFT, statistics and accumulator pipelines.
+The FFT runs 128 butterflies a stage; a stage starts reading on the edge
+that takes the last write of the stage before, and five registers (read
+request, read data, operands, product, write request) lie between a read
+request and its write, as in release 1.1. The end of capture to the end
+of the last statistics pass therefore takes the same 4,800 cycles for
+four chains, 35.6 us at 7.407 ns, within the 9,600-cycle limit; the
+bench's workload run measures it at the grade's period.

@@ -1051,6 +1051,42 @@ die (2,250 x 1,500 against 2,500 x 1,667 um), utilization (64.4% against
 MX) and the pin
 sides (the clock pins outside the middle tenth of the south edge).
 
+Release 1.3 on the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is locked for the speed grade: ``tb/``, ``eco/bench.patch``,
+``eco/reset_sim.patch`` and ``tests/cases/`` are those of release 1.1,
+and the grade is judged by the same runs at ``+period_ns=7.407``
+(``make speed-bench``, sign-off's bench, coverage and mutants on the
+grade's copy of the sources). The grade changes two modules, so two new
+benches in ``speed/tb/`` compare each with release 1.1's module, every
+output on every cycle, on random stimulus with resets and requests on
+the same edges (``make speed-compare``):
+
+* ``corrector_compare_tb``: 200,000 cycles, 110,876 beats, 16,794 shadow
+  writes, 2,686 commits, 28 resets, about 1,400 clips and as many clears
+  a chain.
+* ``regs_compare_tb``: 100,000 cfg cycles with both clocks at the
+  grade's periods, reads and writes with OKAY, SLVERR and DECERR
+  answers, tap writes with strobes low, commits, clip clears, 160 cfg
+  resets (155 in the middle of a request), 75 core resets and 814
+  accesses on the same edge. The manager holds ``ARADDR`` while
+  ``ARVALID`` is high, as AXI4-Lite requires, and the grade's register
+  file relies on that rule.
+
+Each bench was seen to fail: ``make speed-compare-cases`` builds five
+copies of the grade's modules with one line changed (a product bit, a
+clear that wins over a set, the read address taken one edge late, a
+write taken while its response waits, a tap write with a strobe low),
+and each must stop on a difference between the copies. All five do.
+
+The own checks of the block run again on the grade's layout with their
+bad cases (``make speed-own-checks``), as on the derivative's, with the
+grade's pin check on the final DEF, its period check and case, and the
+comparison benches and their cases; the figures are in the speed
+grade's run record. In *speed-try1* and *release-1.3* all nineteen
+passed, every bad case among them failing as it must.
+
 What was not run, and weaknesses
 --------------------------------
 

@@ -415,6 +415,102 @@ then at the fast corner, over all three modes).
      - 910,157
      - 66.1%
      - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *speed-screen*
+     - a197e46, clean clone: release 1.1's routed database; commit
+       d061800 for the screen
+     - release 1.1 timed at 7.407 / 14.814 ns (slow, func, sign-off's
+       parasitics)
+     - -0.500
+     - 
+     - 
+     - 
+     - 
+     - 901,323
+     - 53.0%
+     - Speed grade (148 failing endpoints)
+   * - *speed-try0*
+     - 88e49b2 and working tree, release 1.1's RTL at the grade's
+       periods
+     - GDS; sign-off's timing checks
+     - +0.161
+     - 0
+     - -0.080 (capture)
+     - 
+     - 
+     - 
+     - 
+     - Speed grade (not kept: a port buffer removed, hold missed)
+   * - *speed-try1*
+     - d061800, the grade's RTL
+     - GDS; own checks; whole sign-off run (30 passed, views and record
+       not yet committed)
+     - +0.189
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 912,840
+     - 53.3% (52.1% placed)
+     - Speed grade (kept)
+   * - *release-1.3-block*
+     - 9cd14e2, clean clone
+     - ``make signoff``, release 1.0 level, layout identical to the
+       release 1.2 commit's
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.3-clip*
+     - 9cd14e2, same clone
+     - ``make signoff``, ECO level, layout identical to the release 1.2
+       commit's
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,323
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.3-compact*
+     - 9cd14e2, same clone
+     - ``make signoff``, compact derivative, layout identical to the
+       release 1.2 commit's
+     - +0.792
+     - 0
+     - +0.047
+     - none
+     - 0
+     - 910,157
+     - 66.1% (die 2,250 x 1,500)
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.3*
+     - 9cd14e2, same clone
+     - ``make signoff``, speed grade, layout identical to *speed-try1*
+     - +0.189
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 912,840
+     - 53.3%
+     - Speed grade; Whole sign-off runs (SIGNOFF PASS, 124.5 minutes for
+       the four levels)
+   * - *release-1.3-bars*
+     - 9cd14e2, same clone and layout
+     - ``signoff run --release`` of ``eelpout_iqc_135``
+     - +0.189
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 912,840
+     - 53.3%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

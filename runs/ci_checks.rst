@@ -244,6 +244,21 @@ commit afdd139, which holds release 1.2 (commit a197e46) and the
 records of its release runs, ended with "ci: 17 passed, 0 failed" in 12
 minutes 27 seconds.
 
+Run *ci-9cd14e2*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit 9cd14e2, with the speed grade's checks added (``speed-placed``:
+the grade's copy of the sources, its synthesis and the flow to detailed
+placement with ``flow/speed.tcl``; ``speed-check-pins``, 0 differences
+against release 1.1's abstract and pin order, and its case, which failed
+with three differences, all on the moved ``in_valid``;
+``speed-check-periods`` over six sources and its case, which failed on
+the description with 14.815 ns; ``speed-check-floorplan`` with the
+grade's targets, and its case, the placed derivative at the grade's
+targets, which failed five checks, the die and utilization among them;
+``speed-early`` on the placed DEF, SIGNOFF PARTIAL with 4 passed in
+82 s; ``speed-equiv``, equivalent), ended with "ci: 26 passed, 0 failed"
+in 14 minutes 18 seconds, while the release run of release 1.3 shared
+the machine.
+
 Open
 ----
 

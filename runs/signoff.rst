@@ -698,3 +698,60 @@ run passed every bar, the record check comparing against those rows.
     SIGNOFF PASS eelpout_iqc_compact: 32 passed; not applicable: frozen, levels
     real 13m24.125s
 
+
+*release-1.3*: ``make signoff`` of all four levels from a clean clone
+---------------------------------------------------------------------
+
+A fresh clone of commit 9cd14e2 beside the locked limits, with an empty
+build folder, ran ``make signoff
+SIGNOFF_OUT=build/signoff/release-1.3-block
+ECO_SIGNOFF_OUT=build/signoff/release-1.3-clip
+COMPACT_SIGNOFF_OUT=build/signoff/release-1.3-compact
+SPEED_SIGNOFF_OUT=build/signoff/release-1.3`` at 8 layout threads. It
+built release 1.0 from synthesis, the ECO layout on its final database,
+the compact derivative and the speed grade from their own synthesis, ran
+the own checks on all four layouts, the whole sign-off run of each level
+one after the other, the final path reports of all four and the grade's
+SRAM path report. The final DEFs of release 1.0, of the ECO and of the
+derivative are identical by checksum to those that a clean clone of the
+release 1.2 commit (a197e46) builds, and the grade's to that of
+*speed-try1*. The three released levels passed their record checks
+against their rows of ``runs/signoff.csv``; the grade ran with
+``--record``, which wrote its first rows there.
+
+::
+
+    own checks: 14 passed, 0 failed
+    eco own checks: 12 passed, 0 failed
+    compact own checks: 14 passed, 0 failed
+    speed own checks: 19 passed, 0 failed
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_clip: 33 passed; not applicable: levels
+    SIGNOFF PASS eelpout_iqc_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_135: 31 passed; not applicable: frozen, levels, record
+    layouts exit 0, 0 and 0 (ECO, derivative, grade); own checks exit 0, 0, 0 and 0, sign-off exit 0, 0, 0 and 0, final paths exit 0, 0, 0 and 0 (release 1.0, ECO, derivative, grade); SRAM paths exit 0
+    real 124m29.906s
+
+The sign-off runs took 13.0 (``eelpout_iqc``), 14.4
+(``eelpout_iqc_clip``), 11.6 (``eelpout_iqc_compact``) and 13.3 minutes
+(``eelpout_iqc_135``), by their longest check. The grade's lines and
+figures are in the speed grade's run record; they equal those of
+*speed-try1* on the same layout.
+
+*release-1.3-bars*: the release bars of the speed grade
+--------------------------------------------------------
+
+``signoff run signoff/eelpout_iqc_135.toml --release`` in the same
+clone, on the same layout, after ``make signoff`` had written the
+grade's rows into ``runs/signoff.csv``. Nothing was open, and the run
+passed every bar, the record check comparing against those rows.
+
+::
+
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 790 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 14 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc_135: 32 passed; not applicable: frozen, levels
+    real 13m33.611s
