@@ -259,6 +259,11 @@ targets, which failed five checks, the die and utilization among them;
 in 14 minutes 18 seconds, while the release run of release 1.3 shared
 the machine.
 
+Run *ci-d8c9157*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit d8c9157, which holds release 1.3 (commit 9cd14e2) and the records
+of its release runs, ended with "ci: 26 passed, 0 failed" in 12 minutes
+42 seconds.
+
 Open
 ----
 
