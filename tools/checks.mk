@@ -32,11 +32,21 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 600
 equiv_job_cmd = EQUIV_DIR=$(EQUIV_DIR) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
 	EQUIV_MODE=$(EQUIV_MODE) EQUIV_CAPTURE_TOP=$(EQUIV_CAPTURE_TOP) EQUIV_CAPTURE_REFERENCE=$(EQUIV_CAPTURE_REFERENCE) \
+	EQUIV_SHIFT_TOP=$(EQUIV_SHIFT_TOP) EQUIV_SHIFT_REFERENCE=$(EQUIV_SHIFT_REFERENCE) \
 	gatesyn --run-record $(EQUIV_DIR)/job.run.json tools/equiv.tcl
 
 # The verdict line by which a bad case is seen to fail with a difference.
 equiv_difference_sign = Verdict: NOT-EQUIVALENT (exit 1)
 equiv_first_difference = Found difference for PO: [^ ]+
+
+# The shift-mode proof pairs the registers by name and needs no synthesis
+# stages as hints. It took 2 s on release 1.0's final netlist, so its
+# budget is short. eqcheck pairs by behaviour a register that no name
+# pairs and may still pass, so the pairs in its report are held to the
+# names: none paired by behaviour, and no register without a partner but
+# the netlist's clock gates, which the job opens.
+EQUIV_SHIFT_BUDGET_S ?= 300
+equiv_pairs_cmd = python3 tools/equiv_pairs.py $(EQUIV_DIR)/report.json
 
 # $(call equiv_run,NETLIST)
 define equiv_run
@@ -44,7 +54,7 @@ define equiv_run
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@cp $(1) $(EQUIV_DIR)/inputs/netlist.v
 	@$(if $(EQUIV_WRAPPER),cp $(EQUIV_WRAPPER) $(EQUIV_DIR)/inputs/netlist_wrapper.v,true)
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	@$(if $(filter shift,$(EQUIV_MODE)),true,cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages)
 	@$(equiv_job_cmd) > $(EQUIV_DIR)/job.log 2>&1 || { tail -n 25 $(EQUIV_DIR)/job.log; exit 1; }
 	@grep '^equiv:' $(EQUIV_DIR)/job.log || true
 	@start=$$(date +%s); \
