@@ -13,6 +13,7 @@ include mk/eco_checks.mk
 include mk/compact.mk
 include mk/speed.mk
 include mk/speed_compare.mk
+include mk/shift_equiv.mk
 
 .PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 own-checks clock-report equiv-final final-paths
 
@@ -68,7 +69,7 @@ final-paths: $(LAYOUT_DIR)/final.odb
 	done; \
 	exit $$status
 
-OWN_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map
+OWN_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map equiv-final-shift equiv-final-shift-case
 
 own-checks: $(LAYOUT_DIR)/final.gds
 	@passed=0; failed=0; failures=""; \

@@ -546,6 +546,18 @@ period with ``scan_en`` settled at its new value. ``test_mode`` switches
 the clock of each register through plain multiplexers, so it may change
 only while all six clock ports are low.
 
+While a pattern is shifted the tester must hold ``test_mode``,
+``scan_en``, ``rst_core_n`` and ``rst_cfg_n`` high. In test mode each
+reset port reaches the asynchronous clears of its domain's flops
+directly, through the bypass multiplexer of its synchronizer, so a reset
+taken low during shift clears those flops and spoils the chains. Under
+that condition every scan flop loads its predecessor in the scan chain
+description view on the rising edge of its group's scan clock, the
+first flop of chain c loads ``scan_in[c]``, and ``scan_out[c]`` carries
+the last. The final netlists of release 1.0 and of the power-recovery
+level are proved equal to a shift register generated from their views
+under exactly these held inputs (``make equiv-final-shift``).
+
 The block has eight chains in four groups. Chains 2g and 2g + 1 belong
 to group g and shift on ``scan_clkg``, and chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``. No chain crosses a group, so the
