@@ -14,6 +14,9 @@ include mk/compact.mk
 include mk/speed.mk
 include mk/speed_compare.mk
 include mk/shift_equiv.mk
+include mk/lp.mk
+include mk/lp_compare.mk
+include mk/lp_compare_sram.mk
 
 .PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 own-checks clock-report equiv-final final-paths
 
