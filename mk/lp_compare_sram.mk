@@ -80,8 +80,8 @@ lp-compare-sram: $(ECO_SRC)/applied $(LP_SRC)/applied
 # sed expression, and the bench must stop on it with the failure named.
 # An expression that no longer changes exactly one line of the wrapper is
 # a miss, so a case cannot pass unbuilt after the wrapper is rewritten.
-# A widened enable that the macro ignores (a read or write enable with its
-# memory enable low, a BIST enable with BIST_EN low) changes no output and
+# A widened enable that the macro ignores (a read enable with its memory
+# enable low, a BIST enable with BIST_EN low) changes no output and
 # no access, so only the bench's enable rules on the level's macro pins
 # catch it. A BIST enable that only loses BIST_EN has no case: the
 # sequencer raises op_valid only while BIST_EN is high and test_mode keeps
@@ -89,7 +89,7 @@ lp-compare-sram: $(ECO_SRC)/applied $(LP_SRC)/applied
 # reaches the difference.
 LP_SRAM_COMPARE_CASE_DIR = $(LP_SRAM_COMPARE_DIR)/cases
 LP_SRAM_COMPARE_CASES ?= a_read_on_write b_read_on_write b_read_idle b_read_pin_idle bist_read_other_port \
-	a_bist_read_pin_idle b_write_idle a_register_other_port a_register_on_write b_register_bist_other_port \
+	a_bist_read_pin_idle b_write_inverted a_register_other_port a_register_on_write b_register_bist_other_port \
 	a_data_other_port b_data_other_port inject_dropped test_mode_ignored memory_enable_stuck
 
 # Port A's read enable follows the write enable, so reads stop.
@@ -123,10 +123,10 @@ LP_SRAM_COMPARE_CASE_SIZE.a_bist_read_pin_idle = 512x32
 LP_SRAM_COMPARE_CASE_EDIT.a_bist_read_pin_idle = s/^( *\.A_BIST_REN *\()a_bist_ren\)/\1col_a_ren)/
 LP_SRAM_COMPARE_CASE_SIGN.a_bist_read_pin_idle = enable rule broken on A_BIST_REN
 
-# Port B's write enable is b_we alone, tied high at the accumulator banks.
-LP_SRAM_COMPARE_CASE_SIZE.b_write_idle = 512x32
-LP_SRAM_COMPARE_CASE_EDIT.b_write_idle = s/^( *assign b_wen *= )b_men & b_we;/\1b_we;/
-LP_SRAM_COMPARE_CASE_SIGN.b_write_idle = enable rule broken on B_WEN
+# Port B's write enable at the macro is inverted, so reads become writes.
+LP_SRAM_COMPARE_CASE_SIZE.b_write_inverted = 512x32
+LP_SRAM_COMPARE_CASE_EDIT.b_write_inverted = s/^( *\.B_WEN *\()b_we\)/\1~b_we)/
+LP_SRAM_COMPARE_CASE_SIGN.b_write_inverted = first difference on macro port B
 
 # Port A's read data register loads on port B's reads.
 LP_SRAM_COMPARE_CASE_SIZE.a_register_other_port = 256x32

@@ -245,13 +245,12 @@ module sram_compare_tb #(
         return "none";
     endfunction
 
-    // The level's copy raises a read or write enable only with its memory
-    // enable, never reads on a write, and keeps the BIST enables low while
-    // BIST_EN is low. Release 1.1's wrapper does not, so only the copy is
-    // held to this.
+    // The level's copy raises a read enable only with its memory enable,
+    // never reads on a write, and keeps the BIST enables low while BIST_EN
+    // is low. Release 1.1's wrapper does not, so only the copy is held to
+    // this. The write enables stay the ports' own in both.
     function automatic string broken_rule(pins_t pins, string port);
         if (pins.ren !== 1'b0 && !(pins.men === 1'b1 && pins.wen === 1'b0)) return {port, "_REN"};
-        if (pins.wen !== 1'b0 && pins.men !== 1'b1) return {port, "_WEN"};
         if (pins.bist_ren !== 1'b0 && !(pins.bist_en === 1'b1 && pins.bist_men === 1'b1 && pins.bist_wen === 1'b0)) begin
             return {port, "_BIST_REN"};
         end

@@ -69,12 +69,11 @@ module sram_2p_256x32 (
 
     // ENABLES, HELD LOW IN TEST MODES
     // The macro charges each clock edge by the state of its enables, even
-    // with the memory enable low, so a read or write enable is raised only
-    // with its memory enable, and the BIST enables only while BIST runs.
+    // with the memory enable low, so a read enable is raised only with its
+    // memory enable, and the BIST enables only while BIST runs. The write
+    // enables stay the ports' own, which the scan observation flops fold.
     wire        a_men;
     wire        b_men;
-    wire        a_wen;
-    wire        b_wen;
     wire        a_ren;
     wire        b_ren;
     wire        a_bist_men;
@@ -90,8 +89,6 @@ module sram_2p_256x32 (
 
     assign a_men      = a_en & ~test_mode;
     assign b_men      = b_en & ~test_mode;
-    assign a_wen      = a_men & a_we;
-    assign b_wen      = b_men & b_we;
     assign a_ren      = a_men & ~a_we;
     assign b_ren      = b_men & ~b_we;
     assign a_bist_men = col_a_men & ~test_mode;
@@ -107,7 +104,7 @@ module sram_2p_256x32 (
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (a_men),
-        .A_WEN       (a_wen),
+        .A_WEN       (a_we),
         .A_REN       (a_ren),
         .A_ADDR      (a_addr),
         .A_DIN       (a_din),
@@ -124,7 +121,7 @@ module sram_2p_256x32 (
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
         .B_MEN       (b_men),
-        .B_WEN       (b_wen),
+        .B_WEN       (b_we),
         .B_REN       (b_ren),
         .B_ADDR      (b_addr),
         .B_DIN       (b_din),
