@@ -25,7 +25,7 @@ set sram_clock_pins [detach_sram_clock_pins $block]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew {*}$clock_tree_options
 estimate_parasitics -placement
 
 # SRAM BRANCHES

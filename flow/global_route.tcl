@@ -32,6 +32,43 @@ global_route -congestion_report_file $layout_dir/reports/9_congestion_repaired.r
 estimate_parasitics -global_routing
 lappend summary [slack_summary "repaired"]
 
+# POWER RECOVERY
+# A level that sets recover_power_margin gives its spare setup slack to
+# smaller cells and fewer buffers, down to that margin on the routes'
+# estimates. The cells that set the SRAM lead window and the clk_cfg
+# offset keep their size.
+if {$recover_power_margin ne ""} {
+    source flow/sizing.tcl
+    set guarded [sizing_guard_cells [ord::get_db_block]]
+    set_dont_touch $guarded
+    set area_before_recovery [cell_area]
+    repair_timing -recover_power 100 -setup_margin $recover_power_margin
+    unset_dont_touch $guarded
+    # test_mode and scan_en are constant in functional mode, so recovery
+    # sees slack to spare on their trees; their slew is repaired again.
+    # The margin covers the extraction: one buffer of test_mode that met
+    # the limit here drove the SRAM clock muxes 4% over it on sign-off's
+    # parasitics (run lp-e).
+    repair_design -case_ports -slew_margin 20
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    global_route -congestion_report_file $layout_dir/reports/9_congestion_recovered.rpt
+    estimate_parasitics -global_routing
+    lappend summary [slack_summary "recovered"]
+    lappend summary [format "power recovery: cell area %.1f to %.1f um2" $area_before_recovery [cell_area]]
+}
+
+# SHARED TIES
+# The tree builder and every repair give each constant pin its own tie
+# again, so a level that shares them does so after the last repair.
+if {$share_macro_ties} {
+    source flow/ties.tcl
+    share_macro_ties [ord::get_db_block] $tie_fanout
+    detailed_placement
+}
+
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement

@@ -128,6 +128,8 @@ set planned_repeater_ports {}  ;# input ports whose nets get a planned chain
 set planned_repeater_cell sg13g2_buf_8
 set planned_repeater_step 300.0
 set keep_port_buffers 0        ;# hold the port-side nets of the port buffers
+set share_macro_ties 0         ;# pins of one SRAM share tie cells
+set tie_fanout 8               ;# the kit's fanout limit
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 
@@ -138,6 +140,7 @@ set clock_cluster_size 8       ;# the kit's fanout limit binds the tree too
 set clock_cluster_diameter 60
 set insertion_limit 3.0
 set clock_max_skew 0.25
+set clock_tree_options {}     ;# further options of the tree builder, for a level to add
 set sram_root_buffer sg13g2_buf_16
 set sram_branch_buffer sg13g2_buf_8
 set sram_repeater_step 400.0
@@ -158,6 +161,7 @@ set setup_margin 0.10
 set hold_margin 0.05
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set route_setup_margin 0.05
+set recover_power_margin {}     ;# setup slack left by downsizing at global route, unset for no recovery
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

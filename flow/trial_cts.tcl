@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the flow, to measure insertion delay against the limit before routing.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
 detailed_placement
 
 # The flow's balance stage delays the short cfg tree to the core tree's
