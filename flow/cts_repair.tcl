@@ -6,6 +6,15 @@ set layout_dir $::env(LAYOUT_DIR)
 read_corner_libraries
 read_db $layout_dir/7_shift.odb
 read_mode_constraints 1
+
+# A level that sets domain_hold_uncertainty repairs hold between clk_core
+# and clk_cfg to that much, so that the chip may offset the two port
+# edges by the slack it leaves.
+if {$domain_hold_uncertainty ne ""} {
+    foreach {launch capture} {clk_core clk_cfg clk_cfg clk_core} {
+        set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $domain_hold_uncertainty
+    }
+}
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -159,6 +159,7 @@ set cfg_match_limit 0.1
 # TIMING REPAIR
 set setup_margin 0.10
 set hold_margin 0.05
+set domain_hold_uncertainty {}  ;# hold uncertainty between clk_core and clk_cfg in repair, unset for the SDC's
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set route_setup_margin 0.05
 set recover_power_margin {}     ;# setup slack left by downsizing at global route, unset for no recovery
