@@ -18,7 +18,7 @@ include mk/lp.mk
 include mk/lp_compare.mk
 include mk/lp_compare_sram.mk
 
-.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 own-checks clock-report equiv-final final-paths
+.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 signoff-lp own-checks clock-report equiv-final final-paths
 
 # FUNCTION
 # The testbench, its coverage, its design description and the mutants, as
@@ -86,11 +86,12 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Release 1.0, the ECO level, the compact derivative and the speed grade:
-# the four layouts built, the own checks on each, the whole sign-off run
-# of each level into its own folder, one after the other, and the path
-# reports on each run's parasitics, with the grade's SRAM path report. All
-# must pass. A level with no figures in runs/signoff.csv
+# Release 1.0, the ECO level, the compact derivative, the speed grade and
+# the power-recovery level: the five layouts built, the own checks on
+# each, the whole sign-off run of each level into its own folder, one
+# after the other, and the path reports on each run's parasitics, with the
+# SRAM path reports of the grade and the power-recovery level, and the
+# latter's gate enable reports and power checks on its run. All must pass. A level with no figures in runs/signoff.csv
 # yet takes --record, so that its first whole run records them.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
 SIGNOFF_ARGS ?=
@@ -98,34 +99,47 @@ ECO_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(ECO_CONFIG))),'
 
 COMPACT_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(COMPACT_CONFIG))),' runs/signoff.csv),,--record)
 SPEED_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(SPEED_CONFIG))),' runs/signoff.csv),,--record)
+LP_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(LP_CONFIG))),' runs/signoff.csv),,--record)
 
 signoff_block_run = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 signoff_clip_run = signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 signoff_compact_run = signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
 signoff_speed_run = signoff run $(SPEED_CONFIG) --out $(SPEED_SIGNOFF_OUT) $(SPEED_SIGNOFF_ARGS)
+signoff_lp_run = signoff run $(LP_CONFIG) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS)
+
+# The power-recovery level's checks on its sign-off run; the bad case of
+# the SRAM weighing reads release 1.1's run too.
+LP_RUN_CHECKS = lp-final-paths lp-sram-paths lp-gates-final lp-sram-energy lp-sram-energy-case lp-gate-duty lp-gate-duty-case
+lp_run_checks = failed=0; for check in $(LP_RUN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; echo "lp run checks: $$failed failed"; test $$failed -eq 0
 
 signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@$(MAKE) --no-print-directory eco-gds; eco_layout=$$?; \
 	$(MAKE) --no-print-directory compact-gds; compact_layout=$$?; \
 	$(MAKE) --no-print-directory speed-gds; speed_layout=$$?; \
+	$(MAKE) --no-print-directory lp-gds; lp_layout=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks; eco_own=$$?; \
 	$(MAKE) --no-print-directory compact-own-checks; compact_own=$$?; \
 	$(MAKE) --no-print-directory speed-own-checks; speed_own=$$?; \
+	$(MAKE) --no-print-directory lp-own-checks; lp_own=$$?; \
 	$(signoff_block_run); block=$$?; \
 	$(signoff_clip_run); clip=$$?; \
 	$(signoff_compact_run); compact=$$?; \
 	$(signoff_speed_run); speed=$$?; \
+	$(signoff_lp_run); lp=$$?; \
 	$(MAKE) --no-print-directory final-paths; paths=$$?; \
 	$(MAKE) --no-print-directory eco-final-paths; eco_paths=$$?; \
 	$(MAKE) --no-print-directory compact-final-paths; compact_paths=$$?; \
 	$(MAKE) --no-print-directory speed-final-paths; speed_paths=$$?; \
 	$(MAKE) --no-print-directory speed-sram-paths; speed_sram=$$?; \
-	echo "layouts exit $$eco_layout, $$compact_layout and $$speed_layout (ECO, derivative, grade); own checks exit $$own, $$eco_own, $$compact_own and $$speed_own, sign-off exit $$block, $$clip, $$compact and $$speed, final paths exit $$paths, $$eco_paths, $$compact_paths and $$speed_paths (release 1.0, ECO, derivative, grade); SRAM paths exit $$speed_sram"; \
-	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$speed_layout -eq 0 \
-		-a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 -a $$speed_own -eq 0 \
-		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$speed -eq 0 \
-		-a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0 -a $$speed_paths -eq 0 -a $$speed_sram -eq 0
+	( $(lp_run_checks) ); lp_checks=$$?; \
+	echo "layouts exit $$eco_layout, $$compact_layout, $$speed_layout and $$lp_layout (ECO, derivative, grade, power recovery); own checks exit $$own, $$eco_own, $$compact_own, $$speed_own and $$lp_own, sign-off exit $$block, $$clip, $$compact, $$speed and $$lp, final paths exit $$paths, $$eco_paths, $$compact_paths and $$speed_paths (release 1.0, ECO, derivative, grade); grade SRAM paths exit $$speed_sram; power-recovery run checks exit $$lp_checks"; \
+	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$speed_layout -eq 0 -a $$lp_layout -eq 0 \
+		-a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 -a $$speed_own -eq 0 -a $$lp_own -eq 0 \
+		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$speed -eq 0 -a $$lp -eq 0 \
+		-a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0 -a $$speed_paths -eq 0 -a $$speed_sram -eq 0 -a $$lp_checks -eq 0
 
 # One level alone.
 signoff-block: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
@@ -160,6 +174,16 @@ signoff-135:
 	echo "grade layout exit $$speed_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths, SRAM paths exit $$sram"; \
 	test $$speed_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0 -a $$sram -eq 0
 
+# The power-recovery level alone. Its SRAM weighing case reads release
+# 1.1's sign-off run, which signoff-clip makes.
+signoff-lp:
+	@$(MAKE) --no-print-directory lp-gds; lp_layout=$$?; \
+	$(MAKE) --no-print-directory lp-own-checks; own=$$?; \
+	$(signoff_lp_run); result=$$?; \
+	( $(lp_run_checks) ); checks=$$?; \
+	echo "power-recovery layout exit $$lp_layout, own checks exit $$own, sign-off exit $$result, run checks exit $$checks"; \
+	test $$lp_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$checks -eq 0
+
 # CONTINUOUS INTEGRATION
 # The ECO level adds its bench, coverage and mutants on the patched RTL and
 # its early run on the patched RTL's synthesis. CI builds no ECO layout.
@@ -168,11 +192,17 @@ signoff-135:
 # its early run on the placed DEF and the equivalence of the placed
 # netlist with the patched RTL. The speed grade adds the same on its own
 # RTL, with its pin check against release 1.1's abstract and the check
-# that every source gives its two periods, each with its bad case.
+# that every source gives its two periods, each with its bad case. The
+# power-recovery level adds its flow through detailed placement, its pin
+# check and floorplan check with their bad cases, its early run on the
+# placed DEF, the equivalence of the placed netlist with its RTL, and the
+# comparison of its changed modules with release 1.1's, with their cases.
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
 	eco-bench eco-early compact-placed compact-check-floorplan compact-check-floorplan-case compact-early compact-equiv \
 	speed-placed speed-check-pins speed-check-pins-case speed-check-periods speed-check-periods-case \
-	speed-check-floorplan speed-check-floorplan-case speed-early speed-equiv
+	speed-check-floorplan speed-check-floorplan-case speed-early speed-equiv \
+	lp-placed lp-check-pins lp-check-pins-case lp-check-floorplan lp-check-floorplan-case lp-early lp-equiv \
+	lp-compare lp-compare-cases lp-compare-sram lp-compare-sram-cases
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -305,10 +305,10 @@ lp-power-lp: lp-gds
 
 # POWER CHECKS ON THE SIGN-OFF RUN
 # Sign-off weighs each enable state of an SRAM clock pin by the product of
-# the enables' separate duties. The level raises a read or write enable
-# only with its memory enable, so those duties are the joint states, and
-# flow/sram_energy.py weighs the macros' clock pins by them: the power
-# goal must hold on that figure too. Its bad case weighs release 1.1's run
+# the enables' separate duties. The level raises a read enable only with
+# its memory enable and no write, so the duties give the joint states
+# exactly, and flow/sram_energy.py weighs the macros' clock pins by them:
+# the power goal must hold on that figure too. Its bad case weighs release 1.1's run
 # the same way, which must fail the goal.
 LP_POWER_LIMIT = $(shell python3 -c 'import sys, tomllib; goals = tomllib.load(open(sys.argv[1], "rb"))["goal"]; print(*[g["max"] for g in goals if g["figure"] == "power_mw"])' signoff/eelpout_iqc_lp.limits.toml)
 LP_GATE_DUTY = lp/gate_duty.csv

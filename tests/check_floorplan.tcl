@@ -39,7 +39,8 @@ set centre_share 0.1           ;# the south clock pins lie in the middle tenth o
 # Each level has its own outline. The block's levels keep 53% and the die
 # of their settings; the compact derivative is held to its slot, its own
 # utilization, its band 1 height and clock pins in the opening of row S;
-# the speed grade to the block's slot and a ceiling of its own.
+# the speed grade and the power-recovery level to the block's slot and a
+# ceiling of their own.
 set level block
 if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
   set level $::env(FLOORPLAN_LEVEL)
@@ -65,6 +66,17 @@ switch -- $level {
     # hold buffering that the 7.407 ns period asks for after placement.
     set target_die {2500.0 1667.0}
     set target_utilization 0.55
+    set target_band_1 {}
+    set clock_opening {}
+  }
+  lp {
+    # The power-recovery level drops into the block's slot. Its first
+    # synthesis had 708,558 um2 of standard cells (release 1.1: 715,231),
+    # which the block's growth of 1.20 to placement puts at 51.7% of the
+    # core with the macros. The ceiling is the block's 53%, so the drop-in
+    # never takes more room than release 1.1.
+    set target_die {2500.0 1667.0}
+    set target_utilization 0.53
     set target_band_1 {}
     set clock_opening {}
   }
