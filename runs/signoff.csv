@@ -63,3 +63,19 @@ eelpout_iqc_compact,setup_slack_ns,0.791899
 eelpout_iqc_compact,synth_cells,49997
 eelpout_iqc_compact,timed_endpoints,45653
 eelpout_iqc_compact,wire_length_um,3.23577e+06
+eelpout_iqc_lp,bench_input_stall_cycles,0
+eelpout_iqc_lp,bench_latency_cycles,8
+eelpout_iqc_lp,bench_snapshot_cycles,4800
+eelpout_iqc_lp,cell_area_um2,886986
+eelpout_iqc_lp,core_area_um2,3.92737e+06
+eelpout_iqc_lp,die_area_um2,4.1675e+06
+eelpout_iqc_lp,excepted_endpoints,16085
+eelpout_iqc_lp,exceptions,14
+eelpout_iqc_lp,hold_slack_ns,0.039903
+eelpout_iqc_lp,max_delays_ns,49.999
+eelpout_iqc_lp,period_ns,8.333
+eelpout_iqc_lp,power_mw,37.0003
+eelpout_iqc_lp,setup_slack_ns,0.216758
+eelpout_iqc_lp,synth_cells,48960
+eelpout_iqc_lp,timed_endpoints,45730
+eelpout_iqc_lp,wire_length_um,3.51088e+06
