@@ -5,8 +5,9 @@ The architecture plan was reviewed before design work, and a second set
 of cases was raised against the plan and the requirements later. The
 plan of release 1.1, the clip flag ECO, was reviewed in the same way
 before its patch was written, and so was the plan of release 1.2, the
-compact derivative, before its floorplan was drawn, and the plan of
-release 1.3, the 135 MHz speed grade, before its RTL was changed. Each
+compact derivative, before its floorplan was drawn, the plan of
+release 1.3, the 135 MHz speed grade, before its RTL was changed, and
+the plan of release 1.4, power recovery, before its RTL was changed. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg (see the verification plan). Runs on the
@@ -444,3 +445,80 @@ named in the speed grade's run record.
        the speed grade's run record; the register file's comparison
        bench (``make speed-compare``) and its cases, in the grade's own
        checks of *release-1.3*
+   * - R27
+     - No check judged the power-recovery level's own targets: with the
+       block's limits alone, a layout at 48.9 mW, 905,000 um2 and
+       +0.03 ns of setup would still pass, and the shift power bound of
+       31.7 mW lay below release 1.1's own 31.74 mW, which gates can only
+       raise.
+     - high
+     - The level's locked limits add the goals ``power_mw`` at most
+       45.0, ``setup_slack_ns`` at least 0.10 and ``cell_area_um2`` at
+       most 901,323. Shift power is measured against 31.74 mW, with a
+       rise explained by its cause, and the shift drop stays within 2%.
+       Sign-off weighs an SRAM clock pin's enable states by the product
+       of the separate enable duties, which undercounts the level's
+       accesses, so the power goal is also held on the macros' clock
+       pins weighed by their joint states.
+     - sign-off's goals on ``eelpout_iqc_lp`` (run *release-1.4*);
+       ``make lp-sram-energy`` and its case (release 1.1's run must fail
+       the goal); ``make lp-ir-shift`` with its case
+   * - R28
+     - Downsizing to +0.10 ns on the flow's own timing misses sign-off:
+       the flow was 0.12 ns kinder than sign-off on release 1.0 and the
+       SRAM leads move by up to 0.12 ns between the extractions, so the
+       accumulator's one-cycle write to ``B_DIN`` would end near
+       -0.02 ns, and paths between the domains sized to +0.10 ns would
+       bound the ``clk_cfg`` offset at 0.10 ns, below release 1.1's
+       0.155 ns.
+     - high
+     - Downsizing (``repair_timing -recover_power``) stops at +0.22 ns
+       on the flow's timing at global route, and the cells in the
+       combinational cones at every SRAM pin and on either side of every
+       ``clk_cfg`` register are held at their size. The sized layout is
+       judged on sign-off's parasitics, and the level keeps release 1.1's
+       offset.
+     - sign-off's setup goal and clock report's SRAM leads (run
+       *release-1.4*); ``make lp-final-paths`` (slack between
+       ``clk_core`` and ``clk_cfg`` each way at both corners) and
+       ``make lp-sram-paths``
+   * - R29
+     - Enabling the accumulator banks only in the statistics pass would
+       starve the tap update, which reads all four banks over port A at
+       each period end, so every tap step would use stale statistics.
+     - medium
+     - The memory enables keep following every reader. A read enable
+       is high only with its memory enable and no write, a write enable
+       only with its memory enable, and the BIST enables only while
+       ``BIST_EN`` is high.
+     - the locked bench's ``workload`` and ``stepmax`` runs on the
+       level's RTL (``make lp-bench``) and final netlist (sign-off's
+       gatesim, run *release-1.4*); ``make lp-compare-sram`` with its
+       cases; the SRAM enable table in the power-recovery record
+   * - R30
+     - The module comparison could neither pass nor fail as written: a
+       gated capture register holds ``buf_wdata`` while ``buf_we`` is
+       low, so a correct copy mismatches on idle cycles, and a mutant
+       that ties a new gate's enable high gives release 1.1's module
+       exactly.
+     - medium
+     - Control outputs, valids and enables are compared on every cycle,
+       each data output on the cycles on which its valid or enable is
+       asserted, and a data output that is never compared fails the
+       bench. An enable wider than planned is caught by its duty in the
+       workload against the breakdown's estimate.
+     - ``make lp-compare`` and ``make lp-compare-sram`` with their
+       one-line mutant cases; ``make lp-gate-duty`` and its case (one
+       enable held high)
+   * - R31
+     - The shift-mode proof left the reset ports free: in test mode they
+       reach every flop's clear through the test muxes, so the prover
+       could hold a reset low and the flops at 0, and the proof would
+       fail on a correct netlist.
+     - medium
+     - The proof holds ``test_mode``, ``scan_en`` and both reset ports
+       high, as the tester does while it shifts, and the integration
+       notes state that condition.
+     - ``make equiv-final-shift`` and its case of two swapped flops on
+       release 1.0 and on the power-recovery level (``make
+       lp-equiv-final-shift``)

@@ -20,7 +20,8 @@ These notes describe release 1.1, and give release 1.0's figures beside
 it where they moved. Release 1.2 adds a second macro of the same
 function for a smaller slot, the compact derivative (section Release
 1.2), with its figures beside the others'. Release 1.3 adds a speed grade of release 1.1 at 135 MHz
-(section Release 1.3).
+(section Release 1.3), and release 1.4 a power-recovery level of release
+1.1 at 120 MHz (section Release 1.4).
 
 Release 1.1
 -----------
@@ -165,6 +166,46 @@ drop-in for release 1.1:
   speed-handoff-update`` copies them there.
 
 The figures are from the release run *release-1.3*; the speed grade's
+run record gives them all.
+
+Release 1.4: power recovery
+---------------------------
+
+``eelpout_iqc_lp`` is release 1.1 with less power at the same clocks,
+120 MHz and 60 MHz. Its top cell and module are named ``eelpout_iqc``,
+and its views are in ``handoff/lp/``. It is a drop-in for release 1.1:
+
+* Outline, pins and taps: the same die, pin shapes, layers, positions
+  and order, the same supply taps and grid. The chip's floorplan and
+  routing to the block stay as they are.
+* Function, registers, clocks, modes, resets, scan groups and BIST:
+  release 1.1's. Every cycle figure holds.
+* Liberty: new models for both corners (``handoff/lp/``), since every
+  arc changed with the new layout; the chip must time with these.
+* Power: 37.00 mW on the workload at the typical corner by sign-off's
+  power check, 43.58 mW with the SRAM clock pins weighed by their joint
+  enable states (release 1.1: 50.05 and 51.57 mW), within 45.0 mW on
+  both. The power-recovery run record gives the breakdown. Shift power
+  is 29.55 mW (release 1.1: 31.74 mW): the clock gates are open in
+  shift and add their own power, while the smaller tree, the gated SRAM
+  read enables and the downsized logic take more away. Static drop
+  3.25 mV (0.27%) at full load and 2.83 mV (0.24%) in shift.
+* Clocks between the domains: a ``clk_cfg`` edge may arrive up to
+  0.238 ns late or 0.280 ns early against ``clk_core`` at the ports
+  (release 1.1: 0.104 ns late, 0.155 ns early), the hold of the two
+  directions at the fast corner. Setup leaves 0.498 ns (``clk_cfg`` to
+  ``clk_core``) and 2.309 ns at the slow corner.
+* Scan: eight chains of 753 and 754 flops, so a load takes 754 shift
+  cycles, four fewer than release 1.1, since the level's flops sit in
+  its own placement. The test modes need no other change.
+* Insertion delay: ``clk_core`` 2.529 ns latest and mean 2.411 ns,
+  ``clk_cfg`` 2.447 ns latest, scan clocks 2.176 to 2.670 ns at the slow
+  corner; SRAM clock leads 0.914 to 0.962 ns.
+* Views: ``handoff/lp/`` holds the same set of text views as
+  ``handoff/``, built from the level's routed database and kept equal to
+  it by sign-off. ``make lp-handoff-update`` copies them there.
+
+The figures are from the release run *release-1.4*; the power-recovery
 run record gives them all.
 
 Pins

@@ -861,3 +861,114 @@ latest and ``clk_cfg`` 2.250 ns against the 3.0 ns limit, the cfg mean
 0.001 ns ahead of the core mean, and the latest output registers 0.035 ns
 (``clk_core``, ``out_data[13]``) and 0.007 ns (``clk_cfg``,
 ``s_axi_rdata[9]``) behind their clock's mean.
+
+Release 1.4: power recovery
+---------------------------
+
+``eelpout_iqc_lp`` is release 1.1's function at 120 MHz with less power,
+a drop-in for release 1.1 in the same chip floorplan. Its RTL is release
+1.1's patched copy with seven modules replaced by the level's copies in
+``lp/rtl/`` and the top level's copy, which only connects ``scan_en`` to
+the units that gained gates (``make lp-src``); ``rtl/``, ``eco/`` and
+``speed/`` stay as released, and releases 1.0 to 1.3 rebuild their final
+DEFs identical by checksum. The level runs the block's stage scripts with
+the settings file ``flow/lp.tcl``, in ``build/lp/``, by ``make
+lp-STAGE``. Outline, macro rows, taps, grid and pins are the block's.
+
+Breakdown and ranking. Sign-off's power check on release 1.1's final
+layout (run *power-1.1*) and ``flow/power_breakdown.py`` give the power
+by group, by unit, by gate and by SRAM port, and the repair buffers by
+cause; the power-recovery run record tabulates them and ranks the
+measures by estimated saving before any RTL change. Two measures fell
+under 0.3 mW and were dropped: the configuration register file
+(0.27 mW) and the BIST controller (0.14 mW). The SRAM collars (0.48 mW)
+have seven flops each, under the eight a gate must drive.
+
+Clock gates. Each new gate is an instance of ``clock_gate`` with
+``scan_en`` on its test enable, and drives 16 to 128 registers of one
+unit. A register that clears on a start or a reset keeps its gate open
+while it clears: the enables of gated registers with an asynchronous
+reset include the reset, so that they clear from any start state. The
+tree builder places each gate's subtree below it; the gate enable report
+(``make lp-gates-tree`` on the tree stage, ``make lp-gates-final`` on
+sign-off's parasitics in every mode at both corners) gives each gate's
+enable slack, its clock arrival and the mean arrival of its registers.
+
+SRAM enables. ``A_REN`` and ``B_REN`` are the memory enable without the
+write enable, ``A_WEN`` and ``B_WEN`` the write enable with the memory
+enable, and the BIST read and write enables follow the BIST memory
+enable while ``BIST_EN`` is high. The memory enables and the read data
+registers' loads are release 1.1's, so every reader, the tap update's
+reads of the accumulator banks at each period end among them, still
+gets its data.
+
+Sign-off's weighing of the SRAM clock pins. The macros' Liberty charges
+each clock rise by the state of the memory, write and read enables.
+Sign-off weighs each state by the product of the three pins' separate
+duties, which is exact only for independent pins. In release 1.1 the
+read enable is the inverse of the write enable; in this level a read or
+write enable is high only with its memory enable, so the product
+undercounts every access: a port enabled on 12.4% of cycles is weighed
+as reading on 1.5%. ``flow/sram_energy.py`` weighs the same clock pins
+by their joint states, which the level's enables give exactly (a write
+is the write enable's duty, a read the read enable's, and an idle cycle
+has all three low), and ``make lp-sram-energy`` holds that figure to the
+power goal as well. Its bad case weighs release 1.1's run the same way
+and must fail the goal.
+
+A gate's registers take their clock from the gate, and the gate from
+its group's tree below the group's clock multiplexer, so a gate and all
+its registers shift on one scan clock; the shift-mode proof checks every
+register against its chain's clock.
+
+Clock tree. The leaf clusters are limited to 8 sinks by the kit's fanout
+limit. ``flow/lp.tcl`` widens their diameter from 60 to 100 um, so that
+more leaves fill up to that limit (1,293 leaf buffers against 1,715 in
+release 1.1). The padding that gives the SRAMs their lead stays at the
+root of each group's tree, after its clock multiplexer, as in the block.
+
+Repair and sizing. The level is laid out anew, so no buffer of release
+1.1 is carried over: each repair buffer has a cause in this layout. At
+global route, after the repairs, ``repair_timing -recover_power`` gives
+the spare setup slack to smaller cells and fewer buffers down to
++0.22 ns by the flow's timing (``recover_power_margin``): the guard band
+of 0.10 ns plus the 0.12 ns by which the flow was kinder than sign-off
+on release 1.0. ``flow/sizing.tcl`` holds at their size the cells in the
+combinational cones at every SRAM pin, on either side of every
+``clk_cfg`` register and at every port, since these paths set the SRAM
+lead window, the ``clk_cfg`` offset and the chip's port budgets. Hold is
+repaired again after the recovery, and the slew of the test-mode trees
+with a 20% margin. The sized layout is judged on sign-off's parasitics.
+
+Ties. Repair gives every constant pin its own tie cell, 1,568 at the
+SRAM pins. The tree builder and every repair split shared ties again,
+so after the last repair at global route ``flow/ties.tcl`` lets
+neighbouring pins of one macro that take the same constant share a tie,
+eight at most (the kit's fanout limit): 210 ties remain.
+
+Data gating. The statistics unit's multipliers take their operands
+straight from the FFT banks' read registers, which change through every
+FFT pass; the operands are forced to zero while the product stage holds
+no pair, and the product registers are gated.
+
+Utilization. The level's first synthesis had 708,558 um2 of standard
+cells (release 1.1: 715,231 um2); grown by the block's 1.20 from
+synthesis to placement, that is 51.7% of the core with the macros. The
+floorplan check holds the level to the block's slot and to the block's
+53%, so the drop-in never takes more room than release 1.1. Its bad case
+holds the placed compact derivative to these targets and must fail on
+the die and on utilization.
+
+Pins. ``released_pins`` names release 1.1's abstract, and
+``tests/check_pins.py`` holds the placed and final DEF to it and to
+release 1.1's pin order (``make lp-check-pins``, in CI, and
+``lp-check-pins-final``), with the bad case of ``in_valid`` moved by
+10 um.
+
+Port groups in the test modes. The test-mode constraints time each port
+against the scan clock of its group, which the scan stage writes into
+the layout's ``scan_groups.sdc``. The level's sign-off configuration
+points the test modes at its own layout folder (``LAYOUT_DIR``); without
+it, sign-off read release 1.0's groups, which put ``s_axi_rready`` in
+group 3 where the level's scan stage put it in group 1 (run *lp-d*:
+-0.283 ns of capture hold).

@@ -578,7 +578,8 @@ follows from it (pin positions, macro rows, taps and trees) differ, as
 the Eelpout-IQC integration notes give them.
 
 Release 1.3 is the speed grade ``eelpout_iqc_135``, section Speed grade
-below.
+below. Release 1.4 is the power-recovery level ``eelpout_iqc_lp``,
+section Power-recovery level.
 
 Speed grade
 -----------
@@ -697,3 +698,30 @@ request and its write, as in release 1.1. The end of capture to the end
 of the last statistics pass therefore takes the same 4,800 cycles for
 four chains, 35.6 us at 7.407 ns, within the 9,600-cycle limit; the
 bench's workload run measures it at the grade's period.
+
+Power-recovery level
+--------------------
+
+``eelpout_iqc_lp`` is release 1.1 with less power, for a radio unit with
+a tighter thermal budget. Its function (clip flags included), ports,
+registers, clocks (120 MHz and 60 MHz), modes, outline, pins, supply
+taps, scan groups, chain count and bench are release 1.1's. Every figure
+in cycles holds: beat latency 8, the clip flag on edge k + 6, the
+snapshot in 4,800 cycles, no input stall with ``out_ready`` high.
+
+Power. On the bench's workload at the typical corner the level draws at
+most 45.0 mW, against release 1.1's 50.05 mW. Setup keeps at least
++0.10 ns at the slow corner in functional mode, and the cell area stays
+at or under release 1.1's 901,323 um2. Shift power is measured against
+release 1.1's 31.74 mW, and the static drop in shift stays within 2%.
+
+What changes inside. Registers that hold their value on most cycles sit
+behind clock gates, the statistics unit's multiplier operands are held
+at zero while no bin pair is in their stage, and the SRAMs' read and
+write enables are raised only with their memory enable. None of this is
+seen at the ports. Registers and SRAM pins that no output reads on a
+cycle may hold where release 1.1's changed (the capture buffers' write
+data while their write enable is low, for example); every output,
+valid and enable of each changed unit equals release 1.1's on every
+cycle on which it is read.
+

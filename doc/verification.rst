@@ -1087,6 +1087,50 @@ comparison benches and their cases; the figures are in the speed
 grade's run record. In *speed-try1* and *release-1.3* all nineteen
 passed, every bad case among them failing as it must.
 
+Release 1.4 on the power-recovery level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is locked for the power-recovery level as for the grade, and
+runs unchanged on the level's RTL (``make lp-bench``, run *lp-bench*:
+bench, coverage 99.1% of lines and 98.7% of branches, mutants 93.3%
+and 90.0% in control) and final netlist (sign-off's gatesim). Latency
+stays 8 cycles, the snapshot 4,800 cycles, and the input never stalls.
+
+Gating, held operands and gated read enables change what a data output
+carries on a cycle on which nothing reads it, so the comparison benches
+in ``lp/tb/`` compare control outputs, valids and enables on every
+cycle and each data output only on the cycles on which its valid, write
+enable or memory enable is asserted. A data output that is never
+compared fails its bench. ``make lp-compare`` runs five benches
+(statistics unit, input stage, capture, analyzer control, output stage,
+300,000 to 800,000 cycles each with resets in mid-run) and ``make
+lp-compare-sram`` the SRAM wrappers of both sizes with the kit's macro
+model, 1,000,000 cycles each, which also compare what each macro port
+does on every edge and hold the level's read enables to their rule.
+Each bench was seen to fail: ``make lp-compare-cases`` and ``make
+lp-compare-sram-cases`` build 27 one-line copies (a gate enable that
+drops a load, an operand cleared on a valid cycle, a chain select one
+off, a read enable on a write, a stuck memory enable and more), and
+every one stops on a difference.
+
+A mutant that only widens a gate's enable changes no output. Each new
+gate's enable duty in the workload, from sign-off's activity, must stay
+at or under its estimate from release 1.1's run (``make lp-gate-duty``,
+``lp/gate_duty.csv``); its case holds one enable high and must fail.
+
+Shift mode is proved on the final netlists of release 1.0 and of this
+level: with ``test_mode``, ``scan_en`` and both reset ports held high,
+each flop loads its predecessor in the committed chain order and each
+``scan_out`` carries its chain's last flop (``make equiv-final-shift``).
+``tests/shift_reference.py`` generates the shift register from the
+chain view; its case swaps two flops of one chain and must fail.
+
+Sign-off's mutants on the level leave four survivors: release 1.1's
+three and an accumulator bank's port B memory enable stuck high, whose
+idle writes repeat the last word once the statistics unit's value
+registers are gated. The SRAM comparison bench catches it (case
+``memory_enable_stuck``); ``signoff/pending`` lists them.
+
 What was not run, and weaknesses
 --------------------------------
 

@@ -511,6 +511,182 @@ then at the fast corner, over all three modes).
      - 912,840
      - 53.3%
      - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *power-1.1*
+     - 48edf8f, release 1.1's final layout
+     - sign-off's power and drop checks: 50.05 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 901,323
+     - 53.0%
+     - Power recovery (the breakdown)
+   * - *lp-a*
+     - f118755 and working tree, SRAM read and write enables
+     - clock balance stage failed: one SRAM lead 1 ps over the window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Power recovery
+   * - *lp-b*
+     - f118755 and working tree, SRAM enables, leaf diameter 100 um
+     - GDS; power 41.74 mW, 49.49 mW by joint states
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 899,458 (global route)
+     - 
+     - Power recovery
+   * - *lp-c*
+     - working tree, clock gates, data gating, recovery to +0.22 ns
+     - GDS; power 34.96 mW, 42.72 mW by joint states
+     - +0.303 (global route)
+     - 
+     - 
+     - 
+     - 0
+     - 894,427 (global route)
+     - 
+     - Power recovery
+   * - *lp-d*
+     - working tree, ties shared after the last repair
+     - GDS; sign-off's layout and timing checks: slew and capture hold failed
+     - +0.205
+     - 0
+     - -0.283 (capture)
+     - none
+     - 0
+     - 882,580
+     - 52.5%
+     - Power recovery (not kept)
+   * - *lp-e*
+     - working tree, sizing guard at ports, test modes on the level's groups
+     - GDS; same checks: slew failed
+     - +0.241
+     - 0
+     - +0.036
+     - none
+     - 0
+     - 883,800
+     - 52.5%
+     - Power recovery (not kept)
+   * - *lp-f*
+     - working tree, test-mode slew margin
+     - GDS; own checks: scan capture failed on the gated write enables
+     - 
+     - 
+     - 
+     - none
+     - 0
+     - 
+     - 
+     - Power recovery (not kept)
+   * - *lp-g*
+     - 039625e and working tree, write enables the ports' own
+     - GDS; sign-off's layout and timing checks; own checks (shift proof awaiting views)
+     - +0.328
+     - 0
+     - +0.037
+     - none
+     - 0
+     - 884,780
+     - 52.6%
+     - Power recovery (clk_cfg early edge 0.151 ns)
+   * - *lp-h*
+     - working tree of e099483, hold between the domains repaired with 0.17 ns
+     - GDS; sign-off's layout and timing checks; own checks
+     - +0.217
+     - 0
+     - +0.040
+     - none
+     - 0
+     - 886,990
+     - 52.6%
+     - Power recovery (kept)
+   * - *lp-try*
+     - f14a2f6 tree, layout of lp-h
+     - whole sign-off run: 31 passed, record failed (no rows yet)
+     - +0.217
+     - 0
+     - +0.040
+     - none
+     - 0
+     - 886,986
+     - 52.6%
+     - Power recovery
+   * - *release-1.4-block*
+     - f14a2f6, clean clone
+     - ``make signoff``, release 1.0 level, layout identical to release 1.3's
+     - +0.410
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 899,953
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.4-clip*
+     - f14a2f6, same clone
+     - ``make signoff``, ECO level, layout identical to release 1.3's
+     - +0.411
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 901,323
+     - 53.0%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.4-compact*
+     - f14a2f6, same clone
+     - ``make signoff``, compact derivative, layout identical to release 1.3's
+     - +0.792
+     - 0
+     - +0.047
+     - none
+     - 0
+     - 910,157
+     - 66.1% (die 2,250 x 1,500)
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.4-135*
+     - f14a2f6, same clone
+     - ``make signoff``, speed grade, layout identical to release 1.3's
+     - +0.189
+     - 0
+     - +0.054
+     - none
+     - 0
+     - 912,836
+     - 53.3%
+     - Whole sign-off runs (SIGNOFF PASS)
+   * - *release-1.4*
+     - f14a2f6, same clone
+     - ``make signoff``, power-recovery level, layout identical to *lp-h*, with ``--record``
+     - +0.217
+     - 0
+     - +0.040
+     - none
+     - 0
+     - 886,986
+     - 52.6%
+     - Power recovery; Whole sign-off runs (SIGNOFF PASS, 148 minutes for the five levels)
+   * - *release-1.4-bars*
+     - f14a2f6, same clone and layout
+     - ``signoff run --release`` of ``eelpout_iqc_lp``
+     - +0.217
+     - 0
+     - +0.040
+     - none
+     - 0
+     - 886,986
+     - 52.6%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

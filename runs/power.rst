@@ -328,3 +328,333 @@ for each edge that its gate stops, and the leaf buffers below a gate
 
 The nine measures add up to an estimated 8.98 mW, which would bring the
 workload to about 41 mW.
+
+Runs
+----
+
+Each run builds the level from its synthesis to GDS with ``make lp-gds``
+and measures it with sign-off's power and drop checks in a folder of its
+own; later runs add sign-off's timing and layout checks.
+
+*lp-a*, release 1.1's flow settings with the SRAM enables changed, stopped
+in the clock balance stage: ``fft_bank0``'s clock led the register mean
+by 1.001 ns, 1 ps over the window, and the smallest pad overshot the
+window's other side. The layout changed with the next settings, and the
+lead window held in every later run.
+
+*lp-b* added the wider leaf clusters: 1,234 leaf buffers for 5,945
+``clk_core`` sinks against 1,690 in release 1.0. Sign-off's figure fell
+to 41.74 mW, 7.71 mW of it in the macros, far more than the 1.48 mW
+estimated. The breakdown of the macros' clock pins showed why: sign-off
+weighs each enable state by the product of the pins' separate duties,
+and with the read enable gated by the memory enable that product counts
+an accumulator bank's port A as reading on 1.5% of cycles where it reads
+on 12.4%. ``flow/sram_energy.py`` weighs the clock pins by their joint
+states instead; by that weighing *lp-b* drew 49.49 mW and release 1.1
+51.57 mW (sign-off's 50.05 mW). The level is held to the power goal on
+both figures from here on.
+
+*lp-c* added the RTL's clock gates and data gating, the downsizing at
+global route and the ties shared at placement: 34.96 mW by sign-off,
+42.72 mW by joint states. The ties were split again by the tree builder,
+1,569 in the final layout, so *lp-d* shares them after the last repair
+at global route: 211 remain, and the cell area fell by 9,900 um2.
+
+*lp-d* failed two of sign-off's checks. The select pins of the SRAM clock
+multiplexers saw 2.88 ns of slew (limit 2.507 ns): downsizing had
+shrunk the buffers of ``test_mode``, which is constant in functional
+mode and so showed slack to spare. Capture hold failed by 0.283 ns from
+``s_axi_rready`` to ``u_regs.rvalid_q``: sign-off read release 1.0's port
+groups from ``build/layout``, which put the port in group 3, where the
+level's scan stage put it in group 1. The fixes: the sizing guard holds
+the cones at every port too, repair rebuilds the test-mode trees after
+the recovery with a 20% slew margin, and the level's configuration
+points the test modes at its own layout (``LAYOUT_DIR``). *lp-e* and
+*lp-f* took the guard and then the margin: the slew fell to 2.614 ns and
+then passed.
+
+*lp-f*'s own checks found 129 fold mismatches in the scan capture check:
+the observation flops fold each port's write input, and the check probes
+the macro's write enable pin, which *lp-c* to *lp-f* had gated by the
+memory enable. The write enables went back to the ports' own, as the
+plan asks only for the read enables; the idle write enable of each
+accumulator bank's port B costs 0.24 mW by joint states.
+
+*lp-g* passed every sign-off check it ran and every own check but the
+shift-mode proof, which waits for the committed chain view. Its path
+reports between the domains left 0.151 ns of hold from ``clk_cfg`` to
+``clk_core`` at the fast corner (``u_regs.rdata_q[25]`` to a corrector
+tap register), so a ``clk_cfg`` edge could come only 0.151 ns early,
+against release 1.1's 0.155 ns. *lp-h* repairs hold between the two
+clocks with 0.17 ns of uncertainty in place of the SDC's 0.05 ns
+(``domain_hold_uncertainty``): 0.280 ns early and 0.238 ns late are now
+allowed. *lp-h* is the level as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - sign-off power (mW)
+     - by joint states (mW)
+     - setup (ns)
+     - hold (ns)
+     - cell area (um2)
+   * - *power-1.1*
+     - release 1.1's final layout
+     - 50.05
+     - 51.57
+     - +0.411
+     - +0.022
+     - 901,323
+   * - *lp-b*
+     - SRAM read and write enables, leaf diameter 100 um
+     - 41.74
+     - 49.49
+     - not run
+     - not run
+     - 899,458 (global route)
+   * - *lp-c*
+     - clock gates, data gating, downsizing to +0.22 ns, ties at placement
+     - 34.96
+     - 42.72
+     - not run
+     - not run
+     - 894,427 (global route)
+   * - *lp-d*
+     - ties after the last repair
+     - 34.97
+     - not run
+     - +0.205
+     - -0.283 (capture)
+     - 882,580
+   * - *lp-e*
+     - sizing guard at ports, test modes on the level's groups
+     - 34.98
+     - not run
+     - +0.241
+     - +0.036
+     - 883,800
+   * - *lp-g*
+     - test-mode slew margin, write enables the ports' own
+     - 36.95
+     - 43.53
+     - +0.328
+     - +0.037
+     - 884,780
+   * - *lp-h*
+     - hold between the domains repaired with 0.17 ns
+     - 37.00
+     - 43.58
+     - +0.217
+     - +0.040
+     - 886,990
+
+Measured savings
+----------------
+
+Release 1.1 (*power-1.1*) against *lp-g*, by the units and groups of
+the breakdown (*lp-h* differs from it by 0.05 mW). The SRAM row gives the macros' clock pins weighed by
+joint states; sign-off's macro group fell from 12.44 to 5.53 mW, which
+its weighing of the states overstates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimate (mW)
+     - measured (mW)
+     - where it shows
+   * - statistics unit clock gates
+     - 1.85
+     - 1.75
+     - registers of ``u_stats``, 2.09 to 0.34 mW
+   * - SRAM read enables and BIST enables
+     - 1.48
+     - 1.24
+     - macro clock pins by joint states, 12.98 to 11.75 mW
+   * - clock tree (wider clusters, gated subtrees)
+     - 1.5
+     - 1.81
+     - clock tree cells 2,277 to 1,764, 9.73 to 7.92 mW
+   * - output stage entry gates
+     - 1.18
+     - 0.56
+     - registers of ``u_output_stage``, 1.43 to 0.87 mW
+   * - repair and sizing
+     - 1.0
+     - 0.74
+     - repair buffers 8,386 (3.08 mW) to 8,672 (2.34 mW)
+   * - input stage DC estimate gates
+     - 0.81
+     - 0.19
+     - registers of ``u_input_stage``, 1.46 to 1.27 mW
+   * - analyzer control counter gates
+     - 0.41
+     - 0.31
+     - ``u_analyzer_ctrl``, 0.50 to 0.18 mW
+   * - statistics operand gating
+     - 0.40
+     - 0.43
+     - logic of ``u_stats``, 0.48 to 0.05 mW
+   * - capture gates
+     - 0.35
+     - 0.27
+     - ``u_capture``, 0.47 to 0.20 mW
+
+The output stage and the input stage saved half and a quarter of their
+estimates. A gated register with a stopped clock still draws power from
+its data input, which keeps toggling: the queue entries take the
+corrector's output and the DC estimates their next value on every
+cycle. The estimate counted the clock pin alone.
+
+Other figures against release 1.1: leakage 0.0138 mW (0.0139), clock
+power 8.17 mW (9.94), 129 clock gates (108), 1,293 leaf buffers (1,715),
+setup repair buffers 5,372 (5,893) and hold buffers 821 (198), 211 tie
+cells (1,581), static drop 3.24 mV, 0.27% (3.46 mV).
+
+Trial tree
+----------
+
+``make lp-trial_cts`` on *lp-h*'s placement, with the cfg tree padded as
+the balance stage pads it: ``clk_core`` 2.093 ns latest (mean 2.023 ns)
+and ``clk_cfg`` 2.087 ns against the 3.0 ns limit, the cfg mean 0.048 ns
+behind the core mean (at most 0.1 ns), and the latest output registers
+0.021 ns (``clk_core``) and 0.016 ns (``clk_cfg``) behind their clock's
+mean. The tree as built (``make lp-clock-report``, extracted routes)
+keeps the SRAM leads at 0.914 to 0.962 ns, all ten in the window.
+
+Each new gate sits above a subtree of its own, 0.5 to 0.9 ns ahead of
+its registers' mean arrival. ``make lp-gates-tree`` (tree stage,
+placement estimates) and ``make lp-gates-final`` (sign-off's parasitics)
+time every enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates (129, 21 new)
+     - worst enable setup, slow (ns)
+     - worst enable hold, fast (ns)
+   * - tree stage, func
+     - +1.015
+     - +0.315
+   * - final, func
+     - +1.280 (``u_analyzer_ctrl.u_cg_cycles``)
+     - +0.298
+   * - final, shift and capture
+     - +6.935
+     - +0.231
+
+The 20 gates without an enable check are the SRAM observation gates,
+whose enable is ``test_mode``, constant in every mode.
+
+Closure
+-------
+
+Setup at global route, by the flow's timing, was +0.451 ns after repair
+in *lp-c* and +0.233 ns after the recovery in *lp-h*, which stops near
++0.22 ns; antenna repair left +0.216 ns. Sign-off read +0.217 ns on its
+parasitics, so the two agreed within 0.01 ns here, against the 0.12 ns
+measured on release 1.0. The worst path is ``rst_core_n`` into its
+synchronizer, a port path whose cells the guard held. No ECO beyond the
+flow's SRAM lead stage was needed: the route ended with no marker, and
+the lead stage trimmed three SRAM branches.
+
+Sign-off
+--------
+
+Whole run on *lp-h*'s layout (*lp-try*, before the level's views and
+records were committed): 31 checks passed, the record check failed for
+want of rows, ``frozen`` and ``levels`` do not apply. The release run
+*release-1.4* (``make signoff`` at f14a2f6 from a clean clone, with
+``--record``) rebuilt the same final DEF by checksum, passed the same 31
+checks and wrote the level's rows; *release-1.4-bars* (``--release``)
+passed the record check against them. Its lines:
+
+::
+
+    PASS  slack        57 of 57 items passed
+    PASS  goals        8 of 8 items passed
+          power_mw 37 (at most 45); setup_slack_ns 0.21676 (at least 0.1);
+          cell_area_um2 8.8699e+05 (at most 9.0132e+05)
+    PASS  mutants      2 of 2 items passed (93.3%, control 90.0%)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    figures: power_mw=37.000 setup_slack_ns=0.21676 hold_slack_ns=0.039903
+             cell_area_um2=886986 clock_slew_ps=55.454 port_skew_ns=0.18663
+
+``make lp-sram-energy`` on that run: 43.579 mW with the macros' clock
+pins weighed by joint states, PASS against 45.0 mW; its case, release
+1.1's run weighed the same way, 51.570 mW, FAIL as it must. ``make
+lp-gate-duty``: all 21 new gates at or under their estimates; its case
+(the statistics value gate held high, duty 1.0 against 0.063) fails.
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (*release-1.1*, *power-1.1*)
+     - power recovery (*lp-h*)
+   * - workload power, sign-off (goal 45.0 mW)
+     - 50.05 mW
+     - 37.00 mW
+   * - workload power, SRAM clock pins by joint states
+     - 51.57 mW
+     - 43.58 mW
+   * - shift power (own check)
+     - 31.74 mW
+     - 29.55 mW
+   * - static drop, full load / shift
+     - 0.29% / 0.26%
+     - 0.27% / 0.24%
+   * - setup, func, slow (goal +0.10 ns)
+     - +0.411 ns
+     - +0.217 ns
+   * - hold, worst (fast)
+     - +0.022 ns
+     - +0.040 ns
+   * - ``clk_cfg`` port edge, early / late
+     - 0.155 / 0.104 ns
+     - 0.280 / 0.238 ns
+   * - cell area (goal 901,323 um2)
+     - 901,323 um2
+     - 886,986 um2
+   * - clock cells, leaf buffers
+     - 2,277, 1,715
+     - 1,764, 1,293
+   * - repair buffers (hold)
+     - 8,386 (198)
+     - 8,794 (910)
+   * - tie cells
+     - 1,581
+     - 211
+   * - leakage
+     - 0.0139 mW
+     - 0.0139 mW
+   * - chains
+     - 752 to 758 flops
+     - 753 to 754 flops
+
+Shift power fell where the plan expected a small rise: the gates are
+open in shift and add their own power, but the tree has 513 fewer cells,
+the SRAM read enables are low in shift, and the downsized logic switches
+less (own shift check: clock 4.53 against 4.99 mW in release 1.0, SRAM
+1.92 against 2.50, combinational 10.94 against 11.50). Hold buffers
+rose from 198 to 910 (0.96% of cell area), since downsizing made short
+paths faster.
+
+What failed or was not checked
+------------------------------
+
+* Sign-off's power figure undercounts the SRAM accesses of this level;
+  the joint-state figure is our own weighing of the Liberty's clock pin
+  energies and leaves the macros' other pins as sign-off weighs them.
+* The output queue and DC estimate gates saved less than estimated,
+  since a stopped register still draws power from a toggling data input.
+* The SRAM collars' seven flops, the tap update's sequencer and the FFT's
+  pass logic stay on the free clock.
+* Glitch power is not counted (sign-off's activity has no cell delays).
+* The kit's extra DRC rules were not run, as at every level.

@@ -755,3 +755,54 @@ passed every bar, the record check comparing against those rows.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS eelpout_iqc_135: 32 passed; not applicable: frozen, levels
     real 13m33.611s
+
+*release-1.4*: make signoff of release 1.4 from a clean clone
+-------------------------------------------------------------
+
+A clean clone of f14a2f6, its five layouts built first by their make
+targets (release 1.0 beside the power-recovery level, then the ECO, the
+derivative and the grade), then ``make signoff``. The final DEFs of
+releases 1.0 to 1.3 are identical by checksum to those of
+*release-1.3*'s clone, and the power-recovery level's to that of
+*lp-h*. The four released levels passed their record checks against
+their rows of ``runs/signoff.csv``; the new level ran with
+``--record``, which wrote its first rows there.
+
+::
+
+    own checks: 16 passed, 0 failed
+    eco own checks: 12 passed, 0 failed
+    compact own checks: 14 passed, 0 failed
+    speed own checks: 19 passed, 0 failed
+    lp own checks: 21 passed, 0 failed
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_clip: 33 passed; not applicable: levels
+    SIGNOFF PASS eelpout_iqc_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_135: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_lp: 31 passed; not applicable: frozen, levels, record
+    lp run checks: 0 failed
+    make signoff exit 0 after 8887 s
+
+The sign-off runs took 13.3 (``eelpout_iqc``, run *release-1.4-block*),
+15.8 (``eelpout_iqc_clip``, *release-1.4-clip*), 12.4
+(``eelpout_iqc_compact``, *release-1.4-compact*), 14.8
+(``eelpout_iqc_135``, *release-1.4-135*) and 13.9 minutes
+(``eelpout_iqc_lp``, *release-1.4*), by their longest check. Release
+1.0's own checks now include the shift-mode proof and its case. The new
+level's lines and figures are in the power-recovery run record.
+
+*release-1.4-bars*: the release bars of the power-recovery level
+----------------------------------------------------------------
+
+``signoff run signoff/eelpout_iqc_lp.toml --release`` in the same
+clone, on the same layout, after ``make signoff`` had written the
+level's rows into ``runs/signoff.csv``. Nothing was open, and the run
+passed every bar, the record check comparing against those rows.
+
+::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 14 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc_lp: 32 passed; not applicable: frozen, levels
+    exit 0 after 963 s
