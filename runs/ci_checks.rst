@@ -264,6 +264,19 @@ commit d8c9157, which holds release 1.3 (commit 9cd14e2) and the records
 of its release runs, ended with "ci: 26 passed, 0 failed" in 12 minutes
 42 seconds.
 
+Run *ci-f14a2f6*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit f14a2f6, release 1.4, with the power-recovery level's checks added
+(``lp-placed``: the level's copy of the sources, its synthesis and the
+flow to detailed placement with ``flow/lp.tcl``; ``lp-check-pins``
+against release 1.1's abstract and pin order, and its case, which failed
+with three differences, all on the moved ``in_valid``;
+``lp-check-floorplan`` and its case, the placed derivative at the
+level's targets, which failed five checks, the die and utilization among
+them; ``lp-early`` on the placed DEF, SIGNOFF PARTIAL with 4 passed;
+``lp-equiv``, equivalent; the level's comparison benches and their 27
+cases), ended with "ci: 37 passed, 0 failed" in 17 minutes 37 seconds,
+while the release run shared the machine.
+
 Open
 ----
 
