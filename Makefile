@@ -17,6 +17,8 @@ include mk/shift_equiv.mk
 include mk/lp.mk
 include mk/lp_compare.mk
 include mk/lp_compare_sram.mk
+include mk/mode_layouts.mk
+include mk/extra_rules.mk
 
 .PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 signoff-lp own-checks clock-report equiv-final final-paths
 
@@ -72,7 +74,8 @@ final-paths: $(LAYOUT_DIR)/final.odb
 	done; \
 	exit $$status
 
-OWN_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map equiv-final-shift equiv-final-shift-case
+OWN_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map equiv-final-shift equiv-final-shift-case \
+	port-groups port-groups-case
 
 own-checks: $(LAYOUT_DIR)/final.gds
 	@passed=0; failed=0; failures=""; \
@@ -197,12 +200,16 @@ signoff-lp:
 # check and floorplan check with their bad cases, its early run on the
 # placed DEF, the equivalence of the placed netlist with its RTL, and the
 # comparison of its changed modules with release 1.1's, with their cases.
+# Every sign-off configuration's test modes must read its own layout's
+# port groups, with the bad case of the speed grade pointed at release
+# 1.0's.
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
 	eco-bench eco-early compact-placed compact-check-floorplan compact-check-floorplan-case compact-early compact-equiv \
 	speed-placed speed-check-pins speed-check-pins-case speed-check-periods speed-check-periods-case \
 	speed-check-floorplan speed-check-floorplan-case speed-early speed-equiv \
 	lp-placed lp-check-pins lp-check-pins-case lp-check-floorplan lp-check-floorplan-case lp-early lp-equiv \
-	lp-compare lp-compare-cases lp-compare-sram lp-compare-sram-cases
+	lp-compare lp-compare-cases lp-compare-sram lp-compare-sram-cases \
+	check-mode-layouts check-mode-layouts-case
 
 ci:
 	@passed=0; failed=0; failures=""; \

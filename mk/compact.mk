@@ -91,7 +91,8 @@ COMPACT_LAYOUT_FILES = final.odb final.def final.v final_functional.v final.gds 
 # The list of OWN_CHECKS in the Makefile, spelled out because the rules
 # below are read before it.
 COMPACT_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases \
-	scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map
+	scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map \
+	equiv-final-shift equiv-final-shift-case port-groups
 COMPACT_OWN_CHECKS = $(addprefix compact-,$(COMPACT_REPEATED_CHECKS))
 COMPACT_CHECK_TARGETS = $(addprefix compact-,$(COMPACT_REPEATED_CHECKS) final-paths handoff-update)
 

@@ -30,8 +30,9 @@ $(error LAYOUT_DIR is the ECO layout: run make eco-CHECK, or set FLOW_RULES=off)
 endif
 endif
 
-ECO_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture reset-sim scan-flush-final scan-capture ir-shift views ir-shift-map
-ECO_OWN_CHECKS = $(addprefix eco-,$(ECO_REPEATED_CHECKS)) eco-reset-sim-case eco-fanout eco-fanout-case
+ECO_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture reset-sim scan-flush-final scan-capture ir-shift views ir-shift-map \
+	equiv-final-shift equiv-final-shift-case
+ECO_OWN_CHECKS = $(addprefix eco-,$(ECO_REPEATED_CHECKS)) eco-reset-sim-case eco-fanout eco-fanout-case eco-port-groups eco-port-groups-case
 ECO_TARGETS = $(addprefix eco-,$(ECO_REPEATED_CHECKS) final-paths handoff-update)
 
 .PHONY: eco-own-checks eco-check-inputs eco-reset-sim-case eco-fanout eco-fanout-case eco-early $(ECO_TARGETS)

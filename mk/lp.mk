@@ -207,7 +207,7 @@ $(LP_LISTS)/lists.done: $(LP_SRC)/applied
 # below are read before it.
 LP_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases \
 	scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map \
-	equiv-final-shift equiv-final-shift-case
+	equiv-final-shift equiv-final-shift-case port-groups
 LP_OWN_CHECKS = $(addprefix lp-,$(LP_REPEATED_CHECKS)) lp-check-pins-final lp-compare lp-compare-cases lp-compare-sram lp-compare-sram-cases
 LP_CHECK_TARGETS = $(addprefix lp-,$(LP_REPEATED_CHECKS) final-paths handoff-update)
 

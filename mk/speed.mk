@@ -301,7 +301,8 @@ $(SPEED_LISTS)/lists.done: $(SPEED_SRC)/applied
 # The list of OWN_CHECKS in the Makefile, spelled out because the rules
 # below are read before it.
 SPEED_REPEATED_CHECKS = clock-report equiv-final equiv-final-capture equiv-final-capture-case reset-sim reset-sim-cases \
-	scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map
+	scan-flush-final scan-capture scan-capture-case ir-shift ir-shift-case views views-case ir-shift-map \
+	equiv-final-shift equiv-final-shift-case port-groups
 SPEED_OWN_CHECKS = $(addprefix speed-,$(SPEED_REPEATED_CHECKS)) speed-check-pins-final speed-check-periods speed-check-periods-case \
 	speed-compare speed-compare-cases
 SPEED_CHECK_TARGETS = $(addprefix speed-,$(SPEED_REPEATED_CHECKS) final-paths handoff-update)

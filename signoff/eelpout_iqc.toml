@@ -1,4 +1,4 @@
-include = "signoff/eelpout_iqc.limits.toml"
+include = ["signoff/eelpout_iqc.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 2
 # clk_cfg is clk_core divided by two outside the block, with its rising
@@ -16,13 +16,17 @@ gds = "build/layout/final.gds"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# The test modes time each port against the scan clock of its group, which
+# the level's own scan stage wrote.
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { LAYOUT_DIR = "build/layout" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { LAYOUT_DIR = "build/layout" }
 
 # MACROS
 [[macro]]
@@ -64,12 +68,6 @@ reason = "with test_mode high the reset ports drive the domain resets directly t
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
 reason = "the register map is word-aligned and ignores address bits 1:0 and the protection inputs, as the interface description states"
-
-# DECKS
-# The kit's extra rules run on one core for over an hour at this die size;
-# they are left out, as a release run of this size does.
-[decks]
-extra_rules = false
 
 # HAND-OFF VIEWS
 # make handoff-update copies the small text views of release 1.0 to
@@ -170,3 +168,9 @@ name = "stuck_bit_acc_lo"
 patch = "tests/faults/sram_acc_lo.patch"
 command = "make bench-run BENCH_RUN=bist"
 says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 200 (acc_lo)"
+
+# DECKS
+# The main rules, or with -D decks=full the main and the extra rules
+# (signoff/decks_main.toml and signoff/decks_full.toml).
+[vars]
+decks = "main"

@@ -1,4 +1,4 @@
-include = "signoff/eelpout_iqc_lp.limits.toml"
+include = ["signoff/eelpout_iqc_lp.limits.toml", "signoff/decks_$decks.toml"]
 # The power-recovery level has release 1.1's function: it reads release
 # 1.1's patched RTL with the level's own modules in place, at 8.333 ns.
 design = "lp/eelpout_iqc_lp.json"
@@ -75,12 +75,6 @@ reason = "with test_mode high the reset ports drive the domain resets directly t
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
 reason = "the register map is word-aligned and ignores address bits 1:0 and the protection inputs, as the interface description states"
-
-# DECKS
-# The kit's extra rules run on one core for over an hour at this die size;
-# they are left out, as a release run of this size does.
-[decks]
-extra_rules = false
 
 # HAND-OFF VIEWS
 # make lp-handoff-update copies the small text views of the level's
@@ -180,3 +174,9 @@ name = "stuck_bit_acc_lo"
 patch = "tests/faults/sram_acc_lo.patch"
 command = "make lp-bench-run BENCH_RUN=bist"
 says = "mbist_fail 1, STATUS[4:2] 110, MBIST_STATUS 200 (acc_lo)"
+
+# DECKS
+# The main rules, or with -D decks=full the main and the extra rules
+# (signoff/decks_main.toml and signoff/decks_full.toml).
+[vars]
+decks = "main"
