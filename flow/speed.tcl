@@ -43,3 +43,11 @@ set sram_lead_max 1.0
 # With 0.05 ns the first routed grade kept -0.004 ns of hold at the fast
 # corner on in_data[2]'s input register (run speed-try0).
 set hold_margin 0.10
+
+# HOLD BETWEEN THE DOMAINS
+# Release 1.1 lets the chip's clk_cfg edge come 0.155 ns early and
+# 0.104 ns late. Release 1.3 allowed only 0.075 ns early, the hold slack
+# of its worst clk_cfg to clk_core path at the fast corner on sign-off's
+# parasitics, since repair aimed at the SDC's 0.05 ns between the two
+# clocks. As the power-recovery level does, repair aims 0.12 ns above it.
+set domain_hold_uncertainty 0.17
