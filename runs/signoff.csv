@@ -53,7 +53,7 @@ eelpout_iqc_compact,bench_snapshot_cycles,4800
 eelpout_iqc_compact,cell_area_um2,910157
 eelpout_iqc_compact,core_area_um2,3.16046e+06
 eelpout_iqc_compact,die_area_um2,3.375e+06
-eelpout_iqc_compact,excepted_endpoints,16949
+eelpout_iqc_compact,excepted_endpoints,15960
 eelpout_iqc_compact,exceptions,14
 eelpout_iqc_compact,hold_slack_ns,0.047238
 eelpout_iqc_compact,max_delays_ns,49.999
