@@ -73,3 +73,20 @@ port-groups-case:
 
 eco-port-groups eco-port-groups-case: eco-%: eco-check-inputs
 	@$(MAKE) --no-print-directory $* $(eco_check_vars) PORT_GROUPS_CUTS=$(dir $(ECO_START_DB))5_scan.rpt
+
+# PORT GROUP TABLE
+# make port-group-table writes runs/port_groups.rst: for each level, the
+# ports whose scan group differs from release 1.1's, read from the groups
+# files that the levels' test modes read. The integration notes include it.
+PORT_GROUP_TABLE = runs/port_groups.rst
+PORT_GROUP_LEVELS = "release 1.1 (eelpout_iqc_clip)=$(ECO_LAYOUT_DIR)/scan_groups.sdc" \
+	"release 1.0 (eelpout_iqc)=$(LAYOUT_DIR)/scan_groups.sdc" \
+	"release 1.2 (eelpout_iqc_compact)=$(COMPACT_LAYOUT_DIR)/scan_groups.sdc" \
+	"release 1.3.1 (eelpout_iqc_135)=$(SPEED_LAYOUT_DIR)/scan_groups.sdc" \
+	"release 1.4 (eelpout_iqc_lp)=$(LP_LAYOUT_DIR)/scan_groups.sdc"
+
+.PHONY: port-group-table
+
+port-group-table:
+	python3 flow/compare_port_groups.py $(PORT_GROUP_LEVELS) > $(PORT_GROUP_TABLE).new
+	mv $(PORT_GROUP_TABLE).new $(PORT_GROUP_TABLE)
