@@ -7,7 +7,9 @@ plan of release 1.1, the clip flag ECO, was reviewed in the same way
 before its patch was written, and so was the plan of release 1.2, the
 compact derivative, before its floorplan was drawn, the plan of
 release 1.3, the 135 MHz speed grade, before its RTL was changed, and
-the plan of release 1.4, power recovery, before its RTL was changed. Each
+the plan of release 1.4, power recovery, before its RTL was changed, and
+the plan of release 1.5, test-mode sign-off and the full rule deck,
+before its configurations were changed. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg (see the verification plan). Runs on the
@@ -521,4 +523,55 @@ named in the speed grade's run record.
        notes state that condition.
      - ``make equiv-final-shift`` and its case of two swapped flops on
        release 1.0 and on the power-recovery level (``make
-       lp-equiv-final-shift``)
+       lp-equiv-final-shift``), and from release 1.5 on the ECO level,
+       the compact derivative and the speed grade (``make
+       eco-equiv-final-shift``, ``compact-``, ``speed-``)
+   * - R32
+     - The test modes of releases 1.1, 1.2 and 1.3 were signed off
+       against release 1.0's port groups: their configurations did not
+       point the test-mode constraints at their own layout folder, so
+       ``constraints/test_ports.sdc`` read ``build/layout/scan_groups.sdc``.
+       The groups follow each level's placed flops; at release 1.4 the
+       same fault put ``s_axi_rready`` in the wrong group and capture
+       hold read -0.283 ns once the right groups were used (run *lp-d*).
+     - high
+     - Every configuration sets ``LAYOUT_DIR`` for shift and capture to
+       the folder of its own final DEF. 1.2 and 1.3 were timed again in
+       both test modes on their own groups; both passed, so neither
+       needed an ECO for this finding. The ECO level's groups are worked
+       out from its own database and compared with the file it copies
+       from release 1.0. The integration notes list, for each level, the
+       ports whose group differs from release 1.1's.
+     - runs *groups-compact* and *groups-135* (``--only timing``, own
+       groups); ``make check-mode-layouts`` and its case (the speed
+       grade pointed at release 1.0's folder), in CI; ``make
+       eco-port-groups`` and its case (``s_axi_rready`` moved); ``make
+       port-groups`` in every level's own checks; the whole runs of
+       *release-1.5*
+   * - R33
+     - The speed grade is sold as a drop-in for release 1.1 but allowed a
+       ``clk_cfg`` edge only 0.075 ns early against release 1.1's
+       0.155 ns, set by the fast-corner hold of one ``clk_cfg`` to
+       ``clk_core`` path; a chip balanced for release 1.1 could fail hold
+       with it.
+     - medium
+     - The grade is rebuilt with hold between the domains repaired to
+       0.17 ns (``domain_hold_uncertainty``), as release 1.4 is, keeping
+       its setup goal, insertion, cfg tree match, SRAM leads and power
+       within 0.5 mW of release 1.3 (release 1.3.1).
+     - ``make speed-final-paths`` on the parasitics of the grade's
+       sign-off run (both corners, both directions), run *release-1.5*;
+       the offset in the integration notes is taken from it
+   * - R34
+     - No level had run the kit's full DRC deck: every configuration set
+       ``extra_rules = false``, as sign-off's release bars do above
+       10,000 cells, so an error class of the deck was unchecked on every
+       layout handed to chip integration.
+     - medium
+     - ``make extra-rules`` runs sign-off's drc check with the main and
+       the extra rules on the final GDS of all five levels, each in its
+       own folder, at every release. Density stays with the chip, which
+       adds the fill.
+     - runs *extra-1.0*, *extra-1.1*, *extra-1.2*, *extra-1.3.1* and
+       *extra-1.4*, with their lines in the test-mode and rule deck
+       record
