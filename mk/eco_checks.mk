@@ -116,13 +116,16 @@ eco-reset-sim-case: eco-check-inputs
 # FANOUT OF THE TOUCHED NETS
 # Every net that the ECO made or reconnected, against the kit's Liberty
 # limit on clock nets and against sign-off's max_fanout, where the
-# configuration or its limits set one, on the others.
+# configuration or the files it includes set one, on the others. An
+# included file's name may hold the configuration's [vars], as sign-off
+# reads them (signoff/decks_$decks.toml).
 ECO_TOUCHED_NETS = $(ECO_CHECK_LAYOUT)/reports/eco_touched_nets.txt
 ECO_FANOUT_REPORT = $(ECO_CHECK_LAYOUT)/reports/eco_fanout.rpt
 
-eco_fanout_limit = python3 -c 'import sys, tomllib; \
+eco_fanout_limit = python3 -c 'import string, sys, tomllib; \
 	config = tomllib.load(open(sys.argv[1], "rb")); \
 	names = config.get("include", []); names = [names] if isinstance(names, str) else names; \
+	names = [string.Template(name).substitute(config.get("vars", {})) for name in names]; \
 	tables = [config] + [tomllib.load(open(name, "rb")) for name in names]; \
 	values = [table["timing"]["max_fanout"] for table in tables if "max_fanout" in table.get("timing", {})]; \
 	print(min(values) if values else "")' $(ECO_CONFIG)
