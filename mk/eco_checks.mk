@@ -185,8 +185,16 @@ eco-fanout-case: eco-fanout
 # EARLY SIGN-OFF
 # CI builds no ECO layout, so the ECO level's constraints are judged on the
 # synthesis of the patched RTL. Scan is inserted in the layout, so the
-# scan clocks reach no register there, which signoff/pending lists.
+# scan clocks reach no register there, which signoff/pending lists. The
+# test modes read the port groups in the ECO layout folder, and the ECO's
+# netlist stage copies them there from its start database's folder; with
+# no ECO layout built, this target makes the same copy from release 1.0's
+# scan stage, whose groups the ECO database keeps (make eco-port-groups).
 ECO_EARLY_DIR ?= build/signoff/eelpout_iqc_clip_early
+ECO_START_GROUPS = $(dir $(ECO_START_DB))scan_groups.sdc
 
 eco-early: eco-synth
+	@test -s $(ECO_START_GROUPS) || { echo "eco-early: $(ECO_START_GROUPS) is missing: build release 1.0's placed layout first"; exit 1; }
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@cmp -s $(ECO_START_GROUPS) $(ECO_LAYOUT_DIR)/scan_groups.sdc || cp $(ECO_START_GROUPS) $(ECO_LAYOUT_DIR)/scan_groups.sdc
 	@$(call early_run,$(ECO_CONFIG),$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v,$(ECO_EARLY_DIR))
