@@ -15,6 +15,22 @@ eelpout_iqc,setup_slack_ns,0.40998
 eelpout_iqc,synth_cells,50023
 eelpout_iqc,timed_endpoints,45563
 eelpout_iqc,wire_length_um,3.60908e+06
+eelpout_iqc_135,bench_input_stall_cycles,0
+eelpout_iqc_135,bench_latency_cycles,8
+eelpout_iqc_135,bench_snapshot_cycles,4800
+eelpout_iqc_135,cell_area_um2,914414
+eelpout_iqc_135,core_area_um2,3.92737e+06
+eelpout_iqc_135,die_area_um2,4.1675e+06
+eelpout_iqc_135,excepted_endpoints,17102
+eelpout_iqc_135,exceptions,14
+eelpout_iqc_135,hold_slack_ns,0.048197
+eelpout_iqc_135,max_delays_ns,47.221
+eelpout_iqc_135,period_ns,7.407
+eelpout_iqc_135,power_mw,56.9715
+eelpout_iqc_135,setup_slack_ns,0.243854
+eelpout_iqc_135,synth_cells,50381
+eelpout_iqc_135,timed_endpoints,46417
+eelpout_iqc_135,wire_length_um,3.51438e+06
 eelpout_iqc_clip,bench_input_stall_cycles,0
 eelpout_iqc_clip,bench_latency_cycles,8
 eelpout_iqc_clip,bench_snapshot_cycles,4800
