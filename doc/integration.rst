@@ -21,7 +21,11 @@ it where they moved. Release 1.2 adds a second macro of the same
 function for a smaller slot, the compact derivative (section Release
 1.2), with its figures beside the others'. Release 1.3 adds a speed grade of release 1.1 at 135 MHz
 (section Release 1.3), and release 1.4 a power-recovery level of release
-1.1 at 120 MHz (section Release 1.4).
+1.1 at 120 MHz (section Release 1.4). Release 1.5 adds no function: it
+signs off every level's test modes on that level's own scan port groups
+(section Scan test), rebuilds the speed grade as release 1.3.1 with
+release 1.1's ``clk_cfg`` offset, and runs the kit's extra DRC rules on
+all five levels (section Not checked at block level).
 
 Release 1.1
 -----------
@@ -143,30 +147,35 @@ drop-in for release 1.1:
   release 1.1 while the block's side shrinks with the period. The block
   meets its side at both corners; each is timed against the mean clock
   arrival at the block's registers.
-* Clocks between the domains: a ``clk_cfg`` edge may arrive up to
-  0.158 ns late or 0.075 ns early against ``clk_core`` at the ports
-  before a path between the domains fails (release 1.1: 0.104 ns late,
-  0.155 ns early). The early margin is set by the hold of one
-  ``clk_cfg`` to ``clk_core`` path at the fast corner; the chip's divider
-  must keep its edge within it. Section Clocks gives the slack each way.
+* Clocks between the domains: from release 1.3.1 a ``clk_cfg`` edge may
+  arrive up to 0.233 ns late or 0.256 ns early against ``clk_core`` at
+  the ports before a path between the domains fails (release 1.1:
+  0.104 ns late, 0.155 ns early), the hold of the two directions at the
+  fast corner. Release 1.3 allowed only 0.075 ns early, and a chip
+  balanced for release 1.1 could fail hold with it; release 1.3.1
+  replaces it. Section Clocks gives the slack each way.
 * Scan: eight chains of 769 and 770 flops (``handoff/135``), so a load
   takes 770 shift cycles, twelve more than release 1.1, since the
   corrector's rebalanced stages and the registered read address add 127
   flops.
-* Insertion delay: ``clk_core`` 2.523 ns latest and mean 2.382 ns,
-  ``clk_cfg`` 2.406 ns latest, scan clocks 2.132 to 2.236 ns at the slow
-  corner; the latest output register is 0.084 ns behind ``clk_core``'s
-  mean.
-* Power: 57.03 mW on the workload at 135 MHz (release 1.1: 50.05 mW at
-  120 MHz), 31.68 mW in shift; static drop 4.05 mV in function and
-  2.62 mV in shift.
+* Insertion delay (release 1.3.1): ``clk_core`` 2.496 ns latest and
+  mean 2.343 ns, ``clk_cfg`` 2.403 ns latest, scan clocks 2.133 to
+  2.236 ns at the slow corner; the latest output register is 0.080 ns
+  behind ``clk_core``'s mean.
+* Power (release 1.3.1): 56.97 mW on the workload at 135 MHz (release
+  1.3: 57.03 mW; release 1.1: 50.05 mW at 120 MHz), 31.69 mW in shift;
+  static drop 4.08 mV in function and 2.62 mV in shift.
+* Liberty and SDC views of release 1.3.1 replace those of release 1.3 in
+  ``handoff/135/``: every arc moved with the new hold repair, while the
+  pins, the outline and the chain order stay.
 * Views: ``handoff/135/`` holds the same set of text views as
   ``handoff/``, built from the grade's routed database by ``make
   speed-views`` and kept equal to it by sign-off. ``make
   speed-handoff-update`` copies them there.
 
-The figures are from the release run *release-1.3*; the speed grade's
-run record gives them all.
+The figures are from the release run *release-1.5* of release 1.3.1 and
+its own checks; the speed grade's run record and the test-mode and rule
+deck record give them all.
 
 Release 1.4: power recovery
 ---------------------------
@@ -308,10 +317,11 @@ hold of ``clk_core`` to ``clk_cfg`` at the fast corner, and up to
 corner, before any check between the domains fails. The setup slacks
 leave far more room. Release 1.0 allows 0.105 ns and 0.155 ns. The
 compact derivative allows a ``clk_cfg`` edge 0.122 ns late and 0.139 ns
-early, by the same two hold checks. The speed grade allows 0.158 ns late and 0.075 ns early,
-by the same two checks (setup 2.192 and 0.549 ns, hold 0.420 and
-0.380 ns at the slow corner, core to cfg and cfg to core; ``make
-speed-final-paths`` on the parasitics of its level in *release-1.3*). These
+early, by the same two hold checks. The speed grade of release 1.3.1 allows 0.233 ns late and 0.256 ns
+early, by the same two checks (setup 2.027 and 0.353 ns, hold 0.631 and
+0.807 ns at the slow corner, core to cfg and cfg to core; ``make
+speed-final-paths`` on the parasitics of its level in *release-1.5*);
+release 1.3 allowed 0.158 ns late and only 0.075 ns early. These
 margins come on top of the clock uncertainties of the specification,
 which the slacks already include. The ECO's clear command kept the
 early margin only through a delay cell on its toggle, whose direct link
@@ -441,6 +451,26 @@ groups, which on the release layout are:
        ``scan_in[7:6]``
      - ``out_valid``, ``out_data``, ``out_chain``, the AXI outputs,
        ``scan_out[7:6]``
+
+Release 1.1 keeps release 1.0's placement and its groups; its own
+database gives the same group for each of the 191 ports (``make
+eco-port-groups``). The derivative, the speed grade and the
+power-recovery level were laid out anew, and each scan stage assigned the
+groups from its own placed flops, so some ports sit in another group
+than in release 1.1. The chip's test-mode timing must take each level's
+groups from that level's hand-off SDC views (``handoff/compact/``,
+``handoff/135/``, ``handoff/lp/``), which carry them, and not from
+release 1.1's: in shift the four scan clocks are 6.25 ns apart, so a
+port in another group is launched or sampled a quarter or half period
+from where release 1.1's views put it; in capture the four clocks pulse
+together, and the reference moves only by the difference between the
+group trees. From release 1.5 each level's sign-off times its test modes
+on these same groups (before it, releases 1.2 and 1.3 were timed on
+release 1.0's; both pass on their own, runs *groups-compact* and
+*groups-135*). The ports whose group differs from release 1.1's (``make
+port-group-table``; a group number before and after):
+
+.. include:: ../runs/port_groups.rst
 
 Supply taps
 -----------
@@ -837,7 +867,14 @@ must be made at chip level.
   DRC run did not check density. The chip's fill and density check must
   cover the block's area.
 * The kit's extra DRC rules. Sign-off leaves them out of a release of
-  over 10,000 cells, and they were not run on this block.
+  over 10,000 cells. From release 1.5 ``make extra-rules`` runs sign-off's
+  drc check with the main and the extra rules on the final GDS of every
+  level. At release 1.5 it found no marker on the final GDS of 1.0, 1.1
+  and 1.2: 862 KLayout rules each, the main deck's 590 and the extra
+  ones (runs *extra-1.0*, *extra-1.1* and *extra-1.2*, in the test-mode
+  and rule deck record). The runs on 1.3.1 and 1.4 (*extra-1.3.1*,
+  *extra-1.4*) had not finished when these notes were written; the
+  record gives their state. Density is the chip's check, as above.
 * Corner-specific extraction. The kit's extraction rules are nominal
   only. Sign-off scales wire capacitance by 1.12 for the slow (max RC)
   corner and 0.88 for the fast (min RC) corner, and the hand-off SPEF

@@ -767,3 +767,127 @@ section "Release 1.4: power recovery".
      - func, capture, shift
      - func, capture
      - met
+
+Release 1.5: test-mode sign-off and the full rule deck
+------------------------------------------------------
+
+Release 1.5 adds no function. It corrects the released levels (review
+findings R32 to R34; the implementation plan, section "Release 1.5:
+test-mode sign-off and the full rule deck at every level"):
+
+* Every level's sign-off configuration points its shift and capture
+  modes at its own layout folder, so that each port is timed against the
+  scan clock of the group that the level's own scan stage gave it. Until
+  now the ECO level, the derivative and the speed grade read release
+  1.0's groups. ``make check-mode-layouts`` holds the configurations to
+  this in CI, with its bad case. The ECO level's groups, worked out from
+  its own database, equal release 1.0's (``make eco-port-groups``), and
+  ``make port-groups`` compares each level's database with its file in
+  the own checks.
+* The derivative and the grade as released passed sign-off's timing on
+  their own groups (runs *groups-compact* and *groups-135*), so neither
+  needed an ECO for it. The derivative's layout is unchanged and it stays
+  release 1.2, with its re-recorded timing figures and its whole run
+  *release-1.5-compact* beside it.
+* The speed grade is rebuilt with hold between ``clk_core`` and
+  ``clk_cfg`` repaired to 0.17 ns, so that a ``clk_cfg`` edge may come
+  0.256 ns early and 0.233 ns late (release 1.3: 0.075 and 0.158 ns;
+  release 1.1: 0.155 and 0.104 ns). This is release 1.3.1, which
+  replaces release 1.3; its hand-off views in ``handoff/135/`` are new.
+* The shift-mode proof and its case of two swapped flops run in the own
+  checks of the ECO level, the derivative and the grade too, so every
+  level now has it.
+* ``make extra-rules`` runs sign-off's drc check with the kit's extra
+  rules on the final GDS of every level, at every release; ``make
+  signoff`` keeps the main rules, since the extra ones take two to four
+  hours a level. Density stays out: the chip adds the fill.
+
+Release 1.5 is commit 699b71e, with a CI-only fix in 9da68b3 (the ECO
+level's early run, which ``make signoff`` does not run). From a clean
+clone of 699b71e, the five layouts were built by their make targets and
+``make signoff`` then passed every own check on all five layouts
+(18, 16, 17, 22 and 22, with the new port group checks and shift-mode proofs) and gave SIGNOFF PASS for ``eelpout_iqc`` (run
+*release-1.5-block*), ``eelpout_iqc_clip`` (*release-1.5-clip*),
+``eelpout_iqc_compact`` (*release-1.5-compact*), ``eelpout_iqc_135``
+(*release-1.5*, which wrote release 1.3.1's rows of
+``runs/signoff.csv``) and ``eelpout_iqc_lp`` (*release-1.5-lp*), in
+153 minutes. ``signoff run --release`` on the grade (run
+*release-1.3.1-bars*) also gave SIGNOFF PASS (32 checks, the record check against the rows that *release-1.5* wrote). The final DEFs of releases 1.0, 1.1, 1.2
+and 1.4 are identical by checksum to those of release 1.4's run; the
+grade's differs, as its rebuild must. The extra rules found no marker on
+1.0, 1.1 and 1.2 (runs *extra-1.0* to *extra-1.2*); the runs on 1.3.1
+and 1.4 had not finished when this was written (``runs/test_modes.rst``). CI passed
+on 9da68b3 (run *ci-9da68b3*, 39 checks in 17.8 minutes).
+
+Results of release 1.3.1 beside release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/eelpout_iqc_135.png
+   :width: 480
+
+The port groups, the test-mode timing before and after, the offset
+paths, the proofs and the extra-rule runs are in ``runs/test_modes.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.3.1
+     - 1.3
+     - state
+   * - setup, func, slow
+     - +0.15 ns (goal)
+     - +0.244 ns
+     - +0.189 ns
+     - met
+   * - ``clk_cfg`` port edge, early / late
+     - 0.155 / 0.104 ns
+     - 0.256 / 0.233 ns
+     - 0.075 / 0.158 ns
+     - met
+   * - workload power, typical
+     - within 0.5 mW of 57.03 mW
+     - 56.97 mW
+     - 57.03 mW
+     - met
+   * - hold, worst, fast
+     - met
+     - +0.048 ns
+     - +0.054 ns
+     - met
+   * - insertion delay, latest
+     - 3.0 ns
+     - 2.496 ns (``clk_core``)
+     - 2.523 ns
+     - met
+   * - cfg against core, SRAM leads
+     - 0.1 ns; 0.9 to 1.0 ns
+     - +0.054 ns; 0.909 to 0.994 ns
+     - +0.019 ns; 0.932 to 0.984 ns
+     - met
+   * - hold cells
+     - 8% of cell area
+     - 0.36% (317)
+     - 0.25% (225)
+     - met
+   * - pins
+     - release 1.1's
+     - release 1.1's (``make speed-check-pins-final``)
+     - release 1.1's
+     - met
+   * - equivalence
+     - proved
+     - func, capture, shift
+     - func, capture
+     - met
+
+Signed off and open at release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed by this release: the test modes of every level on its own port
+groups, the grade's clock offset and the shift-mode proof at every
+level; the kit's extra DRC rules are clean on 1.0, 1.1 and 1.2, and
+their runs on 1.3.1 and 1.4 had not finished when this was written. What stays open is in the
+README's list "What stays open" and in ``signoff/pending``; among it,
+metal density (the chip's fill) and the nominal extraction rules.

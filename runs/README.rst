@@ -687,6 +687,39 @@ then at the fast corner, over all three modes).
      - 886,986
      - 52.6%
      - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *speed131*
+     - bf80fd1, working tree
+     - final layout of the speed grade 1.3.1 (hold between the domains repaired to 0.17 ns)
+     - +0.131 (flow, after repair)
+     - 
+     - +0.101 (flow, fast)
+     - none
+     - 0
+     - 
+     - 
+     - Test-mode sign-off and the full rule deck
+   * - *release-1.5*
+     - 699b71e, clean clone
+     - ``make signoff`` of all five levels (test modes on their own groups), the grade 1.3.1 with ``--record``
+     - +0.244
+     - 0
+     - +0.048
+     - none
+     - 0
+     - 914,414
+     - 53.3%
+     - Test-mode sign-off and the full rule deck; Whole sign-off runs (SIGNOFF PASS, 153 minutes for the five levels)
+   * - *release-1.3.1-bars*
+     - 699b71e, same clone and layout
+     - ``signoff run --release`` of ``eelpout_iqc_135``
+     - +0.244
+     - 0
+     - +0.048
+     - none
+     - 0
+     - 914,414
+     - 53.3%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

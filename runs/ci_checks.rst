@@ -277,6 +277,23 @@ them; ``lp-early`` on the placed DEF, SIGNOFF PARTIAL with 4 passed;
 cases), ended with "ci: 37 passed, 0 failed" in 17 minutes 37 seconds,
 while the release run shared the machine.
 
+Run *ci-699b71e*: ``CI=true HOME= bash .ci/run`` on a fresh clone of
+commit 699b71e, release 1.5, with ``check-mode-layouts`` (every
+configuration's test modes read its own layout's port groups: 5
+configurations, 0 faults) and its case (the speed grade's configuration
+pointed at ``build/layout``, which failed on shift and capture). It ended
+with "ci: 38 passed, 1 failed": ``eco-early`` failed its sdc, constrained
+and exceptions checks, since the ECO level's test modes now read
+``build/eco/layout/scan_groups.sdc`` and CI builds no ECO layout. Commit
+9da68b3 has the target copy the groups from the start database's folder,
+as the ECO's netlist stage does.
+
+Run *ci-9da68b3*: the same on a fresh clone of commit 9da68b3, on 12
+cores while the release clone's own checks and three extra-rule runs
+shared the machine. It ended with "ci: 39 passed, 0 failed" in 1,070 s
+(17.8 minutes); ``eco-early`` is back to SIGNOFF PARTIAL with sdc passed
+and constrained and exceptions open, as ``signoff/pending`` lists.
+
 Open
 ----
 

@@ -806,3 +806,73 @@ passed every bar, the record check comparing against those rows.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS eelpout_iqc_lp: 32 passed; not applicable: frozen, levels
     exit 0 after 963 s
+
+*release-1.5*: make signoff of release 1.5 from a clean clone
+-------------------------------------------------------------
+
+A clean clone of 699b71e beside the locked limits, its five layouts
+built first by their make targets (release 1.0, the ECO, the derivative,
+the grade and the power-recovery level), then ``make signoff
+SIGNOFF_OUT=build/signoff/release-1.5-block
+ECO_SIGNOFF_OUT=build/signoff/release-1.5-clip
+COMPACT_SIGNOFF_OUT=build/signoff/release-1.5-compact
+SPEED_SIGNOFF_OUT=build/signoff/release-1.5
+LP_SIGNOFF_OUT=build/signoff/release-1.5-lp``, on 12 cores while the
+extra-rule runs of the grade and the power-recovery level took the other
+three. Every level's test modes read its own layout's port groups. The
+final DEFs of 1.0, 1.1, 1.2 and 1.4 are identical by checksum to those
+of *release-1.4*'s clone (997e2fdd, 3a4217b0, 7db4a1ab, 000ac355), and
+the grade's (04515eb6) to that of its rebuild *speed131* in the working
+tree. The grade's rows had left ``runs/signoff.csv``, so its run took
+``--record`` and wrote release 1.3.1's figures; the derivative compared
+against the rows of *compact-groups-record*.
+
+::
+
+    own checks: 18 passed, 0 failed
+    eco own checks: 16 passed, 0 failed
+    compact own checks: 17 passed, 0 failed
+    speed own checks: 22 passed, 0 failed
+    lp own checks: 22 passed, 0 failed
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_clip: 33 passed; not applicable: levels
+    SIGNOFF PASS eelpout_iqc_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_135: 31 passed; not applicable: frozen, levels, record
+    SIGNOFF PASS eelpout_iqc_lp: 32 passed; not applicable: frozen, levels
+    lp run checks: 0 failed
+    make signoff exit 0 after 9186 s
+
+The sign-off runs took 14.0 (``eelpout_iqc``, run *release-1.5-block*),
+16.0 (``eelpout_iqc_clip``, *release-1.5-clip*), 11.8
+(``eelpout_iqc_compact``, *release-1.5-compact*), 14.2
+(``eelpout_iqc_135``, *release-1.5*) and 16.9 minutes
+(``eelpout_iqc_lp``, *release-1.5-lp*), by their longest check. The
+grade's lines (*release-1.5*): setup +0.244 ns (func, slow,
+``rst_core_n`` to its synchronizer's first stage), hold +0.048 ns (func,
+fast, ``u_mbist.address[4]`` to ``acc_re.u_macro/A_BIST_ADDR[4]``),
+shift and capture setup +7.287 ns and hold +0.069 ns, output setup
++1.050 ns; power 56.97 mW on the workload at the typical corner; drop
+0.340% (4.08 mV); clocks 6,018 pins, port skew 0.165 ns at most; drc on
+the main rules, lvs, antennas and routing clean. The test-mode and rule
+deck record gives the rest of release 1.5.
+
+
+*release-1.3.1-bars*: the release bars of the speed grade 1.3.1
+---------------------------------------------------------------
+
+``signoff run signoff/eelpout_iqc_135.toml --release`` in the same
+clone, on the same layout, after *release-1.5* had written the grade's
+rows into ``runs/signoff.csv``, on 6 cores beside the power-recovery
+level's run. Nothing was open, and the run passed every bar; its drc
+check read the main rules, as a release of over 10,000 cells does (the
+extra rules are ``make extra-rules``'s, runs *extra-1.0* to
+*extra-1.4*).
+
+::
+
+    PASS  drc          3 of 3 items passed, 1090 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 22 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eelpout_iqc_135: 32 passed; not applicable: frozen, levels
+    exit 0 after 1276 s
