@@ -254,9 +254,9 @@ core), and the grade with 3 on the rebuilt 1.3.1 GDS:
      - 11,528 s
    * - *extra-1.3.1*
      - ``eelpout_iqc_135``
-     - running
-     - not yet known
-     - over 11,500 s so far
+     - 862
+     - 0
+     - 12,768 s
    * - *extra-1.4*
      - ``eelpout_iqc_lp``
      - running
@@ -272,7 +272,7 @@ Each run's lines (*extra-1.0*)::
 
 with the items ``gds/wires`` (0 shapes of the database missing from the
 GDS), ``gds/cells`` (0 cells differ) and ``deck`` (ran 862 KLayout
-rules), where a main-rule run reads 590. The three finished runs left no
+rules), where a main-rule run reads 590. The four finished runs left no
 marker to diagnose, so the flow is unchanged by this finding so far. In *extra-1.0* the
 six parts of the extra deck took 838 to 6,708 s, but the latch-up rule
 ``LU.c`` alone took 12,567 s on one core, which sets the run's time;
@@ -351,8 +351,9 @@ What failed or was not checked
 * The extra-rule runs read the working tree's GDS of each level, not the
   release clone's; their final DEFs are identical by checksum.
 * Metal density was not checked at any level (the chip's fill).
-* The extra-rule runs of 1.3.1 and 1.4 had not finished when this record
-  was committed: the latch-up rule ``LU.c`` runs on one core for three
-  to six hours at this die size.
+* The extra-rule run of 1.4 had not finished when this record was
+  committed: with 2 cores sign-off runs the extra deck whole on one
+  core, and it had run for over six hours (the latch-up rule ``LU.c``
+  alone takes three and a half hours at this die size).
 * Release 1.3.1's worst ``clk_cfg`` to ``clk_core`` setup fell from
   0.549 to 0.353 ns at the slow corner with the added hold delay.
