@@ -294,6 +294,10 @@ shared the machine. It ended with "ci: 39 passed, 0 failed" in 1,070 s
 (17.8 minutes); ``eco-early`` is back to SIGNOFF PARTIAL with sdc passed
 and constrained and exceptions open, as ``signoff/pending`` lists.
 
+Run *ci-d0234e4*: the same on a fresh clone of commit d0234e4 (release
+1.5's records and documents on 9da68b3), beside one extra-rule run. It
+ended with "ci: 39 passed, 0 failed" in 998 s (16.6 minutes).
+
 Open
 ----
 
