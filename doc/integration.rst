@@ -870,11 +870,10 @@ must be made at chip level.
   over 10,000 cells. From release 1.5 ``make extra-rules`` runs sign-off's
   drc check with the main and the extra rules on the final GDS of every
   level. At release 1.5 it found no marker on the final GDS of 1.0, 1.1,
-  1.2 and 1.3.1: 862 KLayout rules each, the main deck's 590 and the
-  extra ones (runs *extra-1.0*, *extra-1.1*, *extra-1.2* and
-  *extra-1.3.1*, in the test-mode and rule deck record). The run on 1.4
-  (*extra-1.4*) had not finished when these notes were written; the
-  record gives its state. Density is the chip's check, as above.
+  1.2, 1.3.1 and 1.4: 862 KLayout rules each, the main deck's 590 and
+  the extra ones (runs *extra-1.0*, *extra-1.1*, *extra-1.2*,
+  *extra-1.3.1* and *extra-1.4*, in the test-mode and rule deck
+  record). Density is the chip's check, as above.
 * Corner-specific extraction. The kit's extraction rules are nominal
   only. Sign-off scales wire capacitance by 1.12 for the slow (max RC)
   corner and 0.88 for the fast (min RC) corner, and the hand-off SPEF

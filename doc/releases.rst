@@ -814,9 +814,9 @@ clone of 699b71e, the five layouts were built by their make targets and
 153 minutes. ``signoff run --release`` on the grade (run
 *release-1.3.1-bars*) also gave SIGNOFF PASS (32 checks, the record check against the rows that *release-1.5* wrote). The final DEFs of releases 1.0, 1.1, 1.2
 and 1.4 are identical by checksum to those of release 1.4's run; the
-grade's differs, as its rebuild must. The extra rules found no marker on
-1.0, 1.1, 1.2 and 1.3.1 (runs *extra-1.0* to *extra-1.3.1*); the run on
-1.4 had not finished when this was written (``runs/test_modes.rst``). CI passed
+grade's differs, as its rebuild must. ``make extra-rules``'s drc check
+found no marker at any level (runs *extra-1.0* to *extra-1.4*,
+``runs/test_modes.rst``). CI passed
 on 9da68b3 (run *ci-9da68b3*, 39 checks in 17.8 minutes).
 
 Results of release 1.3.1 beside release 1.3
@@ -887,7 +887,6 @@ Signed off and open at release 1.5
 
 Closed by this release: the test modes of every level on its own port
 groups, the grade's clock offset and the shift-mode proof at every
-level; the kit's extra DRC rules are clean on 1.0, 1.1, 1.2 and 1.3.1,
-and their run on 1.4 had not finished when this was written. What stays open is in the
+level, and the kit's extra DRC rules at every level. What stays open is in the
 README's list "What stays open" and in ``signoff/pending``; among it,
 metal density (the chip's fill) and the nominal extraction rules.

@@ -259,9 +259,9 @@ core), and the grade with 3 on the rebuilt 1.3.1 GDS:
      - 12,768 s
    * - *extra-1.4*
      - ``eelpout_iqc_lp``
-     - running
-     - not yet known
-     - over 19,000 s so far (extra deck whole, one core)
+     - 862
+     - 0
+     - 21,811 s (extra deck whole, one core)
 
 Each run's lines (*extra-1.0*)::
 
@@ -272,8 +272,8 @@ Each run's lines (*extra-1.0*)::
 
 with the items ``gds/wires`` (0 shapes of the database missing from the
 GDS), ``gds/cells`` (0 cells differ) and ``deck`` (ran 862 KLayout
-rules), where a main-rule run reads 590. The four finished runs left no
-marker to diagnose, so the flow is unchanged by this finding so far. In *extra-1.0* the
+rules), where a main-rule run reads 590. No run left a marker to
+diagnose, so the flow is unchanged by this finding. In *extra-1.0* the
 six parts of the extra deck took 838 to 6,708 s, but the latch-up rule
 ``LU.c`` alone took 12,567 s on one core, which sets the run's time;
 three levels at a time hold about 30 GB, and a whole sign-off run beside
@@ -351,9 +351,9 @@ What failed or was not checked
 * The extra-rule runs read the working tree's GDS of each level, not the
   release clone's; their final DEFs are identical by checksum.
 * Metal density was not checked at any level (the chip's fill).
-* The extra-rule run of 1.4 had not finished when this record was
-  committed: with 2 cores sign-off runs the extra deck whole on one
-  core, and it had run for over six hours (the latch-up rule ``LU.c``
-  alone takes three and a half hours at this die size).
+* The extra-rule run of 1.4 took over six hours: with 2 cores sign-off
+  runs the extra deck whole on one core (the latch-up rule ``LU.c`` alone
+  takes three and a half hours at this die size), which is why ``make
+  extra-rules`` gives each level 3 cores.
 * Release 1.3.1's worst ``clk_cfg`` to ``clk_core`` setup fell from
   0.549 to 0.353 ns at the slow corner with the added hold delay.
