@@ -23,7 +23,7 @@ SHIFT_LENGTHS ?= $(LAYOUT_DIR)/scan_chains.f
 SHIFT_NETLIST ?= $(LAYOUT_DIR)/final.v
 # The memories are the cells that flow/settings.tcl names, and the kit's
 # Liberty gives them no outputs but A_DOUT and B_DOUT. A pin left off this
-# list would leave its nets undriven, which eqcheck refuses.
+# list would leave its nets undriven, which the equivalence checker refuses.
 SHIFT_MEMORY_CELLS ?= $(shell sed -n 's/^set macro_names {\(.*\)}$$/\1/p' flow/settings.tcl)
 SHIFT_MEMORY_OUTPUTS ?= A_DOUT B_DOUT
 SHIFT_REFERENCE_DIR = $(CHECKS_DIR)/shift_reference
