@@ -227,8 +227,11 @@ foreach {row names orient} $macro_rows {
 # blockage keeps the placer from spreading into it during global placement.
 # Where row M1 leaves a centre gap, the strip there is part of the
 # corridor between the bands and stays open.
-lassign $macro_box(acc_re) m2_llx m2_lly m2_urx m2_ury
-lassign $macro_box(cap_buf3) m1_llx m1_lly m1_urx m1_ury
+proc row_macro {row} {
+    lindex $::macro_rows [expr {[lsearch -exact $::macro_rows $row] + 1}] 0
+}
+lassign $macro_box([row_macro M2]) m2_llx m2_lly m2_urx m2_ury
+lassign $macro_box([row_macro M1]) m1_llx m1_lly m1_urx m1_ury
 if {$back_to_back_blockage eq "full"} {
     create_blockage -region [list $core_llx $m2_ury $core_urx $m1_lly]
 } else {
@@ -283,6 +286,13 @@ proc released_pin_shapes {lef} {
     return $shapes
 }
 
+# The opening between two macros of an edge row, inset from both.
+proc mouth {pair} {
+    lassign $pair west east
+    list [expr {[lindex $::macro_box($west) 2] + $::pin_mouth_inset}] \
+        [expr {[lindex $::macro_box($east) 0] - $::pin_mouth_inset}]
+}
+
 if {$released_pins ne ""} {
     set placed 0
     foreach {name layer box} [released_pin_shapes $released_pins] {
@@ -300,9 +310,95 @@ if {$released_pins ne ""} {
         puts "ERROR: the released abstract places $placed pins, the design has $ports ports"
         exit 1
     }
+} elseif {$released_pin_order ne ""} {
+    # Each signal pin keeps the edge, layer, size and place in the sequence
+    # along its edge that the released abstract gives it. Its position maps
+    # linearly from the released pin region of its edge to this floorplan's,
+    # and a pin that the map would bring closer to its neighbour than a
+    # released gap of under 2 um keeps that gap, to stay off the next track.
+    set band1_low [expr {[lindex $macro_box([row_macro M1]) 3] + $macro_halo}]
+    set band1_high [expr {[lindex $macro_box([row_macro N]) 1] - $macro_halo}]
+    lassign [mouth [lindex $north_pin_mouths 1]] north_low north_high
+    lassign [mouth $south_pin_mouth] south_low south_high
+    set regions [dict create north [list $north_low $north_high] south [list $south_low $south_high] \
+        west [list $band1_low $band1_high] east [list $band1_low $band1_high]]
+
+    set channel [open $released_pin_order]
+    regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read $channel] - released_width released_height
+    close $channel
+    foreach side {north south west east} {
+        set edge_pins($side) {}
+    }
+    foreach {name layer box} [released_pin_shapes $released_pin_order] {
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        lassign $box x1 y1 x2 y2
+        if {$x1 <= 0.0} {
+            lappend edge_pins(west) [list [expr {($y1 + $y2) / 2.0}] $name $layer $box]
+        } elseif {$x2 >= $released_width} {
+            lappend edge_pins(east) [list [expr {($y1 + $y2) / 2.0}] $name $layer $box]
+        } elseif {$y1 <= 0.0} {
+            lappend edge_pins(south) [list [expr {($x1 + $x2) / 2.0}] $name $layer $box]
+        } elseif {$y2 >= $released_height} {
+            lappend edge_pins(north) [list [expr {($x1 + $x2) / 2.0}] $name $layer $box]
+        } else {
+            error "released pin $name lies on no edge"
+        }
+    }
+
+    proc track_position {value layer axis} {
+        set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set positions [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+        set origin [lindex $positions 0]
+        set step [expr {[lindex $positions 1] - $origin}]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set index [expr {ceil(($value * $dbu - $origin) / double($step) - 1e-6)}]
+        expr {($origin + $index * $step) / double($dbu)}
+    }
+
+    set placed 0
+    foreach side {north south west east} {
+        lassign [dict get $released_pin_regions $side] old_low old_high
+        lassign [dict get $regions $side] new_low new_high
+        set scale [expr {($new_high - $new_low) / ($old_high - $old_low)}]
+        set axis [expr {$side in {north south} ? "x" : "y"}]
+        set previous_old {}
+        foreach pin [lsort -real -index 0 $edge_pins($side)] {
+            lassign $pin old name layer box
+            lassign $box x1 y1 x2 y2
+            set width [expr {$x2 - $x1}]
+            set height [expr {$y2 - $y1}]
+            set new [expr {$new_low + ($old - $old_low) * $scale}]
+            if {$previous_old ne "" && $old - $previous_old < 2.0} {
+                set new [expr {max($new, $previous_new + $old - $previous_old)}]
+            }
+            set new [track_position $new $layer $axis]
+            switch -- $side {
+                north { set location [list $new [expr {$die_height - $height / 2.0}]] }
+                south { set location [list $new [expr {$height / 2.0}]] }
+                west { set location [list [expr {$width / 2.0}] $new] }
+                east { set location [list [expr {$die_width - $width / 2.0}] $new] }
+            }
+            place_pin -pin_name $name -layer $layer -pin_size [list $width $height] -location $location
+            set previous_old $old
+            set previous_new $new
+            incr placed
+        }
+        if {$previous_new > $new_high} {
+            puts [format "ERROR: the %s pins end at %.2f um, beyond their region's %.2f um" $side $previous_new $new_high]
+            exit 1
+        }
+    }
+    set ports [llength [get_ports *]]
+    puts "floorplan: $placed pins placed in the edge order of $released_pin_order, $ports ports"
+    if {$placed != $ports} {
+        puts "ERROR: the released abstract orders $placed pins, the design has $ports ports"
+        exit 1
+    }
 } else {
-    set band1_low [expr {[lindex $macro_box(cap_buf3) 3] + $macro_halo}]
-    set band1_high [expr {[lindex $macro_box(cap_buf0) 1] - $macro_halo}]
+    set band1_low [expr {[lindex $macro_box([row_macro M1]) 3] + $macro_halo}]
+    set band1_high [expr {[lindex $macro_box([row_macro N]) 1] - $macro_halo}]
     set_io_pin_constraint -region left:$band1_low-$band1_high \
         -pin_names [get_ports {in_valid in_ready in_data[*] in_chain[*]}]
     set_io_pin_constraint -region right:$band1_low-$band1_high \
@@ -310,11 +406,6 @@ if {$released_pins ne ""} {
 
     # AXI4-Lite enters at the mouths of the north openings that the settings
     # name for each group of channels, clk_cfg and rst_cfg_n at the first.
-    proc mouth {pair} {
-        lassign $pair west east
-        list [expr {[lindex $::macro_box($west) 2] + $::pin_mouth_inset}] \
-            [expr {[lindex $::macro_box($east) 0] - $::pin_mouth_inset}]
-    }
     foreach {ports pair} $north_pin_mouths {
         lassign [mouth $pair] low high
         set_io_pin_constraint -region top:$low-$high -pin_names [get_ports $ports]

@@ -93,6 +93,8 @@ set clock_pin_pitch 10.0       ;# between the side-by-side clock and reset pins
 set clock_pin_size {0.8 2.0}
 set pin_mouth_inset $macro_halo ;# pin regions end this far from a macro
 set released_pins {}           ;# a released abstract whose pin places are kept
+set released_pin_order {}      ;# a released abstract whose pin edges and sequence are kept
+set released_pin_regions {}    ;# its pin region on each edge, low and high, um
 
 # The AXI4-Lite channels enter between the macros of row N named with
 # them, clk_cfg and rst_cfg_n at the centre of the first opening. The test
