@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--timestamps", action="store_true", help="write the time of the run into the headers")
     parser.add_argument("def_file")
     parser.add_argument("out_file")
     args = parser.parse_args()
@@ -54,7 +55,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell(-1)
 
-    layout.write(args.out_file)
+    # The GDS headers get no time of writing unless asked, so that one DEF
+    # always gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = args.timestamps
+    layout.write(args.out_file, save_options)
     print(f"gds merge: {args.out_file}, {len(abstracts)} cell masters, "
           f"{top.hierarchy_levels()} levels")
 
