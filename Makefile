@@ -17,10 +17,12 @@ include mk/shift_equiv.mk
 include mk/lp.mk
 include mk/lp_compare.mk
 include mk/lp_compare_sram.mk
+include mk/cap512.mk
 include mk/mode_layouts.mk
 include mk/extra_rules.mk
+include mk/gds_repeat.mk
 
-.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 signoff-lp own-checks clock-report equiv-final final-paths
+.PHONY: bench ci signoff signoff-block signoff-clip signoff-compact signoff-135 signoff-lp signoff-cap512 own-checks clock-report equiv-final final-paths
 
 # FUNCTION
 # The testbench, its coverage, its design description and the mutants, as
@@ -89,13 +91,17 @@ own-checks: $(LAYOUT_DIR)/final.gds
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Release 1.0, the ECO level, the compact derivative, the speed grade and
-# the power-recovery level: the five layouts built, the own checks on
-# each, the whole sign-off run of each level into its own folder, one
-# after the other, and the path reports on each run's parasitics, with the
-# SRAM path reports of the grade and the power-recovery level, and the
-# latter's gate enable reports and power checks on its run. All must pass. A level with no figures in runs/signoff.csv
-# yet takes --record, so that its first whole run records them.
+# Release 1.0, the ECO level, the compact derivative, the speed grade, the
+# power-recovery level and the derivative with 512-word capture buffers:
+# the six layouts built, the final DEFs of the five earlier releases
+# compared with their releases' checksums, every final GDS merged again
+# and compared, the own checks on each level, the whole sign-off run of
+# each level into its own folder, one after the other, and the path
+# reports on each run's parasitics, with the SRAM path reports of the
+# grade, the power-recovery level and the 512-word derivative, and the
+# power-recovery level's gate enable reports and power checks on its run.
+# All must pass. A level with no figures in runs/signoff.csv yet takes
+# --record, so that its first whole run records them.
 SIGNOFF_OUT ?= build/signoff/eelpout_iqc
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(ECO_CONFIG))),' runs/signoff.csv),,--record)
@@ -103,12 +109,14 @@ ECO_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(ECO_CONFIG))),'
 COMPACT_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(COMPACT_CONFIG))),' runs/signoff.csv),,--record)
 SPEED_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(SPEED_CONFIG))),' runs/signoff.csv),,--record)
 LP_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(LP_CONFIG))),' runs/signoff.csv),,--record)
+CAP512_SIGNOFF_ARGS ?= $(if $(shell grep -s '^$(basename $(notdir $(CAP512_CONFIG))),' runs/signoff.csv),,--record)
 
 signoff_block_run = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 signoff_clip_run = signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 signoff_compact_run = signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
 signoff_speed_run = signoff run $(SPEED_CONFIG) --out $(SPEED_SIGNOFF_OUT) $(SPEED_SIGNOFF_ARGS)
 signoff_lp_run = signoff run $(LP_CONFIG) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS)
+signoff_cap512_run = signoff run $(CAP512_CONFIG) --out $(CAP512_SIGNOFF_OUT) $(CAP512_SIGNOFF_ARGS)
 
 # The power-recovery level's checks on its sign-off run; the bad case of
 # the SRAM weighing reads release 1.1's run too.
@@ -122,27 +130,38 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory compact-gds; compact_layout=$$?; \
 	$(MAKE) --no-print-directory speed-gds; speed_layout=$$?; \
 	$(MAKE) --no-print-directory lp-gds; lp_layout=$$?; \
+	$(MAKE) --no-print-directory cap512-gds; cap512_layout=$$?; \
+	$(MAKE) --no-print-directory def-checksums; sums=$$?; \
+	$(MAKE) --no-print-directory def-checksums-case; sums_case=$$?; \
+	$(MAKE) --no-print-directory gds-repeat; repeat=$$?; \
+	$(MAKE) --no-print-directory gds-repeat-case; repeat_case=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks; eco_own=$$?; \
 	$(MAKE) --no-print-directory compact-own-checks; compact_own=$$?; \
 	$(MAKE) --no-print-directory speed-own-checks; speed_own=$$?; \
 	$(MAKE) --no-print-directory lp-own-checks; lp_own=$$?; \
+	$(MAKE) --no-print-directory cap512-own-checks; cap512_own=$$?; \
 	$(signoff_block_run); block=$$?; \
 	$(signoff_clip_run); clip=$$?; \
 	$(signoff_compact_run); compact=$$?; \
 	$(signoff_speed_run); speed=$$?; \
 	$(signoff_lp_run); lp=$$?; \
+	$(signoff_cap512_run); cap512=$$?; \
 	$(MAKE) --no-print-directory final-paths; paths=$$?; \
 	$(MAKE) --no-print-directory eco-final-paths; eco_paths=$$?; \
 	$(MAKE) --no-print-directory compact-final-paths; compact_paths=$$?; \
 	$(MAKE) --no-print-directory speed-final-paths; speed_paths=$$?; \
 	$(MAKE) --no-print-directory speed-sram-paths; speed_sram=$$?; \
 	( $(lp_run_checks) ); lp_checks=$$?; \
-	echo "layouts exit $$eco_layout, $$compact_layout, $$speed_layout and $$lp_layout (ECO, derivative, grade, power recovery); own checks exit $$own, $$eco_own, $$compact_own, $$speed_own and $$lp_own, sign-off exit $$block, $$clip, $$compact, $$speed and $$lp, final paths exit $$paths, $$eco_paths, $$compact_paths and $$speed_paths (release 1.0, ECO, derivative, grade); grade SRAM paths exit $$speed_sram; power-recovery run checks exit $$lp_checks"; \
-	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$speed_layout -eq 0 -a $$lp_layout -eq 0 \
-		-a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 -a $$speed_own -eq 0 -a $$lp_own -eq 0 \
-		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$speed -eq 0 -a $$lp -eq 0 \
-		-a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0 -a $$speed_paths -eq 0 -a $$speed_sram -eq 0 -a $$lp_checks -eq 0
+	$(MAKE) --no-print-directory cap512-final-paths; cap512_paths=$$?; \
+	$(MAKE) --no-print-directory cap512-sram-paths; cap512_sram=$$?; \
+	echo "layouts exit $$eco_layout, $$compact_layout, $$speed_layout, $$lp_layout and $$cap512_layout (ECO, derivative, grade, power recovery, 512-word derivative); released DEFs exit $$sums (case $$sums_case); GDS repeat exit $$repeat (case $$repeat_case); own checks exit $$own, $$eco_own, $$compact_own, $$speed_own, $$lp_own and $$cap512_own, sign-off exit $$block, $$clip, $$compact, $$speed, $$lp and $$cap512, final paths exit $$paths, $$eco_paths, $$compact_paths, $$speed_paths and $$cap512_paths (release 1.0, ECO, derivative, grade, 512-word derivative); SRAM paths exit $$speed_sram and $$cap512_sram (grade, 512-word derivative); power-recovery run checks exit $$lp_checks"; \
+	test $$eco_layout -eq 0 -a $$compact_layout -eq 0 -a $$speed_layout -eq 0 -a $$lp_layout -eq 0 -a $$cap512_layout -eq 0 \
+		-a $$sums -eq 0 -a $$sums_case -eq 0 -a $$repeat -eq 0 -a $$repeat_case -eq 0 \
+		-a $$own -eq 0 -a $$eco_own -eq 0 -a $$compact_own -eq 0 -a $$speed_own -eq 0 -a $$lp_own -eq 0 -a $$cap512_own -eq 0 \
+		-a $$block -eq 0 -a $$clip -eq 0 -a $$compact -eq 0 -a $$speed -eq 0 -a $$lp -eq 0 -a $$cap512 -eq 0 \
+		-a $$paths -eq 0 -a $$eco_paths -eq 0 -a $$compact_paths -eq 0 -a $$speed_paths -eq 0 -a $$cap512_paths -eq 0 \
+		-a $$speed_sram -eq 0 -a $$cap512_sram -eq 0 -a $$lp_checks -eq 0
 
 # One level alone.
 signoff-block: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
@@ -187,6 +206,16 @@ signoff-lp:
 	echo "power-recovery layout exit $$lp_layout, own checks exit $$own, sign-off exit $$result, run checks exit $$checks"; \
 	test $$lp_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$checks -eq 0
 
+# The 512-word derivative alone.
+signoff-cap512:
+	@$(MAKE) --no-print-directory cap512-gds; cap512_layout=$$?; \
+	$(MAKE) --no-print-directory cap512-own-checks; own=$$?; \
+	$(signoff_cap512_run); result=$$?; \
+	$(MAKE) --no-print-directory cap512-final-paths; paths=$$?; \
+	$(MAKE) --no-print-directory cap512-sram-paths; sram=$$?; \
+	echo "512-word derivative layout exit $$cap512_layout, own checks exit $$own, sign-off exit $$result, final paths exit $$paths, SRAM paths exit $$sram"; \
+	test $$cap512_layout -eq 0 -a $$own -eq 0 -a $$result -eq 0 -a $$paths -eq 0 -a $$sram -eq 0
+
 # CONTINUOUS INTEGRATION
 # The ECO level adds its bench, coverage and mutants on the patched RTL and
 # its early run on the patched RTL's synthesis. CI builds no ECO layout.
@@ -200,15 +229,19 @@ signoff-lp:
 # check and floorplan check with their bad cases, its early run on the
 # placed DEF, the equivalence of the placed netlist with its RTL, and the
 # comparison of its changed modules with release 1.1's, with their cases.
-# Every sign-off configuration's test modes must read its own layout's
-# port groups, with the bad case of the speed grade pointed at release
-# 1.0's.
+# The 512-word derivative adds its flow through detailed placement, its
+# pin order check and floorplan check with their bad cases, its early run
+# on the placed DEF and the equivalence of the placed netlist with its
+# RTL. Every sign-off configuration's test modes must read its own
+# layout's port groups, with the bad case of the speed grade pointed at
+# release 1.0's.
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
 	eco-bench eco-early compact-placed compact-check-floorplan compact-check-floorplan-case compact-early compact-equiv \
 	speed-placed speed-check-pins speed-check-pins-case speed-check-periods speed-check-periods-case \
 	speed-check-floorplan speed-check-floorplan-case speed-early speed-equiv \
 	lp-placed lp-check-pins lp-check-pins-case lp-check-floorplan lp-check-floorplan-case lp-early lp-equiv \
 	lp-compare lp-compare-cases lp-compare-sram lp-compare-sram-cases \
+	cap512-placed cap512-check-pins cap512-check-pins-case cap512-check-floorplan cap512-check-floorplan-case cap512-early cap512-equiv \
 	check-mode-layouts check-mode-layouts-case
 
 ci:

@@ -83,7 +83,8 @@ PORT_GROUP_LEVELS = "release 1.1 (eelpout_iqc_clip)=$(ECO_LAYOUT_DIR)/scan_group
 	"release 1.0 (eelpout_iqc)=$(LAYOUT_DIR)/scan_groups.sdc" \
 	"release 1.2 (eelpout_iqc_compact)=$(COMPACT_LAYOUT_DIR)/scan_groups.sdc" \
 	"release 1.3.1 (eelpout_iqc_135)=$(SPEED_LAYOUT_DIR)/scan_groups.sdc" \
-	"release 1.4 (eelpout_iqc_lp)=$(LP_LAYOUT_DIR)/scan_groups.sdc"
+	"release 1.4 (eelpout_iqc_lp)=$(LP_LAYOUT_DIR)/scan_groups.sdc" \
+	"release 1.6 (eelpout_iqc_cap512)=$(CAP512_LAYOUT_DIR)/scan_groups.sdc"
 
 .PHONY: port-group-table
 

@@ -37,12 +37,13 @@ ir-shift-map:
 # must fail on VDD alone. With no VDD tap, or with an SRAM enable that
 # toggles in shift, it must stop before it writes a report.
 IR_FAULTS = single_tap no_tap live_enable
+IR_CASE_MACRO ?= cap_buf0
 ir_case_test.single_tap = [ $$status -eq 1 ] && grep -q '^verdict  *FAIL VDD [0-9.]* mV over' $$folder/ir_shift.rpt \
 	&& ! grep -q 'VSS [0-9.]* mV over' $$folder/ir_shift.rpt
 ir_case_test.no_tap = [ $$status -ne 0 ] && [ ! -e $$folder/ir_shift.rpt ] \
 	&& grep -q 'VDD has no TopMetal1 pin' $$folder/ir_shift.log
 ir_case_test.live_enable = [ $$status -ne 0 ] && [ ! -e $$folder/ir_shift.rpt ] \
-	&& grep -q '1 SRAM enables are not held low in shift, first cap_buf0.u_macro/A_MEN' $$folder/ir_shift.log
+	&& grep -q '1 SRAM enables are not held low in shift, first $(IR_CASE_MACRO).u_macro/A_MEN' $$folder/ir_shift.log
 
 # The live enable is wired onto a flop output, which leaves its routed
 # wires open, so that case is built on the placed database, where the
@@ -53,7 +54,7 @@ ir_case_db.live_enable = $(LAYOUT_DIR)/6_placed.odb
 
 # $(call ir_case,FAULT)
 ir_case = folder=$(IR_CASE_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
-	if IR_FAULT=$(1) IR_CASE_DIR=$$folder IR_DB=$(ir_case_db.$(1)) \
+	if IR_FAULT=$(1) IR_CASE_DIR=$$folder IR_CASE_MACRO=$(IR_CASE_MACRO) IR_DB=$(ir_case_db.$(1)) \
 		$(call layout_script_cmd,tests/cases/ir_shift_faults.tcl,$$folder/case.run.json) \
 		> $$folder/case.log 2>&1; then \
 		IR_DB=$$folder/$(1).odb POWER_DIR=$$folder \

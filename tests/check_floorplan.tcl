@@ -40,7 +40,8 @@ set centre_share 0.1           ;# the south clock pins lie in the middle tenth o
 # of their settings; the compact derivative is held to its slot, its own
 # utilization, its band 1 height and clock pins in the opening of row S;
 # the speed grade and the power-recovery level to the block's slot and a
-# ceiling of their own.
+# ceiling of their own; the derivative with 512-word capture buffers to its
+# own die at 53%.
 set level block
 if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
   set level $::env(FLOORPLAN_LEVEL)
@@ -76,6 +77,15 @@ switch -- $level {
     # core with the macros. The ceiling is the block's 53%, so the drop-in
     # never takes more room than release 1.1.
     set target_die {2500.0 1667.0}
+    set target_utilization 0.53
+    set target_band_1 {}
+    set clock_opening {}
+  }
+  cap512 {
+    # The derivative with 512-word capture buffers has a die of its own,
+    # 1.5 to 1 at 53% with its own routed cells, as the implementation
+    # plan's release 1.6 floorplan derives it.
+    set target_die {2437.5 1625.0}
     set target_utilization 0.53
     set target_band_1 {}
     set clock_opening {}

@@ -38,7 +38,11 @@ switch $fault {
     live_enable {
         # One SRAM enable is moved onto the output of a flop, which shift
         # toggles, so the memory is no longer idle.
-        set macro [$block findInst cap_buf0.u_macro]
+        set macro_name cap_buf0.u_macro
+        if {[info exists ::env(IR_CASE_MACRO)] && $::env(IR_CASE_MACRO) ne ""} {
+            set macro_name $::env(IR_CASE_MACRO).u_macro
+        }
+        set macro [$block findInst $macro_name]
         set enable [$macro findITerm A_MEN]
         set flop ""
         foreach inst [$block getInsts] {
@@ -49,7 +53,7 @@ switch $fault {
         }
         $enable disconnect
         $enable connect [[$flop findITerm Q] getNet]
-        puts "fault: cap_buf0.u_macro/A_MEN on [[[$flop findITerm Q] getNet] getName]"
+        puts "fault: $macro_name/A_MEN on [[[$flop findITerm Q] getNet] getName]"
     }
     default {
         error "no case $fault"
