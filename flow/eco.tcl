@@ -37,7 +37,9 @@ proc branch_pads {block leaf} {
 
 # Each edit is tried on placement estimates, and the change it makes there
 # is added to the extracted lead to choose between edits: other sizes for
-# the branch's pads and its SRAM buffer, or a new pad of each size.
+# the branch's pads and its SRAM buffer, a new pad of each size, or one
+# pad taken out. A pad is tried out by moving its loads onto its input
+# net and back.
 proc branch_lead {block macro} {
     return [expr {[mean [register_arrivals clk_core]] - [macro_arrival $macro]}]
 }
@@ -51,6 +53,26 @@ proc try_edit {block macro edit} {
         estimate_parasitics -placement
         set lead [branch_lead $block $macro]
         $inst swapMaster $previous
+    } elseif {$kind eq "bypass"} {
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        estimate_parasitics -placement
+        set lead [branch_lead $block $macro]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output_net
+        }
     } else {
         lassign [iterm_xy [[$block findInst $name] findITerm A]] x y
         set pad [insert_buffer -buffer_cell $size -load_pins [get_pins $name/A] \
@@ -66,6 +88,8 @@ proc apply_edit {block edit} {
     lassign $edit kind name size
     if {$kind eq "swap"} {
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $size]
+    } elseif {$kind eq "bypass"} {
+        remove_buffers [get_cells $name]
     } else {
         lassign [iterm_xy [[$block findInst $name] findITerm A]] x y
         insert_buffer -buffer_cell $size -load_pins [get_pins $name/A] \
@@ -99,6 +123,9 @@ foreach entry [branch_leaves $block] {
     }
     foreach size $sram_pad_buffers {
         lappend candidates [list pad $leaf $size]
+    }
+    foreach name [branch_pads $block $leaf] {
+        lappend candidates [list bypass $name {}]
     }
     set best ""
     set best_lead $lead

@@ -174,7 +174,8 @@ cap512-equiv: $(CAP512_SRC)/applied
 # level's RTL, its synthesis in the level's folder and the patched benches
 # of the level's copy, as the other levels' checks do. The level adds its
 # pin order check on the final DEF. The SRAM enable case of the shift
-# drop check moves an enable of cap_buf01, since cap_buf0 is not there.
+# drop check and the fold case of the capture check take cap_buf01, since
+# cap_buf0 is not there.
 CAP512_POWER_DIR = $(CAP512_DIR)/power
 CAP512_SIGNOFF_OUT ?= build/signoff/eelpout_iqc_cap512
 CAP512_HANDOFF_DIR = handoff/cap512
@@ -184,7 +185,7 @@ CAP512_LISTS = $(CAP512_CHECKS_DIR)/lists
 cap512_check_vars = FLOW_RULES=off LAYOUT_THREADS=$(CAP512_LAYOUT_THREADS) LEVEL_SETTINGS=$(CAP512_SETTINGS) FLOORPLAN_LEVEL=cap512 \
 	LAYOUT_DIR=$(CAP512_LAYOUT_DIR) SYNTH_DIR=$(CAP512_SYNTH_DIR) \
 	RTL_FILES="$(CAP512_RTL_FILES)" RTL_DIRS="$(CAP512_RTL_DIRS)" \
-	CHECKS_DIR=$(CAP512_CHECKS_DIR) POWER_DIR=$(CAP512_POWER_DIR) IR_CASE_MACRO=cap_buf01 \
+	CHECKS_DIR=$(CAP512_CHECKS_DIR) POWER_DIR=$(CAP512_POWER_DIR) IR_CASE_MACRO=cap_buf01 CAPTURE_FOLD_CUT_MACRO=cap_buf01 \
 	RESET_SIM_LIST=$(CAP512_LISTS)/reset_sim.f SCAN_FLUSH_LIST=$(CAP512_LISTS)/scan_flush.f CAPTURE_LIST=$(CAP512_LISTS)/scan_capture.f \
 	EQUIV_CAPTURE_REFERENCE=$(CAP512_SRC)/tb/capture/equiv_reference.v EQUIV_CAPTURE_WRAPPER=$(CAP512_SRC)/tb/capture/equiv_netlist.v \
 	IR_MAP_IMAGE=$(CAP512_IR_MAP) SIGNOFF_OUT=$(CAP512_SIGNOFF_OUT) HANDOFF_DIR=$(CAP512_HANDOFF_DIR)

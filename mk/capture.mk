@@ -60,8 +60,9 @@ CAPTURE_CASES = obs_stuck fold_cut
 capture_case_tie.obs_stuck = 'acc_re.u_port_b.obs_q[2]' D 1
 capture_case_flop.obs_stuck = acc_re.u_port_b.obs_q[2]
 
-capture_case_tie.fold_cut = 'cap_buf0.u_port_a.obs_q[3]' D 0 --driver-input A
-capture_case_flop.fold_cut = cap_buf0.u_port_a.obs_q[3]
+CAPTURE_FOLD_CUT_MACRO ?= cap_buf0
+capture_case_tie.fold_cut = '$(CAPTURE_FOLD_CUT_MACRO).u_port_a.obs_q[3]' D 0 --driver-input A
+capture_case_flop.fold_cut = $(CAPTURE_FOLD_CUT_MACRO).u_port_a.obs_q[3]
 
 capture_case_sign = scan capture: [1-9][0-9]* fold mismatches, 0 capture mismatches, 0 unknown bits, 0 load mismatches, 0 scan enable faults
 
