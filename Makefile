@@ -18,6 +18,7 @@ include mk/lp.mk
 include mk/lp_compare.mk
 include mk/lp_compare_sram.mk
 include mk/cap512.mk
+include mk/cap512_bist.mk
 include mk/mode_layouts.mk
 include mk/extra_rules.mk
 include mk/gds_repeat.mk
@@ -231,8 +232,9 @@ signoff-cap512:
 # comparison of its changed modules with release 1.1's, with their cases.
 # The 512-word derivative adds its flow through detailed placement, its
 # pin order check and floorplan check with their bad cases, its early run
-# on the placed DEF and the equivalence of the placed netlist with its
-# RTL. Every sign-off configuration's test modes must read its own
+# on the placed DEF, the equivalence of the placed netlist with its RTL,
+# and its bench of BIST requests during a capture with its cases.
+# Every sign-off configuration's test modes must read its own
 # layout's port groups, with the bad case of the speed grade pointed at
 # release 1.0's.
 CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan check-floorplan-cases scan-flush scan-flush-cases \
@@ -242,6 +244,7 @@ CI_CHECKS = model-test bench placed place-cases equiv early check-floorplan chec
 	lp-placed lp-check-pins lp-check-pins-case lp-check-floorplan lp-check-floorplan-case lp-early lp-equiv \
 	lp-compare lp-compare-cases lp-compare-sram lp-compare-sram-cases \
 	cap512-placed cap512-check-pins cap512-check-pins-case cap512-check-floorplan cap512-check-floorplan-case cap512-early cap512-equiv \
+	cap512-bist-capture cap512-bist-capture-case \
 	check-mode-layouts check-mode-layouts-case
 
 ci:
