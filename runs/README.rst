@@ -720,6 +720,94 @@ then at the fast corner, over all three modes).
      - 914,414
      - 53.3%
      - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *cap512-trial*
+     - 274828f working tree, trial die 2,450 x 1,633 um
+     - final layout of the 512-word derivative
+     - +0.244 (placed); +0.501 (flow, after repair)
+     - 0
+     - +0.080 (flow, fast)
+     - none (1 gcell edge one track over the adjusted capacity)
+     - 0
+     - 883,168
+     - 52.6%
+     - 512-word derivative (outline)
+   * - *cap512-c*
+     - 95c3bf2, die 2,437.5 x 1,625 um
+     - whole sign-off run without the record
+     - +0.269
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 883,958
+     - 53.1%
+     - 512-word derivative (acc_up's SRAM lead 0.894 ns)
+   * - *cap512-e*
+     - 95c3bf2 working tree, SRAM lead guard 0.05 ns
+     - final layout
+     - +0.707 (flow, after repair)
+     - 0
+     - +0.068 (flow, fast)
+     - none
+     - 0
+     - 883,542
+     - 53.1%
+     - 512-word derivative (three leads under the window; dropped)
+   * - *cap512-g*
+     - b5bb3b0 working tree (layout *cap512-f*)
+     - whole sign-off run without the record
+     - +0.269
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 883,932
+     - 53.1%
+     - 512-word derivative (leads 0.907 to 0.970 ns)
+   * - *release-1.6*
+     - 2229875, clean clone (layouts built at b5bb3b0)
+     - ``make signoff`` of all six levels, the derivative with ``--record``
+     - +0.269
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 883,932
+     - 53.1%
+     - Whole sign-off runs; 512-word derivative
+   * - *release-1.6-cap512-bars*
+     - 2229875, same clone and layout
+     - ``signoff run --release`` of ``eelpout_iqc_cap512``
+     - +0.269
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 883,932
+     - 53.1%
+     - Whole sign-off runs (SIGNOFF PASS with the release bars)
+   * - *extra-cap512-wt*
+     - b5bb3b0 working tree (layout *cap512-f*)
+     - ``make extra-rules`` on the derivative, GDS sha256 ac191374ecd7821a
+     -
+     -
+     -
+     -
+     - 0 markers, 862 rules
+     -
+     -
+     - 512-word derivative (reproducible GDS)
+   * - *extra-1.6-cap512*
+     - 2229875, release clone
+     - ``make extra-rules`` on the derivative, GDS sha256 ac191374ecd7821a
+     -
+     -
+     -
+     -
+     - 0 markers, 862 rules
+     -
+     -
+     - 512-word derivative (reproducible GDS)
 
 The hold misses before the tree sit on the SRAM data and address pins,
 which the early SRAM clock branch of the implementation plan is to cover.

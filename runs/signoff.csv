@@ -31,6 +31,22 @@ eelpout_iqc_135,setup_slack_ns,0.243854
 eelpout_iqc_135,synth_cells,50381
 eelpout_iqc_135,timed_endpoints,46417
 eelpout_iqc_135,wire_length_um,3.51438e+06
+eelpout_iqc_cap512,bench_input_stall_cycles,0
+eelpout_iqc_cap512,bench_latency_cycles,8
+eelpout_iqc_cap512,bench_snapshot_cycles,4800
+eelpout_iqc_cap512,cell_area_um2,883932
+eelpout_iqc_cap512,core_area_um2,3.72803e+06
+eelpout_iqc_cap512,die_area_um2,3.96094e+06
+eelpout_iqc_cap512,excepted_endpoints,16236
+eelpout_iqc_cap512,exceptions,14
+eelpout_iqc_cap512,hold_slack_ns,0.092598
+eelpout_iqc_cap512,max_delays_ns,49.999
+eelpout_iqc_cap512,period_ns,8.333
+eelpout_iqc_cap512,power_mw,48.4839
+eelpout_iqc_cap512,setup_slack_ns,0.269049
+eelpout_iqc_cap512,synth_cells,49508
+eelpout_iqc_cap512,timed_endpoints,44386
+eelpout_iqc_cap512,wire_length_um,3.22983e+06
 eelpout_iqc_clip,bench_input_stall_cycles,0
 eelpout_iqc_clip,bench_latency_cycles,8
 eelpout_iqc_clip,bench_snapshot_cycles,4800

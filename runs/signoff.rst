@@ -876,3 +876,60 @@ extra rules are ``make extra-rules``'s, runs *extra-1.0* to
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS eelpout_iqc_135: 32 passed; not applicable: frozen, levels
     exit 0 after 1276 s
+
+
+*release-1.6*: make signoff of release 1.6 from a clean clone
+-------------------------------------------------------------
+
+A clean clone of b5bb3b0 beside the locked limits, its six layouts built
+first by their make targets (the derivative first, then release 1.0,
+the ECO, the compact derivative, the grade and the power-recovery
+level), in 191 s. Before ``make signoff`` the clone was brought to
+2229875, which changes only the derivative's two Liberty views in
+``handoff/cap512/`` and records: the views of b5bb3b0 came from the
+layout before one clock pad left ``acc_up``'s branch, and sign-off's
+rebuilt check would have failed on them. Then ``make signoff
+SIGNOFF_OUT=build/signoff/release-1.6-block
+ECO_SIGNOFF_OUT=build/signoff/release-1.6-clip
+COMPACT_SIGNOFF_OUT=build/signoff/release-1.6-compact
+SPEED_SIGNOFF_OUT=build/signoff/release-1.6-135
+LP_SIGNOFF_OUT=build/signoff/release-1.6-lp
+CAP512_SIGNOFF_OUT=build/signoff/release-1.6-cap512``, beside the
+derivative's two extra-rule runs. The final DEFs of 1.0, 1.1, 1.2,
+1.3.1 and 1.4 equal ``tests/released_defs.md5`` (997e2fdd, 3a4217b0,
+7db4a1ab, 04515eb6, 000ac355), every final GDS repeats, and the
+derivative's run took ``--record`` and wrote its rows of
+``runs/signoff.csv``.
+
+::
+
+    build/layout/final.def: OK
+    build/eco/layout/final.def: OK
+    build/compact/layout/final.def: OK
+    build/speed/layout/final.def: OK
+    build/lp/layout/final.def: OK
+    OK   changed checksum: exit 1, build/layout/final.def: FAILED
+    OK   build/cap512/layout/final.gds repeats: sha256 ac191374ecd7821a
+    OK   time stamps: two merges of build/layout/final.def differ (5012cbac074ff26d, 7b9ddb37d0c80d08)
+    own checks: 18 passed, 0 failed
+    eco own checks: 16 passed, 0 failed
+    compact own checks: 17 passed, 0 failed
+    speed own checks: 22 passed, 0 failed
+    lp own checks: 22 passed, 0 failed
+    cap512 own checks: 18 passed, 0 failed
+    SIGNOFF PASS eelpout_iqc: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_clip: 33 passed; not applicable: levels
+    SIGNOFF PASS eelpout_iqc_compact: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_135: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_lp: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS eelpout_iqc_cap512: 31 passed; not applicable: frozen, levels, record
+    make signoff exit 0 after 8710 s
+
+The sign-off runs took 12.6, 12.6, 9.7, 11.3, 10.8 and 9.6 minutes by
+their longest check (``eelpout_iqc`` to ``eelpout_iqc_cap512``). The
+derivative's lines (*release-1.6-cap512*): setup +0.269 ns (func, slow,
+in the corrector's product stage), hold +0.093 ns (func, fast), shift
+and capture setup +6.317 ns and hold +0.100 ns; power 48.48 mW on the
+workload at the typical corner; drop 0.321% (3.85 mV); faults 12 of 12;
+drc on the main rules, lvs, antennas and routing clean. The run record
+of the derivative gives the rest.
