@@ -9,7 +9,9 @@ compact derivative, before its floorplan was drawn, the plan of
 release 1.3, the 135 MHz speed grade, before its RTL was changed, and
 the plan of release 1.4, power recovery, before its RTL was changed, and
 the plan of release 1.5, test-mode sign-off and the full rule deck,
-before its configurations were changed. Each
+before its configurations were changed, and the plan of release 1.6,
+the derivative with 512-word capture buffers, before its RTL was
+changed. Each
 row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg (see the verification plan). Runs on the
@@ -575,3 +577,123 @@ named in the speed grade's run record.
      - runs *extra-1.0*, *extra-1.1*, *extra-1.2*, *extra-1.3.1* and
        *extra-1.4*, with their lines in the test-mode and rule deck
        record
+
+Release 1.6 review
+------------------
+
+R35 was found in the run records of release 1.5. R36 to R40 were found
+by working cases through the plan of the derivative ``eelpout_iqc_cap512``
+against the requirements and the kit's SRAM abstracts and timing models.
+The macro areas, the trial outline, the row gaps and band heights, the
+pin sides, the capture macros' read timing (about 1.3 ns less than the
+256x32 path), their hold tables (equal for both sizes, so the SRAM clock
+lead carries over) and the tap positions were recomputed and found
+correct. The leakage in the power estimate was wrong (one 512x32 leaks
+as much as two 256x32), with no failing case at the ports, and the plan
+now states it. 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R35
+     - The hand-off GDS does not repeat. The GDS merge writes the time
+       of the run into the library and structure headers, so the
+       extra-rule runs of release 1.5 judged working-tree GDS files
+       whose checksums differ from the release clone's, although the
+       final DEFs are identical. The GDS that was checked cannot be
+       matched to the one delivered.
+     - low
+     - The merge writes no time stamps, so every level's final GDS
+       repeats byte for byte from its final DEF, and every extra-rule
+       run record names the checksum of the GDS it judged.
+     - ``make gds-repeat`` (each level's final GDS merged again from its
+       final DEF and compared by checksum) and its bad case ``make
+       gds-repeat-case`` (two merges with time stamps must differ); the
+       derivative's extra-rule run, whose record names the release
+       clone's GDS checksum. Done: all six levels repeat and the case
+       differs (make signoff of *release-1.6*); the derivative's GDS has
+       sha256 ac191374ecd7821a in the working tree and the release
+       clone, and *extra-1.6-cap512* names it (862 rules, no marker)
+   * - R36
+     - The die window was locked from release 1.1's cells. The
+       derivative drops 128 read-data flops (8,128 um2), 32 observation
+       flops, two collars and the repair buffers and ties at two
+       macros' pins, so its cells come out 1 to 3% below 901,323 um2. A
+       window of 3,995,000 to 4,005,000 um2 would hold it at 52.4 to
+       52.8%, and above the smallest die at 53%.
+     - medium
+     - The outline is recomputed from the level's own first routed cells
+       at 53% and then held by the floorplan settings and the floorplan
+       check. The locked window is 3,920,000 to 4,005,000 um2.
+     - ``make cap512-check-floorplan`` and its bad case ``make
+       cap512-check-floorplan-case``; sign-off's ``die_area_um2`` goal
+       on ``eelpout_iqc_cap512``. Done: the die is 2,437.5 x 1,625 um
+       (3,960,938 um2) from the first routed cells of run
+       *cap512-trial*, 53.1% with the kept layout's, and both checks
+       pass
+   * - R37
+     - The plan gave two outcomes for a BIST request during a capture:
+       its memories section waited for a snapshot boundary, while the
+       derivative's section and the specification abandon the capture.
+       It also placed the capture's last write on the first cycle of the
+       run, where step 1 holds every enable low. A start at capture beat
+       100 gives ``mbist_done`` about 5,700 cycles apart under the two
+       readings.
+     - medium
+     - The plan follows the specification. The capture is abandoned,
+       its last write falls in the drain before the hand-over, and
+       ``mbist_done`` rises on the 10,249th edge, as in the block.
+     - the locked bench's ``bist``, whose request during a capture is
+       timed to the edge, and ``bist_mid`` (a request in a statistics
+       pass), on the level's RTL (``make cap512-bench-run
+       BENCH_RUN=bist`` and ``BENCH_RUN=bist_mid``) and on its final
+       netlist (sign-off's gatesim). ``bist`` stops the stream before
+       its request, so no capture write is in flight there; ``make
+       cap512-bist-capture`` raises the request with writes in flight
+       (RTL only) and sees them land before the hand-over, with five
+       bad cases. Done
+   * - R38
+     - ``MBIST_STATUS`` no longer names one memory. With ``A_DOUT[5]``
+       of ``cap_buf01`` stuck, reads in both halves fail and the
+       register reads 003, where the same fault in the block's
+       ``cap_buf0`` reads 001. A data-in, mask, column or control fault
+       does the same.
+     - medium-low
+     - Bits 0 and 1 belong to ``cap_buf01`` and bits 2 and 3 to
+       ``cap_buf23``, and a fault outside one half's rows sets both
+       bits of its macro, as the specification and the integration
+       notes state. The faults of one half are stuck cells.
+     - sign-off's faults check on ``eelpout_iqc_cap512``, each fault
+       run with ``make cap512-bench-run BENCH_RUN=bist``: stuck cells
+       (001, 002, 004, 008), a stuck read-data bit of ``cap_buf23``
+       (00C) and address bit 8 of ``cap_buf01`` (003). Done: 12 of 12
+       faults in run *cap512-g*
+   * - R39
+     - The memory list of the specification (four 256x32 capture
+       buffers, one per chain, ten macros) changed without a stated
+       requirement, and the change shows at ``MBIST_STATUS``, in the
+       sign-off faults and in the hand-off views.
+     - medium-low
+     - The level's own requirement is stated: release 1.1's function at
+       the ports and registers, the memory organization free, and a
+       smaller die. The specification and the integration notes list
+       every departure from the block.
+     - the specification, section Derivative with 512-word capture
+       buffers, with its table of departures (written); the integration
+       notes, section Release 1.6 (written)
+   * - R40
+     - The rebuild rule named release 1.3, which release 1.3.1 replaced
+       with another final DEF, so a checksum comparison against
+       release 1.3 fails by construction.
+     - low
+     - Releases 1.0, 1.1, 1.2, 1.3.1 and 1.4 rebuild their final DEFs
+       identical to the checksums of their latest release.
+     - the checksum comparison in the clean-clone ``make signoff``
+       (``make def-checksums``) and its bad case. Done in
+       *release-1.6*

@@ -217,6 +217,76 @@ and its views are in ``handoff/lp/``. It is a drop-in for release 1.1:
 The figures are from the release run *release-1.4*; the power-recovery
 run record gives them all.
 
+Release 1.6
+-----------
+
+``eelpout_iqc_cap512`` is a smaller macro with release 1.1's function at
+its ports and registers, for a chip that leaves the memory organization
+to the block. Its top cell and module are named ``eelpout_iqc``, and its
+views are in ``handoff/cap512/``. It is not a drop-in for release 1.1:
+the die, the pin positions and the taps move. Its departures from
+release 1.1, which the specification lists in section Derivative with
+512-word capture buffers:
+
+* Memories: eight macros instead of ten. The four 256x32 capture
+  buffers are two RM_IHPSG13_2P_512x32_c2_bm_bist macros, ``cap_buf01``
+  for chains 0 and 1 and ``cap_buf23`` for chains 2 and 3, each chain in
+  the half that bit 0 of its number selects.
+* ``MBIST_STATUS`` for a faulty capture macro: bit c still means chain
+  c, but now a failing compare in chain c's half of its macro. A stuck
+  cell sets the bit of its half alone. A fault outside one half's rows
+  (a stuck data-out, data-in or mask bit, a column, a control or an
+  address fault) sets both bits of its macro: 003 for ``cap_buf01``, 00C
+  for ``cap_buf23``, where release 1.1 would name one buffer. ``INJECT``
+  still reports 001 alone. Bits 4 to 9 keep their memories.
+* Outline: 2,437.5 by 1,625 um (3,960,938 um2, 5.0% under release
+  1.1's 4,167,500 um2), 1.5 to 1 at 53.1% with the level's routed cells,
+  with release 1.1's core insets.
+* Pins: release 1.1's edges, layers, sizes and order along each edge, at
+  positions mapped to the new width and bands. The AXI4-Lite pins,
+  ``clk_cfg`` and ``rst_cfg_n`` enter on the north edge between x =
+  715.6 and 1,721.4 um, the test, BIST, clock and reset pins on the
+  south edge in the same span, and the stream pins on the west and east
+  edges between y = 1,016.1 and 1,344.1 um. ``handoff/cap512/`` holds
+  the abstract and the pin order.
+* Supply taps: the block's rule on the new width, VDD centred at x =
+  366, 1,179 and 1,991 um and VSS 40 um east of each, on both edges.
+* Scan: eight chains of 732 and 733 flops, so a load takes 733 shift
+  cycles, 25 fewer than release 1.1, since 173 flops of the capture path
+  went with the two macros.
+
+Figures on the workload and at the ports, from the level's whole
+sign-off run (*release-1.6-cap512*, which repeats *cap512-g*):
+
+* Power: 48.48 mW on the workload at the typical corner (release 1.1:
+  50.05 mW). The capture macros take 0.29 mW more in accesses and
+  0.27 mW less in idle clock rises, as planned, and 0.33 mW less at
+  their data-in pins; the clock tree takes 1.00 mW less (two SRAM clock
+  branches instead of four, 27 fewer trunk buffers in the smaller die)
+  and the capture path's own cells 0.18 mW less. The run record of the
+  derivative gives the breakdown. Static drop 3.85 mV (0.32%) at full
+  load and 2.89 mV (0.24%) in shift.
+* Clocks between the domains: a ``clk_cfg`` edge may arrive up to
+  0.207 ns late or 0.276 ns early against ``clk_core`` at the ports
+  (release 1.1: 0.104 ns late, 0.155 ns early), the hold of the two
+  directions at the fast corner. Setup leaves 1.365 ns (``clk_cfg`` to
+  ``clk_core``) and 3.407 ns at the slow corner. The chip's divider is
+  release 1.1's, so repair aimed at 0.17 ns of hold between the domains.
+* Insertion delay at the slow corner: ``clk_core`` 2.321 ns latest and
+  mean 2.133 ns, ``clk_cfg`` 2.139 ns latest (mean 0.007 ns ahead of the
+  core's), scan clocks 1.743 to 2.181 ns latest; SRAM clock leads 0.907
+  to 0.970 ns.
+* Test-mode port groups: 109 ports sit in another scan group than in
+  release 1.1, among them every AXI4-Lite port (group 3 to 1), the BIST
+  ports (2 to 0), both resets, ``scan_en`` and ``test_mode``
+  (the table in section Scan test). The chip must take the level's
+  groups from ``handoff/cap512/``.
+* Liberty: new models for both corners (``handoff/cap512/``); every arc
+  changed with the new layout.
+* Extra DRC rules: the kit's 862 main and extra rules found no marker
+  on the final GDS of the release clone, sha256 ac191374ecd7821a (run
+  *extra-1.6-cap512*). Density stays out, since the chip adds the fill.
+
 Pins
 ----
 
@@ -454,13 +524,13 @@ groups, which on the release layout are:
 
 Release 1.1 keeps release 1.0's placement and its groups; its own
 database gives the same group for each of the 191 ports (``make
-eco-port-groups``). The derivative, the speed grade and the
-power-recovery level were laid out anew, and each scan stage assigned the
-groups from its own placed flops, so some ports sit in another group
-than in release 1.1. The chip's test-mode timing must take each level's
-groups from that level's hand-off SDC views (``handoff/compact/``,
-``handoff/135/``, ``handoff/lp/``), which carry them, and not from
-release 1.1's: in shift the four scan clocks are 6.25 ns apart, so a
+eco-port-groups``). The compact derivative, the speed grade, the
+power-recovery level and the 512-word derivative were laid out anew, and
+each scan stage assigned the groups from its own placed flops, so some
+ports sit in another group than in release 1.1. The chip's test-mode
+timing must take each level's groups from that level's hand-off SDC
+views (``handoff/compact/``, ``handoff/135/``, ``handoff/lp/``,
+``handoff/cap512/``), which carry them, and not from release 1.1's: in shift the four scan clocks are 6.25 ns apart, so a
 port in another group is launched or sampled a quarter or half period
 from where release 1.1's views put it; in capture the four clocks pulse
 together, and the reference moves only by the difference between the

@@ -209,6 +209,24 @@ Requests that meet
        passes finish first
    * - ``mbist_start`` during a BIST run
      - ignored
+   * - capture writes and FFT reads on one capture macro
+       (``eelpout_iqc_cap512``)
+     - never at once: a capture ends for every chain before the first
+       FFT reads, and the next capture starts after the last statistics
+       pass, or after the commit at a period end. Port A takes at most
+       one capture write a cycle, since the stream carries one beat a
+       cycle
+   * - ``mbist_start`` during a capture (``eelpout_iqc_cap512``)
+     - as in release 1.1: the capture is abandoned and its samples
+       discarded, the hand-over and ``mbist_done`` come on the edges
+       that the specification gives for a request during a capture
+       (Memory BIST, Run length), and the next capture takes new samples
+       of every chain. The capture writes already in flight land on the
+       first and second edge after the start is sampled, before the
+       hand-over on the fourth. A start sampled on the edge that takes
+       the capture's last sample, or on the next, still abandons it;
+       from two edges later the snapshot goes on and the run waits for
+       its end. The boundary is read from the RTL and no bench checks it
    * - clear of ``CLIP`` flag c and a clip of chain c on the same core
        edge (release 1.1)
      - the flag is set after the edge
@@ -310,7 +328,9 @@ core reset (core).
      - core
      - 0
      - [9:0] failing memories: cap_buf0 to 3, fft_bank0, fft_bank1,
-       acc_re, acc_im, acc_up, acc_lo
+       acc_re, acc_im, acc_up, acc_lo. In ``eelpout_iqc_cap512`` bits 0
+       to 3 name the halves of two capture macros (section Derivative
+       with 512-word capture buffers)
    * - 0x028
      - ``SNAP_CYCLES``
      - RO
@@ -343,3 +363,48 @@ core reset (core).
      - [31:16] I, [15:0] Q of tap k of chain c, k below ``CONJ_TAPS``.
        Reads give the active tap. A write (only while frozen) sets the
        shadow tap and the working tap
+
+Derivative with 512-word capture buffers
+----------------------------------------
+
+``eelpout_iqc_cap512`` (release 1.6) has release 1.1's ports, pin order,
+registers, reset values and responses. ``ID`` reads version 2, as in
+release 1.1, so software cannot tell the two apart by a register, and
+software that decodes ``MBIST_STATUS`` must know which macro it runs on.
+Only bits 0 to 3 of ``MBIST_STATUS`` differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - release 1.1
+     - ``eelpout_iqc_cap512``
+   * - 0
+     - ``cap_buf0``
+     - chain 0's half of ``cap_buf01``, addresses 0 to 255
+   * - 1
+     - ``cap_buf1``
+     - chain 1's half of ``cap_buf01``, addresses 256 to 511
+   * - 2
+     - ``cap_buf2``
+     - chain 2's half of ``cap_buf23``, addresses 0 to 255
+   * - 3
+     - ``cap_buf3``
+     - chain 3's half of ``cap_buf23``, addresses 256 to 511
+   * - 4 to 9
+     - ``fft_bank0``, ``fft_bank1``, ``acc_re``, ``acc_im``, ``acc_up``,
+       ``acc_lo``
+     - the same
+
+A fault confined to the rows of one half sets that half's bit alone. A
+fault that reaches both halves of a macro (a stuck data-out, data-in or
+mask bit, a column, a control or an address fault) sets both of its
+bits, where release 1.1 sets one. ``MBIST_CTRL.INJECT`` gives
+``MBIST_STATUS`` 001 alone, as in release 1.1. The specification gives
+the rule and the faults that sign-off plants (section Derivative with
+512-word capture buffers, BIST status).
+
+Nothing else at the ports and registers differs. The pin coordinates,
+the timing models, the scan chain lengths and the test-mode port groups
+follow the level's own layout and come with its views (Eelpout-IQC
+integration notes, section Release 1.6).

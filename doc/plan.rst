@@ -972,3 +972,150 @@ points the test modes at its own layout folder (``LAYOUT_DIR``); without
 it, sign-off read release 1.0's groups, which put ``s_axi_rready`` in
 group 3 where the level's scan stage put it in group 1 (run *lp-d*:
 -0.283 ns of capture hold).
+
+Release 1.6 floorplan as built
+------------------------------
+
+``eelpout_iqc_cap512`` has release 1.1's function with the four 256x32
+capture buffers in two 512x32 macros, ``cap_buf01`` and ``cap_buf23``.
+Its RTL is release 1.1's patched copy with five modules replaced by the
+level's copies in ``cap512/rtl/`` (``make cap512-src``). The level runs
+the block's stage scripts with the settings file ``flow/cap512.tcl``, in
+``build/cap512/``, by ``make cap512-STAGE``. The figures below are from
+the kept layout (sign-off run *cap512-g*, which the release run repeats).
+
+Outline. Eight macros take 1,096,434 um2 against the block's 1,180,200.
+The level's first synthesis counts 49,508 cells, 48,052 with buffers and
+ties aside (release 1.1: 49,997 and 48,533), and 5,858 flops against
+6,031. The trial die of 2,450 by 1,633 um (run *cap512-trial*) came out at
+883,168 um2 of routed cells, fillers aside, 2.0% under release 1.1's
+901,323 um2, since two capture macros fewer drop 128 read-data flops,
+32 observation flops, two collars and their repair buffers. Counted as
+for the block, (1,096,434 + 883,168) / 0.53 = 3,735,098 um2 of core,
+and with W = 1.5 H and the block's insets, (W - 20)(H - 80) = 3,735,098
+gives H = 1,625.0 um and W = 2,437.5 um. We take 2,437.5 by 1,625 um
+(3,960,938 um2, 5.0% under the block's die). The core runs from
+(10.08, 41.58) to (2,427.36, 1,583.82) um: 5,036 sites by 408 rows,
+3,728,026 um2. The kept layout's routed cells are 883,932 um2, so
+utilization is 53.1%, as the block's. ``make cap512-check-floorplan``
+holds the die and at most 53% of the placed cells (51.9%); its bad case
+holds the power-recovery level's placed layout, in the block's outline,
+to these targets and fails on the die.
+
+Macro rows. We keep the block's four rows with two macros each, flush
+with the core's west and east edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (north to south)
+     - macros, west to east (x of the west edge, um)
+     - orientation
+     - pins face
+     - centre gap
+   * - N, on the core's top edge (y 1,364.05)
+     - ``cap_buf01`` (10.08), ``cap_buf23`` (1,741.44)
+     - R0
+     - south, into band 1
+     - 1,045.9 um (695.57 to 1,741.44)
+   * - M1 (y 859.10)
+     - ``fft_bank0`` (10.08), ``fft_bank1`` (1,724.16)
+     - MX
+     - north, into band 1
+     - 1,011.3 um (712.91 to 1,724.16)
+   * - M2 (y 629.33), 10 um below M1
+     - ``acc_re`` (10.08), ``acc_im`` (1,741.44)
+     - R0
+     - south, into band 2
+     - 1,045.9 um
+   * - S, on the core's bottom edge (y 41.58)
+     - ``acc_up`` (10.08), ``acc_lo`` (1,741.44)
+     - MX
+     - north, into band 2
+     - 1,045.9 um
+
+Macro heights take 796.3 um of the 1,542.2 um core, and the two bands
+are 368.0 um each (the block's were 430.2 um). The strip between rows M1
+and M2 is blocked only under the macros, so the overlapping gaps of the
+two middle rows join band 1 to band 2 as one corridor about 1,011 um
+wide. The gaps of rows N and S hold the cfg domain and the port
+registers. The first alternative of the plan, three rows with three
+macros in one, was not tried, since the first floorplan met timing and
+routed with no overflow.
+
+Pins. The pins keep release 1.1's edges, layers, sizes and order.
+``released_pin_order`` names release 1.1's abstract, and each signal
+pin's position maps linearly from its release 1.1 region to the level's:
+on the north edge from cap_buf0's east to cap_buf2's west edge (732.91
+to 1,766.56 um) to the gap of row N (715.57 to 1,721.44 um), on the
+south edge from the opening of row S (715.57 to 1,783.84 um) to the
+level's (715.57 to 1,721.44 um), and on the west and east edges from
+band 1 (1,078.26 to 1,468.43 um) to the level's band 1 (1,016.07 to
+1,344.05 um), each a halo in from the macros. A pin that the map would
+bring closer to its neighbour than a released gap under 2 um keeps that
+gap. ``tests/check_pin_order.py`` holds the placed and final DEF to
+release 1.1's pin order: edge, layer and sequence along the edge (``make
+cap512-check-pins``, in CI, and ``cap512-check-pins-final``), with the
+bad case of ``in_valid`` moved 40 um past its neighbours. The clock pins
+stay at the south centre, ``clk_cfg`` and ``rst_cfg_n`` enter in the gap
+of row N. The six supply taps per net follow the block's rule from the
+die width: VDD at x = 366, 1,179 and 1,991 um, VSS 40 um east of each.
+
+Channels and tracks. ``make cap512-openings`` counts the nets that the
+routed layout takes through each gap, on Metal2 and Metal4 at 0.48 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap, cut across
+     - width
+     - tracks
+     - routed nets (signal + clock)
+     - share of the tracks
+   * - row N, at its inner edge
+     - 1,045.9 um
+     - 4,356
+     - 604 + 100
+     - 16.2%
+   * - row M1, at mid-height
+     - 1,011.3 um
+     - 4,212
+     - 883 + 71
+     - 22.6%
+   * - between rows M1 and M2
+     - 1,011.3 um
+     - 4,212
+     - 593 + 36
+     - 14.9%
+   * - row M2, at mid-height
+     - 1,045.9 um
+     - 4,356
+     - 511 + 18
+     - 12.1%
+   * - row S, at its inner edge
+     - 1,045.9 um
+     - 4,356
+     - 558 + 38
+     - 13.7%
+
+Standard cells by region on the final DEF: band 1 343,163 um2 (41.2%
+of its area), band 2 239,731 um2 (28.8%), the corridor 171,056 um2
+(47.2%), the gap of row N 78,522 um2 (35.5%) and the opening of row S
+51,460 um2 (23.3%). Band 1 holds the real-time spine and the capture, as
+in the block, so it is the fuller one. The last global route leaves 6
+gcell edges one track over the router's adjusted capacity, all with free
+tracks, and none over the real one (``make cap512-congestion``).
+
+Clock trees. The trees are built as in the block. On extracted routes
+acc_up's SRAM lead came out 0.891 ns, under the window, and the routed
+stage's edits of a branch (other pad or buffer sizes, or a new pad)
+reached at most 0.898 ns. The routed stage may now also take one pad out
+of a branch, tried by moving its loads onto its input net; taking out
+one of acc_up's pads gave 0.970 ns. No earlier level's lead left the
+window on extracted routes, so their stage made no edit and their DEFs
+are unchanged.
+
+Hold between the domains. The chip's clock divider is release 1.1's, so
+repair aims at 0.17 ns of hold between ``clk_core`` and ``clk_cfg``, as
+releases 1.3.1 and 1.4 do, and the hold margin is 0.10 ns, as the
+compact derivative's.

@@ -890,3 +890,147 @@ groups, the grade's clock offset and the shift-mode proof at every
 level, and the kit's extra DRC rules at every level. What stays open is in the
 README's list "What stays open" and in ``signoff/pending``; among it,
 metal density (the chip's fill) and the nominal extraction rules.
+
+Release 1.6: the 512-word derivative ``eelpout_iqc_cap512``
+-----------------------------------------------------------
+
+Release 1.6 adds a sixth level for the next chip of the radio unit,
+which asks for release 1.1's function at the ports and registers in a
+smaller die and leaves the memory organization to the block (review
+findings R35 to R40; the implementation plan, section "Release 1.6: a
+derivative with 512-word capture buffers"):
+
+* The four 256x32 capture buffers become two 512x32 macros,
+  ``cap_buf01`` and ``cap_buf23``, each holding two chains in its halves.
+  Five modules are the level's own copies in ``cap512/rtl/``. Each
+  capture collar keeps a fail flag per half, so ``MBIST_STATUS`` bits 0
+  to 3 still mean chains 0 to 3, and a fault outside one half's rows sets
+  both bits of its macro. The specification lists every departure from
+  the block.
+* The die is 2,437.5 by 1,625 um, 1.5 to 1 at 53.1% with the level's
+  own routed cells, 5.0% under the block's. The pins keep release 1.1's
+  edges, layers and order at positions mapped to the new floorplan.
+* The GDS merge writes no time stamps, so every level's final GDS
+  repeats byte for byte (``make gds-repeat``), and ``make signoff``
+  compares the final DEFs of releases 1.0, 1.1, 1.2, 1.3.1 and 1.4 with
+  their latest release's (``make def-checksums``, ``tests/released_defs.md5``).
+* The routed stage may take one pad out of an SRAM clock branch whose
+  lead left the window; no earlier level needed it, so their DEFs are
+  unchanged.
+
+Release 1.6 is commit 2229875, whose layout scripts are those of
+b5bb3b0. In a clean clone of b5bb3b0 the six layouts were built by
+their make targets; the clone was then brought to 2229875, which only
+replaced the derivative's two Liberty views (built before one clock pad
+left ``acc_up``'s branch) and records, and ``make signoff`` passed every
+own check (18, 16, 17, 22, 22 and 18) and gave SIGNOFF PASS for
+``eelpout_iqc`` (run *release-1.6-block*), ``eelpout_iqc_clip``
+(*release-1.6-clip*), ``eelpout_iqc_compact`` (*release-1.6-compact*),
+``eelpout_iqc_135`` (*release-1.6-135*), ``eelpout_iqc_lp``
+(*release-1.6-lp*) and ``eelpout_iqc_cap512`` (*release-1.6-cap512*,
+which wrote the derivative's rows of ``runs/signoff.csv``), in 145
+minutes. The final DEFs of releases 1.0, 1.1, 1.2, 1.3.1 and 1.4 equal
+their latest release's by MD5, and every final GDS repeats byte for
+byte. ``signoff run --release`` on the derivative (run
+*release-1.6-cap512-bars*) gave SIGNOFF PASS (32 checks). ``make
+extra-rules`` on the derivative in the same clone (run
+*extra-1.6-cap512*) ran 862 rules on the clone's final GDS, sha256
+ac191374ecd7821a, in 8,991 s and found no marker; a run on the working
+tree's GDS of the same checksum (*extra-cap512-wt*) gave the same.
+The derivative's figures are in ``runs/signoff.csv`` and
+``runs/cap512.rst``.
+
+Results of release 1.6 beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/eelpout_iqc_cap512.png
+   :width: 480
+
+The floorplan trial, closure, the power difference by cause and the
+sign-off excerpts are in ``runs/cap512.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.6
+     - 1.1
+     - state
+   * - die area
+     - 3,920,000 to 4,005,000 um2
+     - 3,960,938 um2 (2,437.5 x 1,625 um)
+     - 4,167,500 um2
+     - met
+   * - utilization, routed
+     - 53%
+     - 53.1%
+     - 53.0%
+     - met
+   * - setup, func, slow
+     - met
+     - +0.269 ns
+     - +0.411 ns
+     - met
+   * - hold, worst, fast
+     - met
+     - +0.093 ns
+     - +0.022 ns
+     - met
+   * - ``clk_cfg`` port edge, early / late
+     - 0.155 / 0.104 ns
+     - 0.276 / 0.207 ns
+     - 0.155 / 0.104 ns
+     - met
+   * - insertion delay, latest
+     - 3.0 ns
+     - 2.321 ns (``clk_core``)
+     - 2.455 ns
+     - met
+   * - cfg against core, SRAM leads
+     - 0.1 ns; 0.9 to 1.0 ns
+     - -0.007 ns; 0.907 to 0.970 ns
+     - -0.004 ns; 0.919 to 0.980 ns
+     - met
+   * - hold cells
+     - 8% of cell area
+     - 0.46% (449)
+     - 0.18% (198)
+     - met
+   * - workload power, typical
+     - against release 1.1, explained
+     - 48.48 mW
+     - 50.05 mW
+     - -1.57 mW, by cause in the run record
+   * - static drop, full load / shift
+     - 1.6% / 2%
+     - 0.32% / 0.24%
+     - 0.29% / 0.26%
+     - met
+   * - scan chains, 8 in 4 groups
+     - within 5%
+     - 732 and 733 flops (0.14%)
+     - 752 to 758 (0.80%)
+     - met
+   * - pins
+     - release 1.1's edges and order
+     - release 1.1's (``make cap512-check-pins-final``)
+     - 
+     - met
+   * - equivalence
+     - proved
+     - func, capture, shift
+     - func, capture, shift
+     - met
+
+Signed off and open at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed by this release: the derivative at every target, the repeatable
+GDS and the checksum comparison of the released DEFs. Open: the plan's
+three-row alternative was not tried; the power split by cause comes
+from scripts outside the project; the drain-cycle write of a BIST request
+during a capture is checked in RTL simulation only; no bench checks the
+last edge on which a BIST request still abandons a capture; the
+derivative's three surviving mutants are release 1.1's
+(``signoff/pending``).

@@ -579,7 +579,9 @@ the Eelpout-IQC integration notes give them.
 
 Release 1.3 is the speed grade ``eelpout_iqc_135``, section Speed grade
 below. Release 1.4 is the power-recovery level ``eelpout_iqc_lp``,
-section Power-recovery level.
+section Power-recovery level. Release 1.5 changes no function. Release
+1.6 is the derivative ``eelpout_iqc_cap512``, section Derivative with
+512-word capture buffers.
 
 Speed grade
 -----------
@@ -725,3 +727,255 @@ data while their write enable is low, for example); every output,
 valid and enable of each changed unit equals release 1.1's on every
 cycle on which it is read.
 
+
+Derivative with 512-word capture buffers
+----------------------------------------
+
+``eelpout_iqc_cap512`` is a smaller macro for the next chip of the radio
+unit. That chip asks for release 1.1's function at the ports and
+registers in a smaller die, and leaves the organization of the memories
+to the block. This is the level's own requirement, and for this level it
+takes the place of the memory list of section Memories (four 256x32
+capture buffers, one per chain, and ten macros in all). The level holds
+the four capture buffers in two 512x32 macros, one for each pair of
+chains, which needs less macro area and so a smaller die.
+
+In this section the block means release 1.1. The level is built from
+release 1.1's RTL with its own copies of the modules that change: the
+capture (two write enables and address bit 8), the FFT (its capture
+read), the BIST sequencer and collars, and the top with its eight
+macros. ``CONJ_TAPS`` stays 3.
+
+As the block
+~~~~~~~~~~~~
+
+Everything that the next section does not list is as the block:
+
+* the function, every register with its reset value and responses, and
+  ``ID``, which reads version 2;
+* the ports, port budgets, clocks (120 and 60 MHz), modes and resets;
+* every figure in cycles: beat latency 8, the clip flag on edge k + 6,
+  the snapshot in 4,800 cycles, no input stall with ``out_ready`` high,
+  and the one-cycle accumulator update;
+* the memory BIST sequence, its run length and the edges on which the
+  hand-over and ``mbist_done`` come (section Memory BIST);
+* scan: eight chains in four groups, balanced within 5%;
+* the offset that the chip may have between the ``clk_cfg`` and
+  ``clk_core`` port edges, at least 0.155 ns early and 0.104 ns late,
+  because the chip uses release 1.1's clock divider;
+* the bench, which runs unchanged on the level's RTL and final netlist;
+* the limits, but for the outline.
+
+Departures from the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table lists every way in which the level differs from the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - item
+     - block (release 1.1)
+     - ``eelpout_iqc_cap512``
+   * - memories
+     - ten macros, 1,180,200 um2: ``cap_buf0`` to ``cap_buf3`` (256x32,
+       one per chain), ``fft_bank0``, ``fft_bank1`` and the four
+       accumulator banks
+     - eight macros, 1,096,434 um2: ``cap_buf01`` and ``cap_buf23``
+       (512x32, two chains each) in place of the four capture buffers
+       (section Capture memories below)
+   * - ``MBIST_STATUS`` bits 0 to 3 for a faulty capture macro
+     - bit c is set by a fault of chain c's buffer
+     - bit c is set by a fault in chain c's half of its macro, and a
+       fault outside one half's rows sets both bits of the macro
+       (section BIST status below)
+   * - SRAM faults of sign-off
+     - a stuck read-data bit in each of the ten macros, each reported by
+       its own bit alone
+     - six faults in the capture macros, reported by one or two bits,
+       and the block's six in the FFT and accumulator banks (section
+       BIST status below)
+   * - outline
+     - 2,500 x 1,667 um (4,167,500 um2)
+     - A 1.5 to 1 rectangle with the block's core insets (40 um north
+       and south, 10 um east and west). The core holds the macros and
+       the level's own standard cells (no fill) at 53% utilization,
+       with the cell area taken from the level's first routed run, and
+       the die is then held. The die area must lie within 3,920,000 to
+       4,005,000 um2.
+   * - pins
+     - release 1.0's shapes, positions and order
+     - Release 1.1's edges, layers, sizes and order along each edge.
+       Each position maps linearly from its release 1.1 pin region (the
+       span between the macros of row N or row S, or band 1) to the
+       level's, so the coordinates differ from release 1.1's, and the
+       level's pin order view gives them.
+   * - supply taps
+     - six per net: VDD at W/6 - 40, W/2 - 40 and 5W/6 - 40 um, VSS
+       40 um east of each, on the north and south edges, W = 2,500 um
+     - the same rule, with W the level's own die width
+   * - hand-off views
+     - ``handoff/``
+     - ``handoff/cap512/``: the block's set of views, built from the
+       level's own routed database, with the top cell and module still
+       named ``eelpout_iqc``. The Liberty models, the SDC files, the
+       chain lengths and the test-mode port groups follow the level's
+       own layout, so the chip must use these and not release 1.1's.
+
+The macro rows, bands and clock trees inside the outline follow from it
+and are derived in the Eelpout-IQC implementation plan. The integration
+notes give the level's figures (Eelpout-IQC integration notes, section
+Release 1.6).
+
+Capture memories
+~~~~~~~~~~~~~~~~
+
+Two RM_IHPSG13_2P_512x32_c2_bm_bist macros of 150,650 um2 replace the
+block's four 256x32 capture buffers of 96,267 um2. The other six macros
+are the block's. All eight are two-port IHP macros used as in section
+Memories: read data is registered next to the macro pins, ``A_DLY`` and
+``B_DLY`` are tied to 1, and every functional memory enable is low while
+``test_mode`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port A
+     - port B
+   * - ``cap_buf01``, ``cap_buf23``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - capture write, FFT read
+     - FFT read
+   * - ``fft_bank0``, ``fft_bank1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - as the block
+     - as the block
+   * - ``acc_re``, ``acc_im``, ``acc_up``, ``acc_lo``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - as the block
+     - as the block
+
+Sample n (0 to 255) of chain c is written at address 256 c[0] + n of
+``cap_buf01`` for c < 2, and of ``cap_buf23`` otherwise. The word is the
+block's, {sign-extended I, sign-extended Q}. Each chain's 256 words are
+its half of the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - macro
+     - addresses (half)
+     - ``MBIST_STATUS`` bit
+   * - 0
+     - ``cap_buf01``
+     - 0 to 255
+     - 0
+   * - 1
+     - ``cap_buf01``
+     - 256 to 511
+     - 1
+   * - 2
+     - ``cap_buf23``
+     - 0 to 255
+     - 2
+   * - 3
+     - ``cap_buf23``
+     - 256 to 511
+     - 3
+
+Two chains share each macro, in time only:
+
+* A capture accepts at most one beat a cycle, so the two chains of a
+  macro never write on the same edge, and port A takes at most one write
+  a cycle.
+* Stage 1 of chain c's FFT reads chain c's half, in bit-reversed order,
+  on both ports.
+* A capture write and a stage-1 read never meet in one macro. The
+  capture of every chain ends before the first FFT of the snapshot
+  starts, and the next capture starts after the last statistics pass, or
+  after the commit at the end of a period. The level's RTL asserts this
+  in simulation: a run fails if a capture write and an FFT read are
+  enabled on one capture macro on the same edge.
+
+BIST during a capture
+~~~~~~~~~~~~~~~~~~~~~
+
+A BIST request during a capture abandons it, as in the block. Its
+samples are discarded, and after the run the analyzer starts a new
+period whose first capture takes 256 new samples of every chain in it.
+The capture writes already in its pipeline land in the drain cycles
+before the hand-over, on the first and second edge after the edge that
+samples the start, so no capture write falls in step 1 of the run, where
+every enable is low. The hand-over comes on the fourth edge after the
+edge that samples the start, and ``mbist_done`` rises on the 10,249th,
+as in the block.
+
+The sequencer walks 512 addresses in every element, as in the block. The
+capture macros now use all of them, and only ``fft_bank0`` and
+``fft_bank1`` sit out addresses 256 to 511, so the run takes the block's
+10,245 edges from the hand-over.
+
+BIST status
+~~~~~~~~~~~
+
+``MBIST_STATUS`` keeps its ten bits, and ``mbist_fail`` is high exactly
+when one of them is set. Bits 4 to 9 name the FFT and accumulator banks
+as in the block. Bit c of bits 0 to 3 is set when a compare at an
+address in chain c's half differs from its expected value, on either
+port. Each capture macro's collar keeps one fail flag per half and
+selects it by address bit 8 of the compared read, which travels with the
+read through its pipeline. Bits 0 and 1 therefore belong to
+``cap_buf01``, and bits 2 and 3 to ``cap_buf23``.
+
+* A fault confined to the rows of one half, such as a stuck cell, sets
+  that half's bit alone.
+* A fault that reaches both halves sets both bits of its macro: a stuck
+  data-out, data-in or mask bit, a column fault, a control fault, or an
+  address fault such as a stuck address bit 8. In the block the same
+  fault sets the bit of one buffer alone.
+
+A pair of bits of one macro set together is read as a fault of the whole
+macro. Two separate faults, one in each half, give the same reading, and
+the register cannot tell them apart.
+
+``MBIST_CTRL.INJECT`` inverts the expected value of every compare in
+chain 0's half (addresses 0 to 255 of ``cap_buf01``, both ports), so a
+run on fault-free memories reports ``MBIST_STATUS`` 001 alone, as in the
+block.
+
+The level's sign-off plants these SRAM faults, one at a time, in a copy
+of the level. Each must end the bench's BIST run on its first run with
+``mbist_fail`` high, ``STATUS[4:2]`` at 110 and exactly the bits below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - macro
+     - ``MBIST_STATUS``
+   * - bit 5 of word 37 stuck at 1 (chain 0's half)
+     - ``cap_buf01``
+     - 001
+   * - bit 18 of word 421 stuck at 0 (chain 1's half)
+     - ``cap_buf01``
+     - 002
+   * - bit 29 of word 200 stuck at 0 (chain 2's half)
+     - ``cap_buf23``
+     - 004
+   * - bit 11 of word 346 stuck at 1 (chain 3's half)
+     - ``cap_buf23``
+     - 008
+   * - a stuck read-data bit
+     - ``cap_buf23``
+     - 00C
+   * - a fault of address bit 8
+     - ``cap_buf01``
+     - 003
+   * - a stuck read-data bit, as in the block
+     - ``fft_bank0``, ``fft_bank1``, ``acc_re``, ``acc_im``, ``acc_up``,
+       ``acc_lo``
+     - 010, 020, 040, 080, 100 and 200, in that order

@@ -94,10 +94,8 @@ those of the release runs on release 1.0's groups:
 Neither level failed, so no ECO was needed for this finding. The
 derivative's final DEF is unchanged and it stays release 1.2, with the
 corrected run recorded beside it: of its recorded figures only the count
-of endpoints under exceptions moved (16,949 to 15,960; the only port
-exceptions in the test modes are the reset ports' maximum delay and
-hold false path, and ``rst_core_n`` is among the ports whose group
-changed; the count was not broken down further). Run
+of endpoints under exceptions moved (16,949 to 15,960, all of it in the
+shift mode's limit between groups, as broken down below). Run
 *compact-groups-record* (``--only timing --record``, commit bf80fd1)
 wrote it to ``runs/signoff.csv``, commit 837adf8. The speed grade is
 rebuilt for its clock offset (below) and so released again as 1.3.1;
@@ -110,6 +108,229 @@ sampled a quarter or half period away from where release 1.1's views
 put it, while in capture the four clocks pulse together and the
 reference moves only by the difference between the group trees. The
 integration notes state this with the table above.
+
+Excepted endpoints of the derivative
+------------------------------------
+
+Sign-off's ``excepted_endpoints`` matches, in both runs below, the sum
+over the path exceptions of every mode of the endpoints that each
+exception covers in that mode; this is read from the match, not from a
+definition of the figure. Sign-off writes each count in the exception audit of the mode at the
+slow corner (``timing/MODE/slow_1p08V_125C/audit.tsv`` in the run's
+folder, one ``covers`` line per exception as it is called). Case
+analysis has no count there, and there is no multicycle path in any
+mode. The lines of *release-1.4-compact* (release 1.4's clone, test
+modes on release 1.0's groups with ``LAYOUT_DIR`` unset) add up to
+16,949, and those of *release-1.5-compact* (own groups,
+``build/compact/layout``) to 15,960, the figures of the two runs.
+*groups-compact* has the same lines as *release-1.5-compact*. The three
+runs read the same final DEF (a45f6151), and the constraints that they
+read back differ only in the port delays that the groups file sets, so
+no further run was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - kind
+     - release 1.0's groups (*release-1.4-compact*)
+     - own groups (*release-1.5-compact*, *groups-compact*)
+   * - func
+     - ``rst_core_n`` within one core period
+     - max delay
+     - 2
+     - 2
+   * - func
+     - ``rst_cfg_n`` within one configuration period
+     - max delay
+     - 2
+     - 2
+   * - func
+     - hold from both reset ports
+     - false path (hold)
+     - 4
+     - 4
+   * - shift
+     - both reset ports within 25 ns
+     - max delay
+     - 2,773
+     - 2,773
+   * - shift
+     - hold from both reset ports
+     - false path (hold)
+     - 2,773
+     - 2,773
+   * - shift
+     - between groups, 25 ns (12 pairs of scan clocks)
+     - max delay
+     - 5,849
+     - 4,860
+   * - capture
+     - both reset ports within 25 ns
+     - max delay
+     - 2,773
+     - 2,773
+   * - capture
+     - hold from both reset ports
+     - false path (hold)
+     - 2,773
+     - 2,773
+   * - all three
+     - none
+     - multicycle
+     - 0
+     - 0
+   * - all three
+     - ``test_mode``, ``scan_en`` and the functional clock ports (8 lines in the three modes)
+     - case analysis
+     - not counted
+     - not counted
+   * - total
+     -
+     -
+     - 16,949
+     - 15,960
+
+By mode, func stays at 8 and capture at 5,546, and shift goes from
+11,395 to 10,406. By kind, the maximum delays go from 11,399 to 10,410
+and the hold false paths stay at 5,550. The eight case-analysis lines
+and six path exceptions are the 14 exceptions that both runs count.
+
+The whole change is in the shift mode's limit between groups, which is
+written from one scan clock to another. Its 12 calls are split below in
+the order of the loop in ``constraints/shift.sdc``, and each count was
+matched against the endpoints that the audit lists between the two
+clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch
+     - capture
+     - release 1.0's groups
+     - own groups
+     - what moved
+   * - ``scan_clk0``
+     - ``scan_clk1``
+     - 903
+     - 131
+     - 772 pins of ``rst_core_n`` leave
+   * - ``scan_clk0``
+     - ``scan_clk2``
+     - 1,347
+     - 801
+     - 546 pins of ``rst_core_n`` leave
+   * - ``scan_clk0``
+     - ``scan_clk3``
+     - 1,163
+     - 9
+     - 1,154 pins of ``rst_core_n`` leave
+   * - ``scan_clk1``
+     - ``scan_clk0``, ``scan_clk2``, ``scan_clk3``
+     - 87, 26, 377
+     - 87, 26, 377
+     -
+   * - ``scan_clk2``
+     - ``scan_clk0``, ``scan_clk1``
+     - 421, 92
+     - 421, 92
+     -
+   * - ``scan_clk2``
+     - ``scan_clk3``
+     - 315
+     - 307
+     - 8 output ports leave
+   * - ``scan_clk3``
+     - ``scan_clk0``
+     - 102
+     - 269
+     - 167 pins of ``rst_core_n`` join
+   * - ``scan_clk3``
+     - ``scan_clk1``
+     - 735
+     - 1,497
+     - 762 pins of ``rst_core_n`` join
+   * - ``scan_clk3``
+     - ``scan_clk2``
+     - 281
+     - 843
+     - 562 pins of ``rst_core_n`` join
+   * - total
+     -
+     - 5,849
+     - 4,860
+     - -989
+
+Sixteen ports are in another group in the derivative's own file (the
+port group table above). Each port's input or output delay names the
+scan clock of its group, so a port's paths to or from the flops of other
+groups fall under the limit between groups, and those within its own
+group do not. When a port changes group, its endpoints in the new group
+leave the limit and those in the old group join it. Only nine of the
+sixteen ports change a count:
+
+* ``rst_core_n`` went from group 0 to group 3. In shift it reaches at
+  least 2,662 register pins, the pins at which the audit lists it as the
+  start of the worst path from its clock: 167 in group 0, 772 in
+  group 1, 562 in group 2 and 1,161 in group 3. They are 2,533 register
+  reset pins (``RESET_B``), 48 clock-gate enables (``GATE``) and, in
+  group 3, 81 data pins. Of its pins in group 3, 1,154 leave the
+  count, and 7 stay because flops of group 0 reach them too.
+  The 167 in group 0 join. Its pins in groups 1 and 2 only pass from
+  ``scan_clk0``'s pairs to ``scan_clk3``'s, but the count is kept per
+  call, so 10 pins in group 1 that flops of group 3 also reach were
+  counted twice before and once now, and 16 pins in group 2 that flops
+  of group 0 also reach were counted once before and twice now. That
+  gives -1,154 + 167 - 10 + 16 = -981.
+* ``out_chain[1:0]``, ``out_data[23:22,19,17,15]`` and ``out_valid``
+  went from group 3 to group 2. Only flops of group 2 drive them, so
+  with release 1.0's groups their shift paths ran between groups, and
+  now they are inside group 2. The eight output pins leave the count
+  (-8).
+* ``test_mode`` and ``scan_en`` are held by case analysis in both test
+  modes, and ``s_axi_awaddr[1:0]`` and ``s_axi_awprot[2:0]`` have no
+  timed path in either test mode (the audit lists no path at them), so
+  their moves change no count.
+
+The reset ports' own exceptions are written from the ports, whatever
+their group, and capture has no exception between clocks, so neither
+count moved. Every endpoint of ``rst_core_n`` stays under the reset
+limit of 25 ns in ``constraints/test_ports.sdc`` in any group, and the
+limit between groups adds the same 25 ns, so its move changes the count
+and not the bound. Its start does move, since its input delay now counts
+from the mean arrival of ``scan_clk3`` instead of ``scan_clk0``. Its
+2,662 slacks in shift at the slow corner (2,533 recovery and 129 setup)
+are all 0.064 ns lower, the worst (``u_corrector.stage6_valid``'s
+``RESET_B``) going from 5.502 to 5.438 ns. The eight outputs are the
+only ports whose kind of check changed in shift. Before, their setup
+was held to the 25 ns limit from ``scan_clk2`` and their hold was
+checked against ``scan_clk3``. Now both are timed against ``scan_clk2``
+with the 10 ns output budget. The worst of the eight, from the shift
+mode's timing results of the two runs::
+
+    release-1.4-compact  slow  setup        14.268  out_valid
+    release-1.4-compact  fast  output hold  18.963  out_data[17]
+    release-1.5-compact  slow  output setup 13.514  out_valid
+    release-1.5-compact  fast  output hold   0.192  out_data[17]
+
+*groups-compact* gives the same four figures.
+
+What these reports do not give:
+
+* Case analysis has no endpoint count in sign-off, so it is not part of
+  the figure and is not broken down.
+* The count is kept per exception, so a pin under both the reset limit
+  and the limit between groups counts twice. The audit gives counts, not
+  pins, for the reset exceptions, so the number of distinct endpoints
+  under some exception was not found.
+* The endpoints of ``rst_core_n`` in each group are those at which its
+  path is the worst from its clock. A pin that a flop of the port's
+  group reaches by a worse path is listed under that flop, so the 2,662
+  pins are a lower bound. The counts that leave and join are exact, since
+  they are differences between the two runs' lists.
+* The audit runs at the slow corner only, so the counts are of that
+  corner.
 
 Clock offset of the speed grade (release 1.3.1)
 -----------------------------------------------
@@ -346,8 +567,11 @@ What failed or was not checked
 * The first CI run and the first release clone failed as above; both
   were fixed at their cause and run again.
 * The count of endpoints under exceptions of the derivative changed with
-  its own groups (16,949 to 15,960); it was not broken down by mode or
-  exception.
+  its own groups (16,949 to 15,960). It is broken down by mode,
+  exception and pair of scan clocks above, from the exception audits of
+  *release-1.4-compact* and *release-1.5-compact*. Case analysis has no
+  count in sign-off, and the number of distinct endpoints under some
+  exception is not given by the reports.
 * The extra-rule runs read the working tree's GDS of each level, not the
   release clone's; their final DEFs are identical by checksum.
 * Metal density was not checked at any level (the chip's fill).
