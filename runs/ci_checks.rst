@@ -298,6 +298,15 @@ Run *ci-d0234e4*: the same on a fresh clone of commit d0234e4 (release
 1.5's records and documents on 9da68b3), beside one extra-rule run. It
 ended with "ci: 39 passed, 0 failed" in 998 s (16.6 minutes).
 
+Release 1.6 adds the 512-word derivative's nine checks (its flow through
+detailed placement, pin order and floorplan checks with their cases, its
+early run, its equivalence and its BIST-during-capture bench with its
+cases). Run *ci-38abf34*, on a fresh clone of 38abf34 beside the release
+clone's layouts and two extra-rule runs, ended with "ci: 48 passed, 0
+failed" in about 18 minutes. Run *ci-daf19ba*, on release 1.6's records
+and documents, beside the release clone's last sign-off runs, ended with
+"ci: 48 passed, 0 failed" in about 20 minutes.
+
 Open
 ----
 
