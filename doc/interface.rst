@@ -151,12 +151,13 @@ Streams
 -------
 
 Both streams transfer on a rising ``clk_core`` edge with valid and ready
-high. ``in_ready`` is a register output and does not depend on
-``in_valid`` or ``out_ready`` in the same cycle. ``out_valid`` and the
-output data are register outputs, and ``out_valid`` does not wait for
-``out_ready``. Once ``out_valid`` is high, it and the data hold until the
-beat is taken. Flow control and latency are specified in the
-specification's stream section.
+high, and only such an edge transfers a beat, so the source may lower
+``in_valid`` before its beat is taken. ``in_ready`` is a register output
+and does not depend on ``in_valid`` or ``out_ready`` in the same cycle.
+``out_valid`` and the output data are register outputs, and
+``out_valid`` does not wait for ``out_ready``. Once ``out_valid`` is
+high, it and the data hold until the beat is taken. Flow control and
+latency are specified in the specification's stream section.
 
 AXI4-Lite port
 --------------
@@ -167,6 +168,9 @@ The slave has one write and one read in flight at most.
   cycle, in the cycle after both ``s_axi_awvalid`` and ``s_axi_wvalid`` are
   high and no write response is waiting. ``s_axi_bvalid`` rises on the
   next edge and holds until ``s_axi_bready``.
+* A response is waiting until the edge that takes it, so with
+  ``s_axi_bready`` or ``s_axi_rready`` held high a new write or read is
+  accepted every third ``clk_cfg`` cycle.
 * Read: ``s_axi_arready`` rises for one cycle in the cycle after
   ``s_axi_arvalid`` is high and no read response is waiting.
   ``s_axi_rvalid`` rises on the next edge and holds, with its data, until
@@ -196,7 +200,10 @@ Requests that meet
        update does not run; otherwise it answers SLVERR
    * - ``CTRL.COMMIT`` and an update commit
      - ``CTRL.COMMIT`` acts only while frozen, when the update never
-       commits; otherwise it has no effect (the write still answers OKAY)
+       commits; otherwise it has no effect (the write still answers
+       OKAY). ``FREEZE`` is taken from before the write, so a write that
+       sets ``FREEZE`` and ``COMMIT`` together does not commit, and one
+       that clears ``FREEZE`` and sets ``COMMIT`` does
    * - tap update against the corrector
      - the update writes only shadow taps; the corrector reads active
        taps, which change only at a commit, on one edge for all chains
@@ -218,15 +225,12 @@ Requests that meet
        cycle
    * - ``mbist_start`` during a capture (``eelpout_iqc_cap512``)
      - as in release 1.1: the capture is abandoned and its samples
-       discarded, the hand-over and ``mbist_done`` come on the edges
-       that the specification gives for a request during a capture
-       (Memory BIST, Run length), and the next capture takes new samples
-       of every chain. The capture writes already in flight land on the
-       first and second edge after the start is sampled, before the
-       hand-over on the fourth. A start sampled on the edge that takes
-       the capture's last sample, or on the next, still abandons it;
-       from two edges later the snapshot goes on and the run waits for
-       its end. The boundary is read from the RTL and no bench checks it
+       discarded, the last edge on which a start still abandons it and
+       the edges of the hand-over and ``mbist_done`` are those that the
+       specification gives (Memory BIST, Run length), and the next
+       capture takes new samples of every chain. The capture writes
+       already in flight land on the first and second edge after the
+       start is sampled, before the hand-over on the fourth
    * - clear of ``CLIP`` flag c and a clip of chain c on the same core
        edge (release 1.1)
      - the flag is set after the edge
@@ -243,7 +247,9 @@ Requests that meet
        (release 1.1)
      - those bits have no effect, and the write answers OKAY
    * - configuration write during a snapshot
-     - ``STEP``, ``FREEZE`` and ``DC_*`` act from the next cycle;
+     - ``STEP`` and ``FREEZE`` act from the next cycle; a ``DC_SHIFT`` or
+       ``DC_BYPASS`` write accepted on ``clk_cfg`` edge E applies to the
+       beat accepted on E and every later one;
        ``AVG_LEN`` and ``CHAIN_EN`` are taken at the start of the next
        period, except that a chain switched off leaves at once;
        clearing ``ENABLE`` abandons the period
@@ -252,7 +258,10 @@ Registers
 ---------
 
 Byte addresses. Reset values apply after a configuration reset (cfg) or a
-core reset (core).
+core reset (core). In every register, bits outside the listed fields read
+0 and ignore writes. A tap write or ``COMMIT`` accepted on ``clk_cfg``
+edge E writes the shadow tap, or changes the active taps, on the second
+``clk_core`` edge after E.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +324,10 @@ core reset (core).
      - RO
      - core
      - 0
-     - [15:0] snapshots completed, [31:16] periods completed (both wrap)
+     - [15:0] snapshots completed, [31:16] periods completed (both wrap).
+       A period is counted on the ``clk_core`` edge before the one on
+       which its commit lands, so a read accepted after the read of
+       ``COUNT`` that shows the period sees the committed taps
    * - 0x020
      - ``MBIST_CTRL``
      - RW
@@ -346,7 +358,7 @@ core reset (core).
      - [3:0] flag of chain c, set when a sample of chain c saturated at
        corrector stage 7 since the flag was last cleared or the core
        reset; writing 1 to bit c with ``wstrb[0]`` high clears flag c
-       and leaves the others. [31:4] read 0. Release 1.1 only: in
+       and leaves the others. Release 1.1 only: in
        release 1.0 this address answers DECERR
    * - 0x040 + 16c + 4s
      - ``IRR(c, s)``

@@ -214,8 +214,11 @@ of a period the analyzer latches the participating chains P =
    chain in P, and the commit (unless frozen). The next period then
    starts.
 
-The end of capture to the end of the last statistics pass takes at most
-9,600 cycles; the plan's figure for four chains is 4,976.
+The capture ends on the second edge after the one that takes its last
+sample: for the last captured beat, accepted on edge k, the sample is
+taken on edge k + 7 and the capture ends on edge k + 9. From the end of
+capture to the end of the last statistics pass takes 1,200 cycles for
+each chain in P (4,800 for four chains), within the limit of 9,600.
 
 The first capture of a period, and every capture after a commit, takes
 only beats whose tap selection (corrector stage 3) happened after the
@@ -225,15 +228,36 @@ Chain mask. A chain that is switched on in ``CHAIN_EN`` during a period
 joins at the next period. A chain switched off leaves at once: a capture
 in progress stops waiting for it, and it is left out of the period's tap
 update and image-rejection estimate, whose values for it stay as they
-were.
+were, unless the update pass had already begun that chain; such a chain
+gets its new taps and estimate, and the period's commit makes the taps
+active.
+
+With ``ENABLE`` set and no chain in ``CHAIN_EN`` the analyzer idles:
+``STATUS[1:0]`` reads 0 and ``COUNT`` holds. Once every chain of a
+period is switched off, a capture stops, an FFT or statistics pass in
+progress runs to its end without counting the snapshot, and the analyzer
+idles; an update pass in progress first ends its period as usual
+(counted, and committed unless frozen). A new period starts when a chain
+is switched on.
 
 Clearing ``CTRL.ENABLE`` abandons the current period at once: a capture
 stops, an FFT, statistics or update pass in progress runs to its end,
-and no commit follows, so the active taps stay as they were. An update
-pass stops writing taps at once. Chains that it had already finished
-keep their new shadow and working taps, which the next commit makes
-active. ``STATUS`` shows the analyzer busy until the pass ends, at most
-one update pass later. Setting ``ENABLE`` again starts a new period.
+the abandoned snapshot or period is not counted in ``COUNT``, and no
+commit follows, so the active taps stay as they were. ``STATUS`` shows
+the analyzer busy until the pass ends, at most one update pass later.
+Setting ``ENABLE`` again starts a new period.
+
+Setting ``FREEZE``, clearing ``ENABLE`` or a configuration reset stops
+an update pass's tap writes from the second ``clk_core`` edge after the
+write or the reset's assertion. Chains that it had finished keep their
+new shadow and working taps, and the chain being written keeps the taps
+written so far (taps 0 to j new, the rest old) in both; the next commit
+makes them active. With ``FREEZE`` the pass runs on, the period is
+counted, and nothing is committed.
+
+A software ``COMMIT`` (while frozen) abandons the period as clearing
+``ENABLE`` does: a capture stops, a pass runs to its end, nothing is
+counted, and a new period with a new capture starts after the commit.
 
 FFT
 ~~~
@@ -402,10 +426,16 @@ Memory BIST
 -----------
 
 A rising edge of ``mbist_start`` (sampled on ``clk_core``) requests a BIST
-run. The analyzer hands over the memories when it is idle or at a
-snapshot boundary. A capture in progress is abandoned and its samples
-discarded, so BIST needs no input traffic. An FFT, statistics or update
-pass in progress finishes first. While BIST runs, ``mbist_done`` and
+run. After a core reset ``mbist_start`` counts as low, so a start held
+high across the reset requests a run once the reset ends. The analyzer
+hands over the memories when it is idle or at a snapshot boundary. A
+capture in progress is abandoned and its samples discarded, so BIST
+needs no input traffic: for the last captured beat, accepted on edge k,
+a start sampled on edge k + 8 or earlier abandons the capture, and one
+sampled on k + 9 or later waits for the end of the snapshot (Snapshot
+sequence). An FFT, statistics or update pass in progress finishes first.
+At the end of an update pass the period is counted and commits (unless
+frozen) before the hand-over. While BIST runs, ``mbist_done`` and
 ``mbist_fail`` are low and the corrector keeps streaming with its taps.
 The run then:
 

@@ -1139,8 +1139,9 @@ What was not run, and weaknesses
   rise of the image of the taps.
 * ``STEP`` written during a snapshot is not checked against a value,
   because that needs the model in the loop. ``DC_SHIFT`` and
-  ``DC_BYPASS`` are changed with the source paused, so "from the next
-  cycle" is checked only as "before the next beat".
+  ``DC_BYPASS`` are changed with the source paused, so the rule that a
+  write applies to the beat accepted on its edge is checked only as
+  "before the next beat".
 * Clearing ``CTRL.ENABLE`` during an update is placed from the length of
   the previous update, measured by polling ``COUNT``, so it lands within
   about 30 cycles of the middle of the update.
@@ -1149,6 +1150,9 @@ What was not run, and weaknesses
   effect, after a core reset or with the configuration's reset data. The
   16-cycle bound after the write response, beyond which the command must
   have acted, is the bench's own.
+* No bench places a BIST request on the last edges of a capture, so the
+  last edge on which a start still abandons a capture (specification,
+  Memory BIST) is read from the RTL only, on every level.
 * The ``bist_mid`` request is placed from the previous snapshot's
   ``SNAP_CYCLES`` and a ``STATUS`` poll, which is good to about ten
   cycles, so a statistics pass shorter than about 50 cycles would be
